@@ -1,0 +1,694 @@
+===================================================
+Rigel-ACQ acquisition engine: specification
+===================================================
+
+1. Design
+=========
+
+The block ``rigel_acq`` is the acquisition and compression engine of a
+16-element full-matrix-capture flaw detector. It receives four
+forwarded-clock AFE lanes, each carrying four 12-bit channels at 25 MS/s,
+gates and decimates the sixteen channels, removes their baseline, packs
+each A-scan into block floating point and stores the half matrix of a
+capture in eight single-port SRAMs. A page below the diagonal is averaged
+with its reciprocal page on the way in. A host port configures the engine,
+announces finished pages and reads them back.
+
+The block is implemented flat as one level in IHP SG13G2, with eight
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. Its size is planned at 31,000
+cells after synthesis and is set by the reorder-buffer depth (section 10).
+The ports, packets and message formats are given in the interface
+specification. The findings of the design review and their fixes are
+listed in the design review.
+
+2. Clocks and modes
+===================
+
+The block has five clocks, listed in the table. The lane clocks are
+asynchronous to the core and to each other.
+
+=================  =================  ======================  ==========  ===========================================
+Clock              Source             Functional              Shift       Domain
+=================  =================  ======================  ==========  ===========================================
+core_clk           top, south edge    8.695 ns (115 MHz)      40 ns       all logic but the lane capture
+lane0_clk to       AFE, west edge     20 ns (50 MHz) DDR,     40 ns       capture flops, FIFO write side, reset
+lane3_clk                             duty 45 to 55%                      synchronizers of that lane
+=================  =================  ======================  ==========  ===========================================
+
+The block has two modes. In ``func`` the clocks run as above, with
+``test_mode`` and ``scan_en`` at 0. In ``shift`` the top drives all five
+clock pins from the 25 MHz tester clock, and ``test_mode`` and ``scan_en``
+are 1. Each scan chain stays inside one clock domain, so no lockup latch is
+needed.
+
+A lane clock may run up to 57.5 MHz, which is half the core clock, without
+loss. The capacity figures of section 13.4 use that rate.
+
+3. Resets
+=========
+
+3.1 Structure
+-------------
+
+Each domain has an active-low reset port. A reset is asserted
+asynchronously and released through a two-flop synchronizer in the domain
+that it clears. The table lists where each reset acts.
+
+=============  ===============================  ===========================================================
+Reset          Path                             Acts on
+=============  ===============================  ===========================================================
+core_rst_n     ``rst_sync`` in core_clk         all core logic (asynchronous assertion)
+core_rst_n     ``rst_sync`` in each lane clock  holds the FIFO write side of each lane at zero
+laneN_rst_n    ``rst_sync`` in laneN_clk        lane_rx and the FIFO write side of lane N
+laneN_rst_n    ``cdc_sync`` in core_clk,        ``lane_clear[N]``, a synchronous clear of lane N's FIFO read
+               as a level                       side, chan_fe and packer, and the abandon input of merge
+=============  ===============================  ===========================================================
+
+The lane reset enters the core as a synchronized level, and the core
+logic of that lane is cleared synchronously, so the merge unit, which keeps
+running, only sees changes that are timed against core_clk. In
+``test_mode`` the reset synchronizers are bypassed and the reset ports act
+directly on the flops.
+
+The SRAM contents are not cleared by any reset. A word addressed in the
+cycle in which the core reset asserts may be corrupted.
+
+3.2 Lane reset alone
+--------------------
+
+A reset of lane N clears its lane_rx, its FIFO, its front end
+(filter history, baseline sums, raw counters and channel order) and its
+packer, including the lane's block queue. The pages open on the lane's
+four channels are abandoned as in section 8.5. Samples that reach the lane
+pins during the reset are dropped. The other lanes, the merge unit, the
+bank controller and the host port run on.
+
+After the reset the lane's front end starts under a provisional channel
+order (section 5) and needs a frame before it opens a gate.
+
+3.3 Core reset alone
+--------------------
+
+A core reset clears the core domain: the configuration
+registers (to the values in the interface specification), the page-valid
+map, the pending notices, the pending-write list, the reorder buffer, the
+status counters and the transmit index. The FIFO write pointer of each
+lane is held at zero, so the lanes drop their samples until the core reset
+has been released in each lane domain. Afterwards the front ends start
+under a provisional channel order, and each lane opens a gate only at a
+frame after a new transmit index.
+
+3.4 Minimum length
+------------------
+
+One minimum length applies to all resets: 200 ns with all clocks running
+at no less than their functional frequency. The lane reset sets it, because
+its effect must cross into the core and come back. The steps are given in
+the table, at the slowest functional clocks (core 8.695 ns, lane 20 ns).
+
+=======================================================  ======  ========
+Step                                                     Cycles  Time
+=======================================================  ======  ========
+Sampling and two flops of ``cdc_sync``, lane_clear high  3 core  26.1 ns
+Synchronous clear of the lane's FIFO read side, front    1 core  8.7 ns
+end and packer, and abandon in merge
+Cleared read pointer through the lane's pointer          3 lane  60.0 ns
+synchronizer (sampling and two flops)
+Total                                                            94.8 ns
+=======================================================  ======  ========
+
+The 200 ns minimum is ten lane periods and just over twice the 94.8 ns
+chain, which leaves margin for a synchronizer that resolves a cycle late.
+A core reset needs less. It clears both FIFO sides at once, and only the
+lane copies of the read pointer must flush, which takes three lane periods
+(60 ns). The core reset is given the same minimum so that the
+resets can be applied together.
+
+After its release, the core logic leaves reset at the second rising edge of
+core_clk, and a lane leaves reset at the second rising edge of its clock.
+
+3.5 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+``host_in_ready`` is 0 while the core is in reset, ``host_out_valid`` is 0,
+a ``tx_valid`` pulse is ignored, and lane samples are dropped while either
+the lane or the core is in reset. The exact port behaviour is given in the
+interface specification.
+
+4. Units and pipeline
+=====================
+
+Samples flow west to east through the units in the table. One module is
+one file. SRAMs, clock gates and synchronizers are used only through the
+wrappers ``sram_512x64``, ``clk_gate`` (``sg13g2_slgcp_1`` with its test
+enable on ``scan_en``), ``cdc_sync`` and ``rst_sync``.
+
+==========  ======  ==============  =========================================================================
+Unit        Copies  Clock           Work
+==========  ======  ==============  =========================================================================
+lane_rx     4       laneN_clk       13 rising and 13 falling capture flops at the pins, the falling ones
+                                    on a local clock inverter, one sample pair written per lane cycle
+lane_fifo   4       laneN_clk,      8 entries of 26 bits, Gray pointers, two-flop pointer synchronizers
+                    core_clk
+chan_fe     4       core_clk        one raw sample per cycle for four time-shared channels, raw counter,
+                                    gate, two half-band stages, baseline mean and subtraction
+packer      4       core_clk        8-sample block assembly per channel at full precision, zero padding
+                                    of a short last block, a 4-entry block queue
+merge       1       core_clk        page lookup, 136-bit page-valid map, merge reads, unpack, rounded
+                                    average, normalizer, 16 exponent registers of 112 bits, notices,
+                                    pending-write list
+bank_ctrl   1       core_clk        reorder buffer (16 entries by default), two entry ports, per-bank
+                                    issue, address compare, two read return ports
+bank_if     8       core_clk        issue registers at the SRAM pins, the SRAM (``A_DLY`` and ``A_BM``
+                                    tied high, BIST port tied off), read register at ``A_DOUT``
+host_port   1       core_clk        packet decoder, configuration registers, page-read sequencer,
+                                    pending-notice set, output arbitration and FIFO
+tx_port     1       core_clk        latest announced transmit index and its valid flag
+==========  ======  ==============  =========================================================================
+
+Each chan_fe passes 13-bit signed samples to its packer. Each packer hands
+complete blocks of eight samples to merge, which takes at most one block a
+cycle from the four lanes, serving the queues in turn. Merge enters
+requests into the reorder buffer of bank_ctrl, which issues them to the
+eight bank_if units and returns read data to merge and host_port.
+
+5. Lane receive
+===============
+
+A lane carries channels 0 to 3 on successive clock edges: channel 0 and
+channel 2 on rising edges, channel 1 and channel 3 on falling edges. The
+frame bit is high on the channel-0 sample that follows a fire. A frame bit
+is honoured only on a rising-edge sample, where it marks that sample as
+channel 0. A frame bit on a falling-edge sample is ignored.
+
+lane_rx forms one pair per lane cycle from the rising-edge sample and the
+falling-edge sample that follows it, and writes it into lane_fifo as
+``{rise_frame, rise_data[11:0], fall_frame, fall_data[11:0]}``. The core
+side reads at most one pair every two core cycles, which matches the lane
+rate at 57.5 MHz. Counting the delays of both pointer synchronizers, the
+write side sees at most about five entries in use, so the FIFO does not
+fill.
+
+After a reset the channel order is unknown until the first frame. The front
+end then labels samples by a provisional slot that counts 0, 1, 2, 3 from
+the first sample, and forces the slot to 0 at every frame. All per-channel
+state (filter history, baseline sums, window counters) is held in a
+four-deep rotation that advances with each sample, so a sample always
+meets the state of the sample four positions earlier, which is the same
+channel. The labels before the first frame therefore do not matter, and the
+first fire after a reset already has a baseline and a filter history.
+
+6. Channel front end
+====================
+
+6.1 Fire and gate
+-----------------
+
+The raw index n of a channel counts its raw samples from the frame. The
+frame sample is n = 0 for channel 0, and the channel 1 to 3 samples of the
+same four-sample group are also n = 0.
+
+At a frame the lane takes the latest transmit index i from tx_port if its
+valid flag is set, that is, if an index has been announced since the last
+capture start or core reset. Otherwise the fire is dropped,
+``dropped_frames`` counts one for the lane, and no gate opens until the
+next frame. Receiver
+j = 4 x lane + channel uses the gate of transmitter min(i, j), with start S
+and length L (1 to 224), and writes page (min(i, j), max(i, j)). The page is
+a merge candidate when j < i, and is written directly when j >= i. Both
+passes of a page therefore cover the same samples.
+
+With decimation D (1, 2 or 4), output k (0 <= k < L) is the filter output
+at raw index n = S' + k x D, where S' is S with its low log2(D) bits
+cleared. A gate is open from its frame until its output L - 1.
+
+6.2 Decimation filters
+----------------------
+
+Both decimation stages use the same 7-tap half-band filter, applied
+causally. The coefficients are given in the table, in units of 1/32.
+
+========  =====  =====  =====  =====  =====  =====  =====
+Tap       0      1      2      3      4      5      6
+========  =====  =====  =====  =====  =====  =====  =====
+h         -1     0      9      16     9      0      -1
+========  =====  =====  =====  =====  =====  =====  =====
+
+Stage 1 works on raw samples x, and stage 2 on stage-1 outputs spaced two
+raw samples apart. Both round half up with an arithmetic shift::
+
+    acc1[n] = -x[n] + 9*x[n-2] + 16*x[n-3] + 9*x[n-4] - x[n-6]
+    y1[n]   = (acc1[n] + 16) >>> 5
+    acc2[n] = -y1[n] + 9*y1[n-4] + 16*y1[n-6] + 9*y1[n-8] - y1[n-12]
+    y2[n]   = (acc2[n] + 16) >>> 5
+
+The value at raw index n is x[n] for D = 1, y1[n] for D = 2 and y2[n] for
+D = 4. The equations hold at each raw index, across frames, because the
+AFE samples continuously and the samples before a frame feed the filter. A
+sample before the first sample after a reset counts as 0. y1 lies in
+[-2304, 2303] and y2 in [-2592, 2591], both inside 13 bits. The filters
+delay the signal by 3 raw samples at D = 2 and by 9 at D = 4, and the gate
+is not shifted to compensate.
+
+6.3 Baseline
+------------
+
+The baseline window is 2^W raw samples, with W from 3 to 6 (8 to 64
+samples) taken from the working register. For each channel an accumulator
+sums raw samples. When it has summed at least 2^W samples, the sum is
+copied to ``last_sum``, a ``have`` flag is set and the accumulator restarts.
+At every frame the accumulator restarts with the channel's sample n = 0 as
+the first of a new window, and the baseline of the fire is latched as::
+
+    B = (last_sum + 2^(W-1)) >>> W
+
+If a channel has no completed window since the last reset (``have`` is 0),
+its B is 0, and ``no_baseline`` counts one for each lane frame at which any
+of the lane's channels has none. The ``have`` flag is not cleared at a frame
+or a capture start. A capture start that changes W leaves the windows
+running, so a window in progress completes at the new length, and a frame
+that comes before such a window has completed uses a sum of the old length.
+The first frame after a capture start that changes W must therefore follow
+it by at least 2^W raw samples (2.56 us for 64 samples at 25 MS/s).
+
+6.4 Output
+----------
+
+The front end subtracts the baseline after the filters, which have unity
+gain at DC, and saturates the result to 13 bits::
+
+    sample = sat13(value - B)        range [-4096, 4095]
+
+6.5 Abandoned gates
+-------------------
+
+A frame that finds a channel's gate open, and a capture start that finds it
+open, abandon the page of that gate. The front end drops the channel's
+partial block and sends a marker block with its abandon flag set, which
+merge handles as in section 8.5. A capture start also loads the working
+configuration from the shadow registers and clears the transmit index's
+valid flag.
+
+7. Packer and block floating point
+==================================
+
+The packer collects eight output samples of a channel into a block. Block b
+of a page holds outputs 8b to 8b + 7, and a page has nb = ceil(L / 8)
+blocks. A short last block is padded with zeros. Blocks go to merge at full
+precision (8 samples of 13 bits), and merge normalizes them.
+
+Normalization chooses one exponent per block and rounds each sample to an
+8-bit mantissa:
+
+* The exponent e is the smallest value from 0 to 5 for which every sample
+  s of the block satisfies -128 <= (s >>> e) <= 127. Because samples are
+  13 bits, e = 5 always satisfies it.
+* Each mantissa is m = sat8((s + r) >>> e), with r = 2^(e-1) for e > 0 and
+  r = 0 for e = 0, saturating to [-128, 127]. The rounding can reach 128,
+  which saturates (s = 255 gives e = 1 and m = 127).
+
+A stored sample stands for m x 2^e.
+
+Each lane has a block queue of four entries. A completed block that finds
+the queue full waits in its channel's assembly register. A last block or an
+abandon marker waits there until the queue has room, so it is not lost,
+because no further sample of its page needs the register. A non-last block
+is lost when the queue is full and the assembly register is still occupied
+as the block completes. ``lost_blocks`` then counts one, the page keeps the
+old content of that block's word and is still announced. Within the
+traffic limits of section 13.4 no block is lost.
+
+8. Merge
+========
+
+8.1 Merge decision and page-valid map
+-------------------------------------
+
+Merge keeps a page-valid map of 136 bits. A bit is set when merge takes the
+last block of a direct page. Capture start and core reset clear the map,
+and an abandoned page has its bit cleared.
+
+A merge candidate is merged when its page's valid bit is set at the time
+merge takes its block 0, and written directly otherwise. The whole page
+follows that decision. Merge takes block 0 of a page only when the page is
+not on the pending-write list (section 8.4), so that the exponent words it
+reads include the previous pass's final writes.
+
+8.2 Averaging
+-------------
+
+A direct block is normalized as it stands. For a merged block b, merge reads
+the block's mantissa word, rebuilds the stored samples and averages them
+with the new ones, rounding half up, before normalizing::
+
+    o[k] = sext(m_old[k]) <<< e_old        e_old = nibble b of the stored exponents
+    a[k] = (o[k] + s[k] + 1) >>> 1
+
+8.3 Exponent words
+------------------
+
+Merge keeps one 112-bit exponent register for each of the 16 channels,
+holding the 28 exponent nibbles of the page that the channel is writing.
+
+* At block 0 of a merged page, merge enters reads of words 28 and 29 ahead
+  of block 0's mantissa read, and loads the register from them. The three
+  reads go to one bank and issue in age order, so the exponents return
+  first.
+* At block 0 of a direct page the register is cleared.
+* The new exponent of each block replaces its nibble.
+* After the last block, words 28 and 29 are written from the register.
+
+Nibbles of blocks at or beyond nb are therefore 0 in a direct page and keep
+their stored value, which is 0 from the direct pass, in a merged page.
+
+8.4 Notices and pending-write list
+----------------------------------
+
+When merge takes the last block of a page, it sends a notice request for
+the page with a flag that says whether the page was merged. host_port keeps
+a pending-notice bit and a merged flag for each of the 136 pages. A request
+sets the page's bit and ORs its merged flag, so repeated requests for a page
+whose notice has not been sent combine into one. host_port sends pending
+notices lowest index first and clears each bit as its notice is sent.
+Capture start and core reset clear the set. Merge never waits for the host.
+
+From the pick of its last block until its final write (mantissa and both
+exponent words) has entered the reorder buffer, a page is on the
+pending-write list, which holds up to 16 pages. host_port holds a page read
+of a listed page until the page leaves the list. Merge does not take a last
+block while the list is full.
+
+8.5 Abandoned pages
+-------------------
+
+A page is open in merge from the pick of its block 0 until the pick of its
+last block. An abandon marker, or ``lane_clear`` for the channels of its
+lane, abandons the channel's open page. Merge clears the page's valid bit,
+sends no notice for it and counts it once in ``abandoned_pages``. A marker
+for a page that has no block taken is discarded and not counted. Blocks of
+the page that merge had already taken complete their writes. A page is
+therefore not left marked valid with a partial merge, and the next
+capture writes it again.
+
+Pages abandoned by a capture start are counted after the capture start has
+cleared the counters, so they appear in the status of the new capture.
+
+9. Memory map
+=============
+
+The half matrix holds 136 pages (a, b) with a <= b. Each page has 30 words
+of 64 bits and lives in one bank. The map is given in the table.
+
+==================  ===========================================
+Quantity            Rule
+==================  ===========================================
+Page index          p = 16a - a(a-1)/2 + (b - a), 0 to 135
+Bank                p mod 8
+Slot                p div 8, 0 to 16
+Address of word w   30 x slot + w, so a bank uses 0 to 509
+Words 0 to 27       mantissas of block w, byte i (bits 8i+7:8i) for sample i
+Word 28             exponent of block k in nibble k (bits 4k+3:4k), k = 0 to 15
+Word 29             exponent of block k in nibble k - 16, k = 16 to 27, bits 63:48 zero
+==================  ===========================================
+
+For example page (2, 5) has index 34 and lies in bank 2, slot 4, addresses
+120 to 149. Mantissa words of blocks at or beyond nb are not written, and
+their content is undefined.
+
+10. Bank controller
+===================
+
+The reorder buffer holds ``DEPTH`` requests, 16 by default. The depth is a
+parameter from 8 to 24. Requests are merge writes, merge reads (exponent or
+mantissa words) and host reads. Writes are full 64-bit words.
+
+The buffer obeys the following rules:
+
+#. Two requests may enter a cycle. Merge has priority on both entry ports,
+   so it can enter a read and a write in one cycle. A host read takes a port
+   that merge leaves free. A request enters only if an entry is free, and
+   merge presents requests only when two entries are free. Of two merge
+   requests entered together, port 0 is the older.
+#. On entry, each request's address (bank and word address) is compared in
+   the same cycle with every valid entry and with the other new request.
+   A request never issues ahead of an older request with the same address.
+#. Merge reads issue in age order among themselves, and so do host reads,
+   so each requester receives its read data in request order. At most one
+   merge read and one host read issue a cycle.
+#. Each bank issues at most one request a cycle. A request is ready when no
+   older request has the same address. Of its ready merge writes and the
+   oldest merge read, if that is ready and in the bank, the bank issues the
+   oldest. The oldest host read issues when it is ready and its bank has no
+   merge request to issue in that cycle. A host read therefore yields to a
+   younger merge request of a different address, but not to one of the same
+   address.
+#. Read data reaches its requester four cycles after issue (bank issue
+   register, SRAM, read register at the SRAM pins, bank mux register),
+   tagged with the requester's tag. Each return port carries one word a
+   cycle.
+
+11. Test
+========
+
+Scan uses mux-D flops in 12 chains. The chain layout is given in the table.
+
+=========  =======================  ==========================================
+Chains     Domain                   Content
+=========  =======================  ==========================================
+0 to 3     lane0_clk to lane3_clk   the whole lane domain, about 250 flops each
+4 to 11    core_clk                 the core domain, about 1,400 flops each
+=========  =======================  ==========================================
+
+The longest core chain is at most 10% longer than the shortest. The lane
+chains are not balanced with them. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. No chain ends on the first stage of a synchronizer. In each
+lane chain the falling-edge capture flops come first, next to ``scan_in``,
+because a falling-edge flop may feed a rising-edge flop in the same shift
+cycle but not the reverse. Clock gates are opened by ``scan_en``. The scan
+shift simulation flushes every chain.
+
+12. Floorplan and clock trees
+=============================
+
+The outline is 4:1 with the long side east-west. The SRAMs form two rows of
+four at the east end of the strip. The north row is placed in R0 with its
+pins facing south, the south row in MX with its pins facing north, so all
+SRAM pins face the logic band between them. With 40 um halos the band is
+1,020 - 2 x 191.34 - 2 x 40 = 557 um high. A 160 um channel between the
+second and third SRAM of each row carries core_clk, the host pins and the
+core scan pins on the south edge and the transmit port on the north edge.
+The SRAM rows with an east halo, the channel and a west halo take
+40 + 4 x 784.48 + 160 + 40 = 3,378 um, which leaves about 700 um at the
+west end for the lane pins, lane_rx, lane_fifo and the front ends. The
+packers follow eastward, merge, bank_ctrl and host_port sit in the band at
+the channel, and each bank_if is placed along its SRAM's pin edge.
+
+The power grid uses Metal1 rails, Metal5 straps across the SRAMs' Metal4
+supply pins and TopMetal1 straps, which are the block's supply pins.
+TopMetal2 belongs to the chip grid. The IR analysis feeds the TopMetal1
+straps where the chip's TopMetal2 straps cross them, at an assumed 150 um
+pitch. Signals route on Metal2 to Metal5.
+
+The core clock tree starts at the south channel and runs as a buffered spine
+along the band to both ends, with leaf clusters of at most eight sinks. It
+reaches every register and SRAM clock pin within 2.7 ns with at most 0.6 ns
+of skew at the slow corner, and the skew limit also holds at the fast
+corner. The SRAM clock pins are balanced with the registers and counted in
+the skew. Each lane tree is local to the west edge (section 13.3).
+
+13. Sizes and margins
+=====================
+
+13.1 Core period
+----------------
+
+The core period is set by the SRAM read. The SRAM datasheet (Timing
+Characteristics) gives 6.48 ns from clock to data out at the slow corner.
+The read register sits at the ``A_DOUT`` pins, and the bank mux gets a
+cycle of its own. The budget of the read cycle is given in the table.
+
+===========================================  ==========
+Item                                         Time
+===========================================  ==========
+Period (115 MHz)                             8.695 ns
+SRAM clock to data out, 6.48 ns x 1.05 OCV   -6.804 ns
+Setup uncertainty, 3% of the period          -0.261 ns
+Read register setup and wire                 -0.25 ns
+Left for local skew and margin               1.38 ns
+===========================================  ==========
+
+A bank mux and up to 1.6 mm of wire do not fit in 1.38 ns, which is why the
+mux has its own cycle. The 1.38 ns must also cover the skew between an
+SRAM clock pin and its read register, which sit in one leaf cluster.
+
+13.2 SRAM input hold
+--------------------
+
+The SRAM's slow-corner Liberty asks for 1.0 to 1.2 ns of hold on its data,
+address and enable inputs at realistic slews, and about 0.5 ns at the fast
+corner. The issue registers sit at the SRAM pins, so hold repair adds about
+two ``sg13g2_dlygate4sd3_1`` cells to each timed input. Each SRAM has 76
+timed inputs (64 data, 9 address and 3 enables), because ``A_BM``,
+``A_DLY`` and the BIST port are tied. That gives 8 x 76 x 2 = about 1,200
+delay cells (0.02 mm2), which are not part of the 31,000 cells of
+synthesis.
+
+13.3 Lane capture window
+------------------------
+
+At the block pins, data and frame are valid from 1.8 ns before to 1.8 ns
+after each lane clock edge. The window gives the capture flop the budget
+in the table, with the flop figures taken from the slow and fast corners'
+standard-cell Liberty at sharp slews.
+
+=========================  ==========================================  ==========
+Side                       Arithmetic                                  Data path
+=========================  ==========================================  ==========
+Setup                      1.8 - 0.6 uncertainty - 0.34 flop setup     at most 0.86 ns slower
+                                                                       than the clock path
+Hold                       1.8 - 0.05 uncertainty - 0.05 flop hold     at most 1.70 ns faster
+                                                                       than the clock path
+=========================  ==========================================  ==========
+
+The lane clock therefore reaches its 26 capture flops through one buffer
+level placed within 60 um of the pins, and each data pin reaches its two
+flops through one buffer. Both paths are about 0.5 ns and scale alike
+between corners. The local inverter of the falling-edge flops is part of
+their clock path and uses hold budget, not setup budget. The 13 data paths
+of a lane lie within 1.0 ns of each other, pin to capture flop.
+
+Every crossing between domains is a Gray pointer, FIFO data qualified by a
+synchronized pointer, a reset or a synchronized level. Each is bounded by
+8 ns of delay, under the shorter period of the two clocks.
+
+13.4 Bandwidth
+--------------
+
+The AFEs deliver 16 x 25 MS/s = 400 MS/s, which is 400 / 115 = 3.48 samples
+per core cycle. At capacity the lanes run at 57.5 MHz and deliver
+4 x 2 x 57.5 = 460 MS/s, or 4.0 samples per core cycle, which is the front
+ends' limit of one sample a cycle each. A channel then completes a block
+each 8 x 4 = 32 core cycles (36.8 cycles at 50 MHz), and the 16 channels'
+blocks arrive within about 5 cycles of each other.
+
+The worst load on the reorder buffer comes from the fire of transmitter 15
+at D = 1 with 224-sample gates, which merges 15 pages and writes one
+directly. A merged block costs one read and one write, a direct block one
+write. A merged page adds reads of words 28 and 29 at block 0, and each
+page adds writes of both words after its last block, so the exponent
+traffic is concentrated at the start and end of a page. The table gives the
+entries per block period at capacity, against 2 entry ports x 32 cycles =
+64.
+
+======================  ===========  ======  =======  ==========
+Block period            Merge reads  Writes  Entries  Port load
+======================  ===========  ======  =======  ==========
+Blocks 1 to 26          15           16      31       48%
+Block 0                 45           16      61       95%
+Block 27 (last)         15           48      63       98%
+Whole page, 28 periods  450          480     930      52%
+======================  ===========  ======  =======  ==========
+
+The worst period is therefore 63 of 64 entries, at the last block. The
+merge read return port carries one word a cycle, 32 a period, so the 45
+reads of block 0 exceed it by 13. They are carried into the period of
+block 1, which then needs 28 of its 32 read slots, and 60 of 64 over the
+two periods (94%). The 13 reads wait in the reorder buffer and the block
+queues, which is what the capacity and short_blocks runs measure.
+
+A fire puts at most three of its 16 pages in one bank, so a bank sees at
+most 3 x 4 = 12 accesses in a period, against 32. Host reads use the entry
+ports that merge leaves free: 33 in an ordinary period, 3 at block 0 and 1
+at the last block. Over the 896 cycles of a fire that leaves 1,792 - 930 =
+862 entries, against the 480 reads that fetch the fire's 16 pages.
+
+The per-fire cost is 31 nb + 62 entries and 15 nb + 30 merge reads for
+transmitter 15. At 2 entries and 1 merge read a cycle, a fire needs at
+least 15.5 nb + 31 core cycles of entry-port time on average. Its gate lasts
+4 D L core cycles at capacity, which covers that time for L of 20 or more at
+D = 1, 6 or more at D = 2 and 3 or more at D = 4. Shorter gates need frames
+spaced further apart than the gate (section 15).
+
+The testbench prints ``samples_per_cycle``, the samples accepted by the
+front ends per core cycle in the run's steady window, and ``lost_samples``,
+the in-gate samples that never reach a page. The capacity run, with host
+reads running, must show at least 3.96 and 0.
+
+13.5 Notice latency
+-------------------
+
+The notice latency is counted from the core cycle in which a page's last
+output sample is valid at the packer input to the cycle in which
+``host_out_valid`` is high with the page's notice, without contention. The
+specification's limit is 18 cycles. The stages are given in the table.
+
+==================================================  =====
+Stage                                               Cycle
+==================================================  =====
+Last sample valid at the packer input               0
+Last block complete in the assembly register        1
+Block at the head of the lane's queue               2
+Merge pick register, page lookup                    3
+Notice request to host_port                         4
+Pending-notice bit set                              5
+Notice in the output register, host_out_valid high  6
+==================================================  =====
+
+The planned latency is 6 cycles, 12 below the limit. A notice does not wait
+for the page's writes, which the pending-write list covers. When a fire ends
+16 pages within a few cycles, merge takes one block a cycle and the notices
+leave one a cycle, lowest index first, so the last notice follows the first
+by about 16 cycles. That case has contention and is outside the limit.
+
+13.6 Transmit index timing
+--------------------------
+
+A frame reaches its front end about 10 core cycles after it reaches the
+lane pins (up to one lane cycle to form the pair, three core cycles of
+pointer synchronization, one read register and up to two cycles of FIFO
+backlog). The interface rule places ``tx_valid`` at least 32 core cycles
+after the previous fire's frames reach the pins, which covers that delay
+with margin, and before the next fire's frames, which reach the front ends
+later than ``tx_valid`` reaches tx_port.
+
+13.7 Outline
+------------
+
+The outline is estimated from the SRAM area and a cell-area estimate, at
+52% starting utilization (cells and macros over the core area).
+
+===========================================================  =============
+Item                                                         Area
+===========================================================  =============
+SRAM, 784.48 x 191.34 um, 8 of them                          1.20 mm2
+Flops, about 12,000 at 63.5 um2 (``sg13g2_sdfrbpq_1``)       0.76 mm2
+Other cells, about 19,000 at 11 um2                          0.21 mm2
+Total                                                        2.17 mm2
+Core at 52%, 2.17 / 0.52                                     4.18 mm2
+===========================================================  =============
+
+A 4:1 core of 4.18 mm2 is 4,087 by 1,022 um. The first floorplan uses a core
+of 4,080 by 1,020 um (4.16 mm2), which gives 52.2% with these estimates.
+The hold delay cells of section 13.2 add about 0.5%. These figures are
+estimates until trial synthesis gives the cell area, and the outline is
+fixed at RTL freeze.
+
+14. Model-checking results
+==========================
+
+The request model and the merge pipeline model of the bank controller are
+run by ``make model``, and their results are entered in this section.
+
+15. Open points
+===============
+
+The following points are not decided yet:
+
+* The reorder-buffer depth is set from 8 to 24 after the first synthesis,
+  to bring the cell count nearest 31,000. The capacity and short_blocks
+  runs must pass at the chosen depth, since the block-0 read backlog of
+  section 13.4 is held partly in the buffer.
+* The minimum frame spacing for short gates at capacity (section 13.4) is
+  not set. The transmit rule alone allows fires about 40 core cycles apart,
+  which gates shorter than 20 samples at D = 1 cannot sustain.
