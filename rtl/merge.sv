@@ -1,0 +1,940 @@
+// ----------------------------------------------------------------------------
+// merge.sv
+// Block pick, reciprocal merge, normaliser and page bookkeeping
+// ----------------------------------------------------------------------------
+
+module merge (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              scan_en,
+    input  logic              capture_start,
+    input  logic [3:0]        lane_clear,
+
+    // Packer block queues, one per lane
+    input  logic [3:0]        blk_valid,
+    output logic [3:0]        blk_ready,
+    input  logic [3:0][1:0]   blk_channel,
+    input  logic [3:0][4:0]   blk_index,
+    input  logic [3:0]        blk_last,
+    input  logic [3:0]        blk_abandon,
+    input  logic [3:0][7:0]   blk_page,
+    input  logic [3:0]        blk_candidate,
+    input  logic [3:0][103:0] blk_samples,
+
+    // Bank controller requests and read return
+    output logic              m0_valid,
+    output logic              m0_write,
+    output logic [2:0]        m0_bank,
+    output logic [8:0]        m0_addr,
+    output logic [63:0]       m0_wdata,
+    output logic [4:0]        m0_tag,
+    output logic              m1_valid,
+    output logic              m1_write,
+    output logic [2:0]        m1_bank,
+    output logic [8:0]        m1_addr,
+    output logic [63:0]       m1_wdata,
+    output logic [4:0]        m1_tag,
+    input  logic              m_ready,
+    input  logic              mr_valid,
+    input  logic [4:0]        mr_tag,
+    input  logic [63:0]       mr_data,
+
+    // Host port
+    output logic              notice_set,
+    output logic [7:0]        notice_page,
+    output logic              notice_merged,
+    input  logic [7:0]        pend_query_page,
+    output logic              pend_query_busy,
+    output logic              abandoned_page
+);
+
+    localparam int SLOTS      = 12;
+    localparam int SLOT_BITS  = 4;
+    localparam int READ_LIMIT = 8;
+    localparam int PAGES      = 136;
+    localparam int CHANNELS   = 16;
+
+    function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+        if (slot == SLOT_BITS'(SLOTS - 1)) begin
+            return '0;
+        end
+        return slot + 1'b1;
+    endfunction
+
+    // First word of the page in bank slot page / 8, 30 words a slot
+    function automatic logic [8:0] page_base(input logic [4:0] bank_slot);
+        return {bank_slot[3:0], 5'd0} - {3'd0, bank_slot, 1'b0};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Lane pick
+    // ------------------------------------------------------------------------
+
+    logic [1:0] last_lane_q;
+    logic [3:0] lane_request;
+    logic [1:0] grant_lane;
+    logic       pick_enable;
+    logic       pick_fire;
+    logic       slot_space;
+    logic [CHANNELS-1:0] clear_pending_q;
+
+    assign lane_request = blk_valid & ~lane_clear;
+
+    // Round robin, starting after the lane taken last
+    always_comb begin
+        grant_lane = last_lane_q;
+        for (int step = 4; step >= 1; step--) begin
+            if (lane_request[2'(int'(last_lane_q) + step)]) begin
+                grant_lane = 2'(int'(last_lane_q) + step);
+            end
+        end
+    end
+
+    assign pick_enable = slot_space & ~|clear_pending_q;
+    assign pick_fire   = pick_enable & |lane_request;
+
+    always_comb begin
+        blk_ready = '0;
+        blk_ready[grant_lane] = pick_fire;
+    end
+
+    logic         pick_valid_q;
+    logic [1:0]   pick_lane_q;
+    logic [1:0]   pick_channel_q;
+    logic [4:0]   pick_index_q;
+    logic         pick_last_q;
+    logic         pick_abandon_q;
+    logic [7:0]   pick_page_q;
+    logic         pick_candidate_q;
+    logic [103:0] pick_samples_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_valid_q     <= 1'b0;
+            last_lane_q      <= '0;
+            pick_lane_q      <= '0;
+            pick_channel_q   <= '0;
+            pick_index_q     <= '0;
+            pick_last_q      <= 1'b0;
+            pick_abandon_q   <= 1'b0;
+            pick_page_q      <= '0;
+            pick_candidate_q <= 1'b0;
+        end else begin
+            pick_valid_q <= pick_fire;
+            if (pick_fire) begin
+                last_lane_q      <= grant_lane;
+                pick_lane_q      <= grant_lane;
+                pick_channel_q   <= blk_channel[grant_lane];
+                pick_index_q     <= blk_index[grant_lane];
+                pick_last_q      <= blk_last[grant_lane];
+                pick_abandon_q   <= blk_abandon[grant_lane];
+                pick_page_q      <= blk_page[grant_lane];
+                pick_candidate_q <= blk_candidate[grant_lane];
+            end
+        end
+    end
+
+    // Wide data registers load on gated clocks instead of through hold muxes
+    logic pick_clock;
+
+    clk_gate pick_gate (
+        .clk      (clk),
+        .enable   (pick_fire),
+        .scan_en  (scan_en),
+        .gated_clk(pick_clock)
+    );
+
+    always_ff @(posedge pick_clock) begin
+        pick_samples_q <= blk_samples[grant_lane];
+    end
+
+    // ------------------------------------------------------------------------
+    // Page state
+    // ------------------------------------------------------------------------
+
+    logic [PAGES-1:0]    page_map_q;
+    logic [CHANNELS-1:0] channel_open_q;
+    logic [CHANNELS-1:0] channel_merged_q;
+    logic [7:0]          channel_page_q [CHANNELS];
+
+    logic [3:0] pick_channel_id;
+    logic       pick_first;
+    logic       pick_map_hit;
+    logic       pick_merged;
+    logic       block_take;
+    logic       marker_take;
+
+    assign pick_channel_id = {pick_lane_q, pick_channel_q};
+    assign pick_first      = pick_index_q == 5'd0;
+    assign pick_map_hit    = (pick_page_q < 8'(PAGES)) & page_map_q[pick_page_q];
+    assign pick_merged     = pick_first ? (pick_candidate_q & pick_map_hit) : channel_merged_q[pick_channel_id];
+    assign block_take      = pick_valid_q & ~pick_abandon_q;
+    assign marker_take     = pick_valid_q & pick_abandon_q;
+
+    // Abandon of an open page, by marker block or by lane clear. A lane clear
+    // is served one channel a cycle while no block is in this stage.
+    logic       serve_valid;
+    logic [3:0] serve_channel;
+    logic       abandon_event;
+    logic [3:0] abandon_channel;
+    logic       abandon_hit;
+    logic [7:0] abandon_page_index;
+
+    always_comb begin
+        serve_channel = '0;
+        for (int c = CHANNELS - 1; c >= 0; c--) begin
+            if (clear_pending_q[c]) begin
+                serve_channel = 4'(c);
+            end
+        end
+    end
+
+    assign serve_valid        = ~pick_valid_q & |clear_pending_q;
+    assign abandon_event      = marker_take | serve_valid;
+    assign abandon_channel    = marker_take ? pick_channel_id : serve_channel;
+    assign abandon_hit        = abandon_event & channel_open_q[abandon_channel];
+    assign abandon_page_index = channel_page_q[abandon_channel];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_pending_q  <= '0;
+            channel_open_q   <= '0;
+            channel_merged_q <= '0;
+            for (int c = 0; c < CHANNELS; c++) begin
+                channel_page_q[c] <= '0;
+            end
+        end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                clear_pending_q[c] <= (clear_pending_q[c] | (lane_clear[c / 4] & channel_open_q[c])) & ~(abandon_event & (abandon_channel == 4'(c)));
+                if (block_take && pick_channel_id == 4'(c)) begin
+                    if (pick_first) begin
+                        channel_page_q[c]   <= pick_page_q;
+                        channel_merged_q[c] <= pick_merged;
+                        channel_open_q[c]   <= ~pick_last_q;
+                    end else if (pick_last_q) begin
+                        channel_open_q[c] <= 1'b0;
+                    end
+                end else if (abandon_hit && abandon_channel == 4'(c)) begin
+                    channel_open_q[c] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Page-valid map
+    logic map_set;
+
+    assign map_set = block_take & pick_last_q & ~pick_merged;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            page_map_q <= '0;
+        end else if (capture_start) begin
+            page_map_q <= '0;
+        end else begin
+            for (int p = 0; p < PAGES; p++) begin
+                if (map_set && pick_page_q == 8'(p)) begin
+                    page_map_q[p] <= 1'b1;
+                end else if (abandon_hit && abandon_page_index == 8'(p)) begin
+                    page_map_q[p] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Notice and status pulses
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            notice_set     <= 1'b0;
+            notice_page    <= '0;
+            notice_merged  <= 1'b0;
+            abandoned_page <= 1'b0;
+        end else begin
+            notice_set     <= block_take & pick_last_q;
+            abandoned_page <= abandon_hit;
+            if (block_take && pick_last_q) begin
+                notice_page   <= pick_page_q;
+                notice_merged <= pick_merged;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Merge slots
+    // ------------------------------------------------------------------------
+
+    // Every taken block holds a slot from its pick until the normaliser takes
+    // it. A last block keeps its slot as a pending-write list entry until its
+    // exponent words enter the buffer.
+    logic [SLOTS-1:0] slot_occupied_q;
+    logic [SLOTS-1:0] slot_passed_q;
+    logic [SLOTS-1:0] slot_ready_q;
+    logic [SLOTS-1:0] slot_pend_q;
+    logic [SLOTS-1:0] slot_word29_q;
+    logic [SLOTS-1:0] slot_last_q;
+    logic [SLOTS-1:0] slot_merged_q;
+    logic [3:0]       slot_channel_q [SLOTS];
+    logic [4:0]       slot_index_q   [SLOTS];
+    logic [7:0]       slot_page_q    [SLOTS];
+    logic [103:0]     slot_samples [SLOTS];
+    logic [SLOTS-1:0] slot_busy;
+
+    logic [SLOT_BITS-1:0] tail_q;
+    logic [SLOT_BITS-1:0] tail_next;
+
+    assign slot_busy  = slot_occupied_q | slot_pend_q;
+    assign tail_next  = next_slot(tail_q);
+    assign slot_space = ~slot_busy[tail_q] & ~slot_busy[tail_next];
+
+    // ------------------------------------------------------------------------
+    // Read sender
+    // ------------------------------------------------------------------------
+
+    // Slots send their reads in pick order: words 28 and 29 then the old
+    // mantissa word for block 0 of a merged page, the old word alone for
+    // other merged blocks, nothing for direct blocks.
+    logic [SLOT_BITS-1:0] send_ptr_q;
+    logic [SLOTS-1:0]     send_select_q;
+    logic [1:0]           send_count_q;
+    logic                 send_live;
+    logic                 send_merged;
+    logic                 send_first;
+    logic [3:0]           send_channel;
+    logic [7:0]           send_page;
+    logic [8:0]           send_base;
+    logic [4:0]           send_index;
+    logic [1:0]           send_total;
+    logic [1:0]           send_remaining;
+    logic [1:0]           send_position;
+    logic                 send_hazard;
+    logic                 exponent_wait;
+    logic [1:0]           offer_count;
+    logic                 send_done;
+
+    logic       n_valid_q;
+    logic [3:0] n_channel_q;
+    logic [7:0] n_page_q;
+    logic       w_valid_q;
+    logic [3:0] w_channel_q;
+    logic [7:0] w_page_q;
+
+    // Slot fields at the send pointer, selected by its one-hot copy
+    always_comb begin
+        send_live    = 1'b0;
+        send_merged  = 1'b0;
+        send_channel = '0;
+        send_page    = '0;
+        send_index   = '0;
+        for (int k = 0; k < SLOTS; k++) begin
+            send_live    = send_live | (send_select_q[k] & slot_occupied_q[k] & ~slot_passed_q[k]);
+            send_merged  = send_merged | (send_select_q[k] & slot_merged_q[k]);
+            send_channel = send_channel | (slot_channel_q[k] & {4{send_select_q[k]}});
+            send_page    = send_page | (slot_page_q[k] & {8{send_select_q[k]}});
+            send_index   = send_index | (slot_index_q[k] & {5{send_select_q[k]}});
+        end
+    end
+
+    assign send_base    = page_base(send_page[7:3]);
+    assign send_first   = send_index == 5'd0;
+
+    always_comb begin
+        if (!send_merged) begin
+            send_total = 2'd0;
+        end else if (send_first) begin
+            send_total = 2'd3;
+        end else begin
+            send_total = 2'd1;
+        end
+    end
+
+    assign send_remaining = send_total - send_count_q;
+    assign send_position  = send_first ? send_count_q : 2'd2;
+
+    // Words 28 and 29 are loaded into the channel's exponent register when
+    // they return, so they are read only after every older block of the
+    // same channel or page has left the normaliser and its final writes have
+    // entered the buffer.
+    always_comb begin
+        send_hazard = 1'b0;
+        for (int k = 0; k < SLOTS; k++) begin
+            if (slot_busy[k] && slot_passed_q[k] && (slot_channel_q[k] == send_channel || slot_page_q[k] == send_page)) begin
+                send_hazard = 1'b1;
+            end
+        end
+        if (n_valid_q && (n_channel_q == send_channel || n_page_q == send_page)) begin
+            send_hazard = 1'b1;
+        end
+        if (w_valid_q && (w_channel_q == send_channel || w_page_q == send_page)) begin
+            send_hazard = 1'b1;
+        end
+    end
+
+    assign exponent_wait = send_merged & send_first & (send_count_q == 2'd0) & send_hazard;
+
+    always_comb begin
+        if (!send_live || exponent_wait) begin
+            offer_count = 2'd0;
+        end else if (send_remaining > 2'd2) begin
+            offer_count = 2'd2;
+        end else begin
+            offer_count = send_remaining;
+        end
+    end
+
+    // Read request at a list position
+    function automatic logic [8:0] read_address(input logic [8:0] base, input logic [4:0] index, input logic [1:0] position);
+        logic [4:0] word;
+        if (position == 2'd0) begin
+            word = 5'd28;
+        end else if (position == 2'd1) begin
+            word = 5'd29;
+        end else begin
+            word = index;
+        end
+        return base + {4'd0, word};
+    endfunction
+
+    logic [8:0] offer0_addr;
+    logic [8:0] offer1_addr;
+    logic [4:0] offer0_tag;
+    logic [4:0] offer1_tag;
+
+    assign offer0_addr = read_address(send_base, send_index, send_position);
+    assign offer1_addr = read_address(send_base, send_index, send_position + 2'd1);
+    assign offer0_tag  = {send_position != 2'd2, send_ptr_q};
+    assign offer1_tag  = {(send_position + 2'd1) != 2'd2, send_ptr_q};
+
+    // ------------------------------------------------------------------------
+    // Request ports
+    // ------------------------------------------------------------------------
+
+    logic                 req_free;
+    logic                 req_pair_q;
+    logic [SLOT_BITS-1:0] req_pair_slot_q;
+    logic                 pair_accepted;
+    logic [3:0]           outstanding_q;
+    logic [1:0]           read_ports;
+    logic [1:0]           read_budget;
+    logic [1:0]           reads_sent;
+
+    logic                 w_pair_q;
+    logic                 w_last_q;
+    logic                 w_merged_q;
+    logic [8:0]           w_base_q;
+    logic [4:0]           w_index_q;
+    logic [SLOT_BITS-1:0] w_slot_q;
+    logic [63:0]          w_mantissa_q;
+    logic                 w_pair_now;
+    logic                 w_write_now;
+    logic                 w_leave;
+    logic                 w_free;
+    logic [111:0]         w_exponents;
+
+    assign req_free      = ~m0_valid | m_ready;
+    assign pair_accepted = m0_valid & m_ready & req_pair_q;
+    assign w_pair_now    = w_valid_q & w_pair_q;
+    assign w_write_now   = w_valid_q & ~w_pair_q;
+
+    always_comb begin
+        if (w_pair_now) begin
+            read_ports = 2'd0;
+        end else if (w_write_now) begin
+            read_ports = 2'd1;
+        end else begin
+            read_ports = 2'd2;
+        end
+
+        if (outstanding_q >= 4'(READ_LIMIT)) begin
+            read_budget = 2'd0;
+        end else if (outstanding_q == 4'(READ_LIMIT - 1)) begin
+            read_budget = 2'd1;
+        end else begin
+            read_budget = 2'd2;
+        end
+
+        reads_sent = offer_count;
+        if (read_ports < reads_sent) begin
+            reads_sent = read_ports;
+        end
+        if (read_budget < reads_sent) begin
+            reads_sent = read_budget;
+        end
+        if (!req_free) begin
+            reads_sent = 2'd0;
+        end
+    end
+
+    assign send_done = send_live & (send_remaining == reads_sent) & ~exponent_wait;
+    assign w_leave   = req_free & w_valid_q & (w_pair_q | ~w_last_q);
+    assign w_free    = ~w_valid_q | w_leave;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m0_valid        <= 1'b0;
+            m0_write        <= 1'b0;
+            m0_bank         <= '0;
+            m0_addr         <= '0;
+            m0_tag          <= '0;
+            m1_valid        <= 1'b0;
+            m1_write        <= 1'b0;
+            m1_bank         <= '0;
+            m1_addr         <= '0;
+            m1_tag          <= '0;
+            req_pair_q      <= 1'b0;
+            req_pair_slot_q <= '0;
+            outstanding_q   <= '0;
+            send_ptr_q      <= '0;
+            send_select_q   <= SLOTS'(1);
+            send_count_q    <= '0;
+        end else begin
+            outstanding_q <= outstanding_q + 4'(reads_sent) - 4'(mr_valid);
+
+            if (send_done) begin
+                send_ptr_q    <= next_slot(send_ptr_q);
+                send_select_q <= {send_select_q[SLOTS-2:0], send_select_q[SLOTS-1]};
+                send_count_q <= '0;
+            end else begin
+                send_count_q <= send_count_q + reads_sent;
+            end
+
+            if (req_free) begin
+                req_pair_q      <= w_pair_now;
+                req_pair_slot_q <= w_slot_q;
+                if (w_pair_now) begin
+                    m0_valid <= 1'b1;
+                    m0_write <= 1'b1;
+                    m0_bank  <= w_page_q[2:0];
+                    m0_addr  <= w_base_q + 9'd28;
+                    m0_tag   <= '0;
+                    m1_valid <= 1'b1;
+                    m1_write <= 1'b1;
+                    m1_bank  <= w_page_q[2:0];
+                    m1_addr  <= w_base_q + 9'd29;
+                    m1_tag   <= '0;
+                end else if (w_write_now) begin
+                    m0_valid <= 1'b1;
+                    m0_write <= 1'b1;
+                    m0_bank  <= w_page_q[2:0];
+                    m0_addr  <= w_base_q + {4'd0, w_index_q};
+                    m0_tag   <= '0;
+                    m1_valid <= reads_sent != 2'd0;
+                    m1_write <= 1'b0;
+                    m1_bank  <= send_page[2:0];
+                    m1_addr  <= offer0_addr;
+                    m1_tag   <= offer0_tag;
+                end else begin
+                    m0_valid <= reads_sent != 2'd0;
+                    m0_write <= 1'b0;
+                    m0_bank  <= send_page[2:0];
+                    m0_addr  <= offer0_addr;
+                    m0_tag   <= offer0_tag;
+                    m1_valid <= reads_sent == 2'd2;
+                    m1_write <= 1'b0;
+                    m1_bank  <= send_page[2:0];
+                    m1_addr  <= offer1_addr;
+                    m1_tag   <= offer1_tag;
+                end
+            end
+        end
+    end
+
+    logic request_clock;
+
+    clk_gate request_gate (
+        .clk      (clk),
+        .enable   (req_free),
+        .scan_en  (scan_en),
+        .gated_clk(request_clock)
+    );
+
+    always_ff @(posedge request_clock) begin
+        if (w_pair_now) begin
+            m0_wdata <= w_exponents[63:0];
+            m1_wdata <= {16'd0, w_exponents[111:64]};
+        end else begin
+            m0_wdata <= w_mantissa_q;
+            m1_wdata <= '0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read return
+    // ------------------------------------------------------------------------
+
+    logic [SLOT_BITS-1:0] return_slot;
+    logic                 return_exponent;
+    logic [3:0]           return_channel;
+    logic [4:0]           return_index;
+    logic                 exponent_load;
+    logic [111:0]         exponent_q [CHANNELS];
+    logic [3:0]           old_exponent;
+    logic [5:0]           old_shift_select;
+
+    assign return_slot     = mr_tag[SLOT_BITS-1:0];
+    assign return_exponent = mr_tag[4];
+    assign return_channel  = slot_channel_q[return_slot];
+    assign return_index    = slot_index_q[return_slot];
+    assign exponent_load   = mr_valid & return_exponent;
+
+    // Merge reads return in request order, so a page's exponent words are in
+    // its register before an old mantissa word needs them.
+    assign old_exponent = exponent_q[return_channel][4*return_index +: 4];
+
+    always_comb begin
+        for (int e = 0; e < 6; e++) begin
+            old_shift_select[e] = old_exponent == 4'(e);
+        end
+    end
+
+    logic                 average_valid_q;
+    logic [SLOT_BITS-1:0] average_slot_q;
+    logic [5:0]           average_shift_q;
+    logic [63:0]          average_old_q;
+    logic [103:0]         averaged;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            average_valid_q <= 1'b0;
+            average_slot_q  <= '0;
+            average_shift_q <= '0;
+        end else begin
+            average_valid_q <= mr_valid & ~return_exponent;
+            average_slot_q  <= return_slot;
+            average_shift_q <= old_shift_select;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        average_old_q <= mr_data;
+    end
+
+    merge_average average_unit (
+        .old_mantissas   (average_old_q),
+        .old_shift_select(average_shift_q),
+        .new_samples     (slot_samples[average_slot_q]),
+        .averaged        (averaged)
+    );
+
+    // ------------------------------------------------------------------------
+    // Normaliser
+    // ------------------------------------------------------------------------
+
+    logic [SLOT_BITS-1:0] head_q;
+    logic [SLOTS-1:0]     head_select_q;
+    logic [103:0]         head_samples;
+    logic [3:0]           head_channel;
+    logic [4:0]           head_index;
+    logic [7:0]           head_page;
+    logic                 head_last;
+    logic                 head_merged;
+    logic                 head_ok;
+    logic                 pop;
+    logic                 n_free;
+    logic                 n_advance;
+    logic [5:0]           head_shift_select;
+
+    logic [103:0]         n_samples_q;
+    logic [5:0]           n_shift_q;
+    logic [4:0]           n_index_q;
+    logic                 n_last_q;
+    logic                 n_merged_q;
+    logic [SLOT_BITS-1:0] n_slot_q;
+    logic [63:0]          n_mantissas;
+    logic [3:0]           n_exponent;
+
+    always_comb begin
+        head_ok      = 1'b0;
+        head_samples = '0;
+        head_channel = '0;
+        head_index   = '0;
+        head_page    = '0;
+        head_last    = 1'b0;
+        head_merged  = 1'b0;
+        for (int k = 0; k < SLOTS; k++) begin
+            head_ok      = head_ok | (head_select_q[k] & slot_occupied_q[k] & slot_passed_q[k] & slot_ready_q[k]);
+            head_samples = head_samples | (slot_samples[k] & {104{head_select_q[k]}});
+            head_channel = head_channel | (slot_channel_q[k] & {4{head_select_q[k]}});
+            head_index   = head_index | (slot_index_q[k] & {5{head_select_q[k]}});
+            head_page    = head_page | (slot_page_q[k] & {8{head_select_q[k]}});
+            head_last    = head_last | (head_select_q[k] & slot_last_q[k]);
+            head_merged  = head_merged | (head_select_q[k] & slot_merged_q[k]);
+        end
+    end
+
+    assign n_advance = n_valid_q & w_free;
+    assign n_free    = ~n_valid_q | n_advance;
+    assign pop       = head_ok & n_free;
+
+    merge_exponent exponent_unit (
+        .samples     (head_samples),
+        .shift_select(head_shift_select)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_q        <= '0;
+            head_select_q <= SLOTS'(1);
+            n_valid_q   <= 1'b0;
+            n_shift_q   <= '0;
+            n_channel_q <= '0;
+            n_index_q   <= '0;
+            n_last_q    <= 1'b0;
+            n_merged_q  <= 1'b0;
+            n_page_q    <= '0;
+            n_slot_q    <= '0;
+        end else begin
+            if (pop) begin
+                head_q        <= next_slot(head_q);
+                head_select_q <= {head_select_q[SLOTS-2:0], head_select_q[SLOTS-1]};
+                n_valid_q     <= 1'b1;
+                n_shift_q     <= head_shift_select;
+                n_channel_q   <= head_channel;
+                n_index_q     <= head_index;
+                n_last_q      <= head_last;
+                n_merged_q    <= head_merged;
+                n_page_q      <= head_page;
+                n_slot_q      <= head_q;
+            end else if (n_advance) begin
+                n_valid_q <= 1'b0;
+            end
+        end
+    end
+
+    logic normalise_clock;
+
+    clk_gate normalise_gate (
+        .clk      (clk),
+        .enable   (pop),
+        .scan_en  (scan_en),
+        .gated_clk(normalise_clock)
+    );
+
+    always_ff @(posedge normalise_clock) begin
+        n_samples_q <= head_samples;
+    end
+
+    merge_round round_unit (
+        .samples     (n_samples_q),
+        .shift_select(n_shift_q),
+        .mantissas   (n_mantissas)
+    );
+
+    always_comb begin
+        n_exponent = '0;
+        for (int e = 0; e < 6; e++) begin
+            if (n_shift_q[e]) begin
+                n_exponent = 4'(e);
+            end
+        end
+    end
+
+    // Write stage: the mantissa word, then words 28 and 29 after a last block
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w_valid_q   <= 1'b0;
+            w_pair_q    <= 1'b0;
+            w_channel_q <= '0;
+            w_page_q    <= '0;
+            w_base_q    <= '0;
+            w_index_q   <= '0;
+            w_last_q    <= 1'b0;
+            w_merged_q  <= 1'b0;
+            w_slot_q    <= '0;
+        end else begin
+            if (n_advance) begin
+                w_valid_q   <= 1'b1;
+                w_pair_q    <= 1'b0;
+                w_channel_q <= n_channel_q;
+                w_page_q    <= n_page_q;
+                w_base_q    <= page_base(n_page_q[7:3]);
+                w_index_q   <= n_index_q;
+                w_last_q    <= n_last_q;
+                w_merged_q  <= n_merged_q;
+                w_slot_q    <= n_slot_q;
+            end else if (w_leave) begin
+                w_valid_q <= 1'b0;
+            end else if (req_free && w_write_now && w_last_q) begin
+                w_pair_q <= 1'b1;
+            end
+        end
+    end
+
+    logic write_clock;
+
+    clk_gate write_gate (
+        .clk      (clk),
+        .enable   (n_advance),
+        .scan_en  (scan_en),
+        .gated_clk(write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+        w_mantissa_q <= n_mantissas;
+    end
+
+    // A direct page owns nibbles 0 to its last block and writes zero above.
+    // A merged page keeps the stored nibbles above its last block.
+    logic [111:0] channel_exponents;
+
+    assign channel_exponents = exponent_q[w_channel_q];
+
+    always_comb begin
+        for (int b = 0; b < 28; b++) begin
+            if (w_merged_q || 5'(b) <= w_index_q) begin
+                w_exponents[4*b +: 4] = channel_exponents[4*b +: 4];
+            end else begin
+                w_exponents[4*b +: 4] = 4'd0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Exponent registers
+    // ------------------------------------------------------------------------
+
+    // A merged page loads the register from words 28 and 29 at block 0, and
+    // each block then replaces its own nibble.
+    // Words 28 and 29 load one cycle after they return, from the registered
+    // read data. The old word of block 0 returns a cycle after word 29 at the
+    // earliest and only uses nibble 0.
+    logic                 load_low_q;
+    logic                 load_high_q;
+    logic [SLOT_BITS-1:0] load_slot_q;
+    logic [3:0]           load_channel;
+    logic [3:0]           load_nibble [28];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_low_q  <= 1'b0;
+            load_high_q <= 1'b0;
+            load_slot_q <= '0;
+        end else begin
+            load_low_q  <= exponent_load & ~slot_word29_q[return_slot];
+            load_high_q <= exponent_load & slot_word29_q[return_slot];
+            load_slot_q <= return_slot;
+        end
+    end
+
+    assign load_channel = slot_channel_q[load_slot_q];
+
+    always_comb begin
+        for (int b = 0; b < 16; b++) begin
+            load_nibble[b] = average_old_q[4*b +: 4];
+        end
+        for (int b = 16; b < 28; b++) begin
+            load_nibble[b] = average_old_q[4*(b-16) +: 4];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                exponent_q[c] <= '0;
+            end
+        end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                for (int b = 0; b < 28; b++) begin
+                    if (n_advance && n_channel_q == 4'(c) && n_index_q == 5'(b)) begin
+                        exponent_q[c][4*b +: 4] <= n_exponent;
+                    end else if (load_channel == 4'(c) && (b < 16 ? load_low_q : load_high_q)) begin
+                        exponent_q[c][4*b +: 4] <= load_nibble[b];
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot update
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_q          <= '0;
+            slot_occupied_q <= '0;
+            slot_passed_q   <= '0;
+            slot_ready_q    <= '0;
+            slot_pend_q     <= '0;
+            slot_word29_q   <= '0;
+            slot_last_q     <= '0;
+            slot_merged_q   <= '0;
+            for (int k = 0; k < SLOTS; k++) begin
+                slot_channel_q[k] <= '0;
+                slot_index_q[k]   <= '0;
+                slot_page_q[k]    <= '0;
+            end
+        end else begin
+            if (block_take) begin
+                tail_q <= tail_next;
+            end
+            for (int k = 0; k < SLOTS; k++) begin
+                if (block_take && tail_q == SLOT_BITS'(k)) begin
+                    slot_occupied_q[k] <= 1'b1;
+                    slot_passed_q[k]   <= 1'b0;
+                    slot_ready_q[k]    <= ~pick_merged;
+                    slot_pend_q[k]     <= pick_last_q;
+                    slot_word29_q[k]   <= 1'b0;
+                    slot_last_q[k]     <= pick_last_q;
+                    slot_merged_q[k]   <= pick_merged;
+                    slot_channel_q[k]  <= pick_channel_id;
+                    slot_index_q[k]    <= pick_index_q;
+                    slot_page_q[k]     <= pick_page_q;
+                end else begin
+                    if (send_done && send_select_q[k]) begin
+                        slot_passed_q[k] <= 1'b1;
+                    end
+                    if (exponent_load && return_slot == SLOT_BITS'(k)) begin
+                        slot_word29_q[k] <= 1'b1;
+                    end
+                    if (average_valid_q && average_slot_q == SLOT_BITS'(k)) begin
+                        slot_ready_q[k] <= 1'b1;
+                    end
+                    if (pop && head_select_q[k]) begin
+                        slot_occupied_q[k] <= 1'b0;
+                    end
+                    if (pair_accepted && req_pair_slot_q == SLOT_BITS'(k)) begin
+                        slot_pend_q[k] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    for (genvar k = 0; k < SLOTS; k++) begin : slot_data
+        logic allocate;
+        logic write;
+        logic slot_clock;
+
+        assign allocate = block_take & (tail_q == SLOT_BITS'(k));
+        assign write    = allocate | (average_valid_q & (average_slot_q == SLOT_BITS'(k)));
+
+        clk_gate slot_gate (
+            .clk      (clk),
+            .enable   (write),
+            .scan_en  (scan_en),
+            .gated_clk(slot_clock)
+        );
+
+        logic [103:0] samples_q;
+
+        always_ff @(posedge slot_clock) begin
+            samples_q <= allocate ? pick_samples_q : averaged;
+        end
+
+        assign slot_samples[k] = samples_q;
+    end
+
+    // ------------------------------------------------------------------------
+    // Pending-write query
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        pend_query_busy = 1'b0;
+        for (int k = 0; k < SLOTS; k++) begin
+            if (slot_pend_q[k] && slot_page_q[k] == pend_query_page) begin
+                pend_query_busy = 1'b1;
+            end
+        end
+    end
+
+endmodule

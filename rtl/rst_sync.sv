@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------------
+// rst_sync.sv
+// Reset synchronizer with test-mode bypass
+// ----------------------------------------------------------------------------
+
+module rst_sync (
+    input  logic clk,
+    input  logic rst_n_in,
+    input  logic test_mode,
+    output logic rst_n_out
+);
+
+    logic sync_stage1;
+    logic sync_stage2;
+
+    // Asserted at once, released on the second edge
+    always_ff @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            sync_stage1 <= 1'b0;
+            sync_stage2 <= 1'b0;
+        end else begin
+            sync_stage1 <= 1'b1;
+            sync_stage2 <= sync_stage1;
+        end
+    end
+
+    // The reset port drives the domain directly in scan modes
+    assign rst_n_out = test_mode ? rst_n_in : sync_stage2;
+
+endmodule

@@ -1,0 +1,41 @@
+// ----------------------------------------------------------------------------
+// sram_512x64.sv
+// Single-port 512 x 64 SRAM macro wrapper
+// ----------------------------------------------------------------------------
+
+module sram_512x64 (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [8:0]  addr,
+    input  logic [63:0] wdata,
+    output logic [63:0] rdata
+);
+
+    logic read;
+
+    assign read = ~write;
+
+    // A_DLY is tied high as the kit recommends. The BIST port is idle and every
+    // write covers the whole word.
+    RM_IHPSG13_1P_512x64_c2_bm_bist macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+endmodule

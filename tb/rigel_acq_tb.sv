@@ -1,0 +1,2229 @@
+// =============================================================================
+// rigel_acq_tb.sv
+// Self-checking top-level testbench of rigel_acq
+// =============================================================================
+//
+// Review cases covered by each run (labels of the design review record)
+//
+//   workload       S1, power activity
+//   capacity       1, R4
+//   latency        6, R4
+//   decim2         3
+//   decim4         3
+//   gates          3
+//   hazards        2, 6, R5, S2
+//   reset_lane     4, R1, R2, R6
+//   reset_core     4, R1
+//   reset_all      R1, R2
+//   reset_random   R1, R2
+//   short_blocks   R3, R4, S1
+//
+// Figures
+//
+//   samples_per_cycle      Lane samples presented at the four lanes' pins
+//                          from the first frame of the measured capture to
+//                          the last in-gate sample of its last fire, divided
+//                          by the core_clk rising edges in that window, less
+//                          lost_samples. A dropped pair would shift the
+//                          channel order, the filter history and the
+//                          baseline, so the count stands only together with
+//                          exact pages and a lost_blocks status of zero.
+//   lost_samples           In-gate samples of every page pass that reached
+//                          the pins but got no notice by the end of the run,
+//                          plus 8 x lost_blocks of the final status word.
+//   notice_latency_cycles  Core_clk edges from the lane edge that carries a
+//                          page's last in-gate sample to the edge at which
+//                          host_out_valid is high with its notice, less the
+//                          4 cycles of pointer synchronization and FIFO read
+//                          register that the specification gives as the
+//                          fixed part of the lane-to-front-end path. The
+//                          front end's own stages stay in the figure, so it
+//                          is an upper bound of the latency from the packer
+//                          input. Printed by the latency run only.
+
+`timescale 1ns/1ps
+
+module rigel_acq_tb;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam int PAGES          = 136;
+  localparam int PAGE_WORDS     = 30;
+  localparam int LANE_TO_PACKER = 4;
+  localparam int SETTLE_CYCLES  = 300;
+  localparam int NOTICE_CYCLES  = 4;
+
+  // ===========================================================================
+  // Records
+  // ===========================================================================
+
+  class PageVersion;
+    int              page;
+    longint unsigned word  [PAGE_WORDS];
+    bit              known [PAGE_WORDS];
+    bit              free  [PAGE_WORDS];
+    bit              done;
+    bit              noticed;
+    realtime         start_time;
+    realtime         done_time;
+    realtime         notice_time;
+
+    function new();
+      for (int w = 0; w < PAGE_WORDS; w++) begin
+        word[w]  = 0;
+        known[w] = 0;
+        free[w]  = 0;
+      end
+      done        = 0;
+      noticed     = 0;
+      start_time  = 0;
+      done_time   = 0;
+      notice_time = 0;
+    endfunction
+
+    function void make_undefined();
+      for (int w = 0; w < PAGE_WORDS; w++)
+        free[w] = 1;
+    endfunction
+
+    function bit fits(int w, longint unsigned value);
+      return free[w] || (known[w] && word[w] == value);
+    endfunction
+  endclass
+
+  class Completion;
+    int         page;
+    bit         merged;
+    int         length;
+    realtime    done_time;
+    longint     pin_cycle;
+    PageVersion version;
+  endclass
+
+  typedef PageVersion version_queue[$];
+
+  class PageRead;
+    int      page;
+    realtime request_time;
+  endclass
+
+  // ===========================================================================
+  // Ports and design
+  // ===========================================================================
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        lane_clk   [4];
+  logic        lane_rst_n [4];
+  logic [11:0] lane_data  [4];
+  logic        lane_frame [4];
+  logic        host_in_valid;
+  wire         host_in_ready;
+  logic [31:0] host_in_data;
+  wire         host_out_valid;
+  logic        host_out_ready;
+  wire  [63:0] host_out_data;
+  wire  [1:0]  host_out_kind;
+  wire         host_out_last;
+  logic        tx_valid;
+  logic [3:0]  tx_index;
+  wire  [11:0] scan_out;
+
+  rigel_acq dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .lane0_clk      (lane_clk[0]),
+    .lane0_rst_n    (lane_rst_n[0]),
+    .lane0_data     (lane_data[0]),
+    .lane0_frame    (lane_frame[0]),
+    .lane1_clk      (lane_clk[1]),
+    .lane1_rst_n    (lane_rst_n[1]),
+    .lane1_data     (lane_data[1]),
+    .lane1_frame    (lane_frame[1]),
+    .lane2_clk      (lane_clk[2]),
+    .lane2_rst_n    (lane_rst_n[2]),
+    .lane2_data     (lane_data[2]),
+    .lane2_frame    (lane_frame[2]),
+    .lane3_clk      (lane_clk[3]),
+    .lane3_rst_n    (lane_rst_n[3]),
+    .lane3_data     (lane_data[3]),
+    .lane3_frame    (lane_frame[3]),
+    .host_in_valid  (host_in_valid),
+    .host_in_ready  (host_in_ready),
+    .host_in_data   (host_in_data),
+    .host_out_valid (host_out_valid),
+    .host_out_ready (host_out_ready),
+    .host_out_data  (host_out_data),
+    .host_out_kind  (host_out_kind),
+    .host_out_last  (host_out_last),
+    .tx_valid       (tx_valid),
+    .tx_index       (tx_index),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (12'd0),
+    .scan_out       (scan_out)
+  );
+
+  // ===========================================================================
+  // Run settings
+  // ===========================================================================
+
+  string   test_name    = "workload";
+  real     core_period  = 8.695;
+  real     lane_period [4];
+  real     lane_phase  [4];
+  real     lane_duty   [4];
+  real     run_limit_us = 400.0;
+  bit      in_spec      = 1;
+  longint  cycle        = 0;
+
+  // ===========================================================================
+  // Random source
+  // ===========================================================================
+
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * real'(random_word() % 100000) / 100000.0;
+  endfunction
+
+  // ===========================================================================
+  // Error reporting
+  // ===========================================================================
+
+  int    errors       = 0;
+  string first_error  = "";
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1)
+      first_error = text;
+    if (errors <= 60)
+      $display("ERROR at %0.3f us: %s", $realtime / 1000.0, text);
+  endfunction
+
+  // ===========================================================================
+  // Reference model state
+  // ===========================================================================
+
+  // Configuration
+  int shadow_start [16];
+  int shadow_length[16];
+  int shadow_decim_code  = 0;
+  int shadow_window_code = 3;
+  int work_start [16];
+  int work_length[16];
+  int work_decim_code  = 0;
+  int work_window_code = 3;
+
+  // Transmit port and merge
+  bit tx_flag    = 0;
+  int tx_latest  = 0;
+  bit page_valid [PAGES];
+
+  // Status counters
+  int count_dropped   = 0;
+  int count_baseline  = 0;
+  int count_abandoned = 0;
+  int count_lost      = 0;
+  int count_bad       = 0;
+
+  // Front end, per receiver
+  int      history_x [16][7];
+  int      history_y [16][13];
+  int      window_sum  [16];
+  int      window_count[16];
+  int      last_sum    [16];
+  bit      have        [16];
+
+  // Gate and page in progress, per receiver
+  bit         gate_armed  [16];
+  bit         gate_open   [16];
+  int         gate_first  [16];
+  int         gate_length [16];
+  int         gate_step   [16];
+  int         gate_count  [16];
+  int         gate_base   [16];
+  int         gate_page   [16];
+  bit         gate_candidate[16];
+  bit         gate_merged [16];
+  int         gate_blocks [16];
+  int         gate_block  [16];
+  int         block_fill  [16];
+  int         block_data  [16][8];
+  int         exponent    [16][28];
+  realtime    gate_frame_time[16];
+  PageVersion gate_version[16];
+
+  // Page memory as the model knows it
+  longint unsigned memory_word [PAGES][PAGE_WORDS];
+  bit              memory_known[PAGES][PAGE_WORDS];
+  // The versions of all pages share one list, because an array of 136
+  // queues of class handles loses entries in Verilator 5.046.
+  PageVersion      version_list[$];
+
+  // Expected notices and outstanding host traffic
+  Completion       completions[$];
+  PageRead         reads_accepted[$];
+  longint unsigned status_expected[$];
+  int              unnoticed_samples = 0;
+  int              saturated_samples = 0;
+
+  bit model_on   = 0;
+  bit monitor_on = 0;
+
+  // Signal generator
+  int  dc_level   [16];
+  int  noise_level[16];
+  int  echo_count [16];
+  real echo_center[16][6];
+  real echo_amp   [16][6];
+  real echo_width [16][6];
+  real echo_freq  [16][6];
+  real echo_phase [16][6];
+  bit  echo_strong[16];
+  bit  lane_quiet [4];
+  int  quiet_groups[4];
+  bit  lane_garbage = 0;
+  bit  stray_frames = 0;
+
+  // Lane drivers
+  bit     fire_request [4];
+  bit     frame_announced  = 0;
+  int     lane_group   [4];
+  int     lane_rising  [4];
+  longint lane_frames  [4];
+  longint samples_counted  = 0;
+  bit     counting         = 0;
+
+  // Host port
+  int unsigned packet_queue[$];
+  bit          presenting     = 0;
+  int          host_gap       = 0;
+  int          host_gap_max   = 2;
+  int          ready_mode     = 0;
+  int          ready_percent  = 100;
+  bit          read_on_notice = 0;
+  bit          read_at_once   = 0;
+  bit          background_reads = 0;
+  int          background_pages[$];
+  int          reads_at_once  = 0;
+  int          reads_checked  = 0;
+  int          reads_meeting  = 0;
+  int          words_older    = 0;
+  int          words_newer    = 0;
+  int          notices_seen   = 0;
+  int          core_up_edges  = 0;
+  int          first_ready_edge = 0;
+  bit          core_reset_at_drive = 0;
+  bit          tx_request     = 0;
+  int          tx_hold        = 1;
+  int          tx_left        = 0;
+  int          tx_request_index = 0;
+  bit          tx_garbage     = 0;
+  int          latency_max    = -1;
+  bit          measure_latency = 0;
+  bit          order_check    = 0;
+  bit          status_first   = 0;
+  int          order_prefix   = 0;
+  longint unsigned last_status = 0;
+  int          status_spare   = 0;
+  int          drained[$];
+  bit          status_seen    = 0;
+
+  bit              output_stalled = 0;
+  longint unsigned held_data      = 0;
+  logic [1:0]      held_kind      = 0;
+  logic            held_last      = 0;
+  int              page_word      = 0;
+  bit              page_orphan    = 0;
+  PageRead         page_request;
+  longint unsigned page_buffer[PAGE_WORDS];
+
+
+  // ===========================================================================
+  // Arithmetic of the specification
+  // ===========================================================================
+
+  function automatic int page_index(int row, int column);
+    int swap;
+    if (row > column) begin
+      swap   = row;
+      row    = column;
+      column = swap;
+    end
+    return 16 * row - row * (row - 1) / 2 + (column - row);
+  endfunction
+
+  function automatic int half_band(int newest, int delay2, int delay3, int delay4, int delay6);
+    int accumulator;
+    accumulator = -newest + 9 * delay2 + 16 * delay3 + 9 * delay4 - delay6;
+    return (accumulator + 16) >>> 5;
+  endfunction
+
+  function automatic int saturate(int value, int bits);
+    int high;
+    int low;
+    high = (1 << (bits - 1)) - 1;
+    low  = -(1 << (bits - 1));
+    if (value > high)
+      return high;
+    if (value < low)
+      return low;
+    return value;
+  endfunction
+
+  function automatic int block_exponent(int samples[8]);
+    int shifted;
+    bit fits;
+    for (int e = 0; e < 5; e++) begin
+      fits = 1;
+      for (int k = 0; k < 8; k++) begin
+        shifted = samples[k] >>> e;
+        if (shifted < -128 || shifted > 127)
+          fits = 0;
+      end
+      if (fits)
+        return e;
+    end
+    return 5;
+  endfunction
+
+  function automatic longint unsigned pack_block(int samples[8], int e);
+    longint unsigned word;
+    int rounding;
+    int mantissa;
+    word     = 0;
+    rounding = (e > 0) ? (1 << (e - 1)) : 0;
+    for (int k = 0; k < 8; k++) begin
+      mantissa = saturate((samples[k] + rounding) >>> e, 8);
+      word |= longint'(mantissa & 255) << (8 * k);
+    end
+    return word;
+  endfunction
+
+  function automatic int mantissa_of(longint unsigned word, int k);
+    int byte_value;
+    byte_value = int'((word >> (8 * k)) & 64'hff);
+    return (byte_value > 127) ? byte_value - 256 : byte_value;
+  endfunction
+
+  function automatic longint unsigned status_word();
+    return {8'(count_bad), 8'(count_lost), 16'(count_abandoned), 16'(count_baseline), 16'(count_dropped)};
+  endfunction
+
+  function automatic void count_up(ref int counter, input int limit);
+    if (counter < limit)
+      counter++;
+  endfunction
+
+  function automatic int decimation(int code);
+    return 1 << code;
+  endfunction
+
+  function automatic int window_bits(int code);
+    return 3 + code;
+  endfunction
+
+  // ===========================================================================
+  // Model: configuration, resets and capture start
+  // ===========================================================================
+
+  function automatic void add_version(int page, PageVersion version);
+    version.page = page;
+    version_list.push_back(version);
+  endfunction
+
+  function automatic version_queue history_of(int page);
+    version_queue history;
+    foreach (version_list[k])
+      if (version_list[k].page == page)
+        history.push_back(version_list[k]);
+    return history;
+  endfunction
+
+  function automatic void clear_front_end(int receiver);
+    for (int d = 0; d < 7; d++)
+      history_x[receiver][d] = 0;
+    for (int d = 0; d < 13; d++)
+      history_y[receiver][d] = 0;
+    window_sum[receiver]   = 0;
+    window_count[receiver] = 0;
+    last_sum[receiver]     = 0;
+    have[receiver]         = 0;
+    gate_armed[receiver]   = 0;
+    gate_open[receiver]    = 0;
+  endfunction
+
+  function automatic void abandon(int receiver);
+    int page;
+    if (gate_armed[receiver] && gate_open[receiver]) begin
+      page = gate_page[receiver];
+      page_valid[page] = 0;
+      count_up(count_abandoned, 65535);
+      gate_version[receiver].make_undefined();
+      gate_version[receiver].done      = 1;
+      gate_version[receiver].done_time = $realtime;
+      for (int w = 0; w < PAGE_WORDS; w++)
+        memory_known[page][w] = 0;
+    end
+    gate_armed[receiver] = 0;
+    gate_open[receiver]  = 0;
+  endfunction
+
+  // A page written or read in the cycle of a core reset may be corrupted, so
+  // every page with traffic near the reset loses its known content.
+  function automatic void spoil_page(int page);
+    PageVersion version;
+    version = new();
+    version.make_undefined();
+    version.done       = 1;
+    version.start_time = $realtime;
+    version.done_time  = $realtime;
+    add_version(page, version);
+    for (int w = 0; w < PAGE_WORDS; w++)
+      memory_known[page][w] = 0;
+  endfunction
+
+  function automatic void model_reset_configuration();
+    for (int i = 0; i < 16; i++) begin
+      shadow_start[i]  = 0;
+      shadow_length[i] = 224;
+      work_start[i]    = 0;
+      work_length[i]   = 224;
+    end
+    shadow_decim_code  = 0;
+    shadow_window_code = 3;
+    work_decim_code    = 0;
+    work_window_code   = 3;
+  endfunction
+
+  function automatic void model_core_reset();
+    version_queue history;
+    model_reset_configuration();
+    for (int p = 0; p < PAGES; p++)
+      page_valid[p] = 0;
+    tx_flag         = 0;
+    count_dropped   = 0;
+    count_baseline  = 0;
+    count_abandoned = 0;
+    count_lost      = 0;
+    count_bad       = 0;
+    for (int j = 0; j < 16; j++) begin
+      if (gate_armed[j] && gate_open[j])
+        spoil_page(gate_page[j]);
+      clear_front_end(j);
+    end
+    foreach (completions[c])
+      if (completions[c].done_time > $realtime - SETTLE_CYCLES * core_period)
+        spoil_page(completions[c].page);
+    completions.delete();
+    foreach (reads_accepted[r])
+      spoil_page(reads_accepted[r].page);
+    for (int p = 0; p < PAGES; p++) begin
+      history = history_of(p);
+      if (history.size() > 0)
+        if (history[history.size() - 1].done_time > $realtime - SETTLE_CYCLES * core_period)
+          spoil_page(p);
+    end
+    if (page_word != 0 && !page_orphan)
+      spoil_page(page_request.page);
+    page_word      = 0;
+    output_stalled = 0;
+    reads_accepted.delete();
+    status_expected.delete();
+  endfunction
+
+  function automatic void model_lane_reset(int lane);
+    for (int c = 0; c < 4; c++) begin
+      abandon(4 * lane + c);
+      clear_front_end(4 * lane + c);
+    end
+  endfunction
+
+  function automatic void model_capture_start();
+    bit window_changed;
+    window_changed = (shadow_window_code != work_window_code);
+    for (int i = 0; i < 16; i++) begin
+      work_start[i]  = shadow_start[i];
+      work_length[i] = shadow_length[i];
+    end
+    work_decim_code  = shadow_decim_code;
+    work_window_code = shadow_window_code;
+    for (int p = 0; p < PAGES; p++)
+      page_valid[p] = 0;
+    if (completions.size() > 0)
+      $display("NOTE capture start with %0d notices outstanding", completions.size());
+    completions.delete();
+    tx_flag         = 0;
+    count_dropped   = 0;
+    count_baseline  = 0;
+    count_abandoned = 0;
+    count_lost      = 0;
+    count_bad       = 0;
+    for (int j = 0; j < 16; j++) begin
+      abandon(j);
+      if (window_changed) begin
+        window_sum[j]   = 0;
+        window_count[j] = 0;
+        have[j]         = 0;
+      end
+    end
+    if (window_changed)
+      for (int l = 0; l < 4; l++)
+        quiet_groups[l] = 0;
+  endfunction
+
+  // ===========================================================================
+  // Model: front end, packer and merge at the lane pins
+  // ===========================================================================
+
+  function automatic void model_frame(int lane);
+    int  receiver;
+    int  transmitter;
+    int  row;
+    int  step;
+    int  base [4];
+    bit  missing;
+    int  bits;
+    bits    = window_bits(work_window_code);
+    missing = 0;
+    for (int c = 0; c < 4; c++) begin
+      receiver = 4 * lane + c;
+      abandon(receiver);
+      if (have[receiver])
+        base[c] = (last_sum[receiver] + (1 << (bits - 1))) >>> bits;
+      else begin
+        base[c] = 0;
+        missing = 1;
+      end
+      window_sum[receiver]   = 0;
+      window_count[receiver] = 0;
+    end
+    if (!tx_flag) begin
+      count_up(count_dropped, 65535);
+      return;
+    end
+    if (missing)
+      count_up(count_baseline, 65535);
+    transmitter = tx_latest;
+    step        = decimation(work_decim_code);
+    for (int c = 0; c < 4; c++) begin
+      receiver = 4 * lane + c;
+      row      = (transmitter < receiver) ? transmitter : receiver;
+      gate_armed[receiver]      = 1;
+      gate_open[receiver]       = 0;
+      gate_first[receiver]      = work_start[row] & ~(step - 1);
+      gate_length[receiver]     = work_length[row];
+      gate_step[receiver]       = step;
+      gate_count[receiver]      = 0;
+      gate_base[receiver]       = base[c];
+      gate_page[receiver]       = page_index(transmitter, receiver);
+      gate_candidate[receiver]  = receiver < transmitter;
+      gate_blocks[receiver]     = (work_length[row] + 7) / 8;
+      gate_block[receiver]      = 0;
+      block_fill[receiver]      = 0;
+      gate_frame_time[receiver] = $realtime;
+    end
+  endfunction
+
+  function automatic void model_block(int receiver, bit last);
+    int              page;
+    int              b;
+    int              e;
+    int              old_exponent;
+    int              samples [8];
+    longint unsigned word;
+    longint unsigned low;
+    longint unsigned high;
+    PageVersion      version;
+    Completion       completion;
+    page = gate_page[receiver];
+    b    = gate_block[receiver];
+
+    // Page decision at block 0
+    if (b == 0) begin
+      gate_merged[receiver] = gate_candidate[receiver] && page_valid[page];
+      version = new();
+      version.start_time = gate_frame_time[receiver];
+      for (int w = gate_blocks[receiver]; w < 28; w++)
+        version.free[w] = 1;
+      if (gate_merged[receiver]) begin
+        if (!memory_known[page][28] || !memory_known[page][29])
+          fail($sformatf("bench: merge into page %0d from unknown exponent words", page));
+        for (int k = 0; k < 28; k++)
+          exponent[receiver][k] = (k < 16) ? int'((memory_word[page][28] >> (4 * k)) & 15)
+                                           : int'((memory_word[page][29] >> (4 * (k - 16))) & 15);
+      end else
+        for (int k = 0; k < 28; k++)
+          exponent[receiver][k] = 0;
+      add_version(page, version);
+      gate_version[receiver] = version;
+      gate_open[receiver]    = 1;
+    end
+    version = gate_version[receiver];
+
+    // Average with the stored pass
+    for (int k = 0; k < 8; k++)
+      samples[k] = block_data[receiver][k];
+    if (gate_merged[receiver]) begin
+      if (!memory_known[page][b])
+        fail($sformatf("bench: merge into page %0d from unknown block %0d", page, b));
+      old_exponent = exponent[receiver][b];
+      for (int k = 0; k < 8; k++)
+        samples[k] = ((mantissa_of(memory_word[page][b], k) <<< old_exponent) + samples[k] + 1) >>> 1;
+    end
+
+    // Normalise and store
+    e    = block_exponent(samples);
+    word = pack_block(samples, e);
+    exponent[receiver][b] = e;
+    version.word[b]  = word;
+    version.known[b] = 1;
+    memory_word[page][b]  = word;
+    memory_known[page][b] = 1;
+
+    // Exponent words and notice after the last block
+    if (last) begin
+      low  = 0;
+      high = 0;
+      for (int k = 0; k < 16; k++)
+        low |= longint'(exponent[receiver][k]) << (4 * k);
+      for (int k = 16; k < 28; k++)
+        high |= longint'(exponent[receiver][k]) << (4 * (k - 16));
+      version.word[28]  = low;
+      version.word[29]  = high;
+      version.known[28] = 1;
+      version.known[29] = 1;
+      version.done      = 1;
+      version.done_time = $realtime;
+      memory_word[page][28]  = low;
+      memory_word[page][29]  = high;
+      memory_known[page][28] = 1;
+      memory_known[page][29] = 1;
+      if (!gate_merged[receiver])
+        page_valid[page] = 1;
+      completion = new();
+      completion.page      = page;
+      completion.merged    = gate_merged[receiver];
+      completion.length    = gate_length[receiver];
+      completion.done_time = $realtime;
+      completion.pin_cycle = cycle;
+      completion.version   = version;
+      completions.push_back(completion);
+      gate_open[receiver]  = 0;
+      gate_armed[receiver] = 0;
+    end
+  endfunction
+
+  function automatic void model_sample(int lane, int channel, int value, bit frame, int raw_index);
+    int receiver;
+    int first_stage;
+    int filtered;
+    int bits;
+    receiver = 4 * lane + channel;
+    if (channel == 0 && frame)
+      model_frame(lane);
+
+    // Filter history
+    for (int d = 6; d > 0; d--)
+      history_x[receiver][d] = history_x[receiver][d - 1];
+    history_x[receiver][0] = value;
+    first_stage = half_band(history_x[receiver][0], history_x[receiver][2], history_x[receiver][3],
+                            history_x[receiver][4], history_x[receiver][6]);
+    for (int d = 12; d > 0; d--)
+      history_y[receiver][d] = history_y[receiver][d - 1];
+    history_y[receiver][0] = first_stage;
+
+    // Baseline window
+    bits = window_bits(work_window_code);
+    window_sum[receiver]   += value;
+    window_count[receiver] += 1;
+    if (window_count[receiver] >= (1 << bits)) begin
+      last_sum[receiver]     = window_sum[receiver];
+      have[receiver]         = 1;
+      window_sum[receiver]   = 0;
+      window_count[receiver] = 0;
+    end
+
+    // Gate output
+    if (gate_armed[receiver] &&
+        raw_index == gate_first[receiver] + gate_count[receiver] * gate_step[receiver]) begin
+      case (gate_step[receiver])
+        1:       filtered = value;
+        2:       filtered = first_stage;
+        default: filtered = half_band(history_y[receiver][0], history_y[receiver][4], history_y[receiver][6],
+                                      history_y[receiver][8], history_y[receiver][12]);
+      endcase
+      block_data[receiver][block_fill[receiver]] = saturate(filtered - gate_base[receiver], 13);
+      if (filtered - gate_base[receiver] != block_data[receiver][block_fill[receiver]])
+        saturated_samples++;
+      block_fill[receiver]++;
+      gate_count[receiver]++;
+      if (block_fill[receiver] == 8 || gate_count[receiver] == gate_length[receiver]) begin
+        for (int k = block_fill[receiver]; k < 8; k++)
+          block_data[receiver][k] = 0;
+        model_block(receiver, gate_count[receiver] == gate_length[receiver]);
+        block_fill[receiver] = 0;
+        gate_block[receiver]++;
+      end
+    end
+  endfunction
+
+  function automatic bit any_gate_armed();
+    for (int j = 0; j < 16; j++)
+      if (gate_armed[j])
+        return 1;
+    return 0;
+  endfunction
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+
+  task automatic core_clock();
+    real next_edge;
+    next_edge = 0.0;
+    core_clk  = 0;
+    forever begin
+      next_edge += core_period / 2.0;
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  // ===========================================================================
+  // Signal generator
+  // ===========================================================================
+
+  function automatic void new_echoes(int receiver);
+    int count;
+    count = random_range(2, 5);
+    echo_center[receiver][0] = random_real(0.5, 2.5);
+    echo_amp[receiver][0]    = random_real(900.0, 1800.0) * ((random_word() & 1) ? 1.0 : -1.0);
+    echo_width[receiver][0]  = random_real(1.2, 2.4);
+    echo_freq[receiver][0]   = 0.2;
+    echo_phase[receiver][0]  = 0.0;
+    for (int e = 1; e < count; e++) begin
+      echo_center[receiver][e] = random_real(6.0, 210.0);
+      echo_amp[receiver][e]    = random_real(40.0, 1500.0);
+      echo_width[receiver][e]  = random_real(1.5, 7.0);
+      echo_freq[receiver][e]   = random_real(0.12, 0.3);
+      echo_phase[receiver][e]  = random_real(0.0, 6.28);
+    end
+    if (echo_strong[receiver]) begin
+      echo_center[receiver][count - 1] = random_real(30.0, 44.0);
+      echo_amp[receiver][count - 1]    = 12000.0;
+      echo_width[receiver][count - 1]  = 14.0;
+      echo_freq[receiver][count - 1]   = 0.045;
+    end
+    echo_count[receiver] = count;
+  endfunction
+
+  function automatic int generate_sample(int receiver, int raw_index);
+    real value;
+    real offset;
+    int  result;
+    value = dc_level[receiver];
+    if (!lane_quiet[receiver / 4]) begin
+      value += real'(random_range(-noise_level[receiver], noise_level[receiver]))
+             + real'(random_range(-noise_level[receiver], noise_level[receiver]));
+      for (int e = 0; e < echo_count[receiver]; e++) begin
+        offset = (real'(raw_index) - echo_center[receiver][e]) / echo_width[receiver][e];
+        if (offset > -4.0 && offset < 4.0)
+          value += echo_amp[receiver][e] * $exp(-offset * offset)
+                 * $cos(6.2831853 * echo_freq[receiver][e] * real'(raw_index) + echo_phase[receiver][e]);
+      end
+    end
+    result = $rtoi(value + ((value >= 0.0) ? 0.5 : -0.5));
+    return saturate(result, 12);
+  endfunction
+
+  // ===========================================================================
+  // Lane drivers
+  // ===========================================================================
+
+  task automatic lane_drive(int lane);
+    real     next_edge;
+    real     high_time;
+    real     low_time;
+    real     present_time;
+    int      edge_count;
+    int      channel;
+    int      value;
+    bit      frame;
+    bit      rising;
+    next_edge  = lane_phase[lane];
+    edge_count = 0;
+    forever begin
+      high_time    = lane_period[lane] * lane_duty[lane];
+      low_time     = lane_period[lane] - high_time;
+      rising       = (edge_count % 2) == 0;
+      channel      = edge_count % 4;
+      present_time = next_edge - (rising ? low_time : high_time) / 2.0;
+      if (present_time > $realtime)
+        #(present_time - $realtime);
+
+      // Data for the coming edge
+      frame = 0;
+      if (lane_garbage) begin
+        value = random_range(-2048, 2047);
+        frame = (random_word() % 13) == 0;
+      end else begin
+        if (channel == 0) begin
+          if (fire_request[lane] && lane_rising[lane] >= 3) begin
+            frame              = 1;
+            fire_request[lane] = 0;
+            lane_group[lane]   = 0;
+            for (int c = 0; c < 4; c++)
+              new_echoes(4 * lane + c);
+            if (frame_announced)
+              lane_quiet[lane] = 0;
+          end else if (lane_group[lane] < 1000000)
+            lane_group[lane]++;
+        end else if (stray_frames && !rising)
+          frame = (random_word() % 29) == 0;
+        value = generate_sample(4 * lane + channel, lane_group[lane]);
+      end
+      lane_data[lane]  = 12'(value);
+      lane_frame[lane] = frame;
+
+      // Edge, and the sample as the design takes it
+      #(next_edge - $realtime);
+      lane_clk[lane] = rising;
+      if (!lane_rst_n[lane] || !core_rst_n)
+        lane_rising[lane] = 0;
+      else if (rising && lane_rising[lane] < 1000)
+        lane_rising[lane]++;
+      if (frame && channel == 0)
+        lane_frames[lane]++;
+      if (model_on && !lane_garbage && lane_rising[lane] >= 3) begin
+        model_sample(lane, channel, value, frame, lane_group[lane]);
+        if (channel == 0 && lane_quiet[lane])
+          quiet_groups[lane]++;
+      end
+      if (counting)
+        samples_counted++;
+      next_edge += rising ? high_time : low_time;
+      edge_count++;
+    end
+  endtask
+
+  // ===========================================================================
+  // Host port: driver and output monitor
+  // ===========================================================================
+
+  function automatic bit is_page_read(int unsigned word);
+    return word[31:28] == 4'h3 && word[7:0] <= 8'd135;
+  endfunction
+
+  function automatic int reads_outstanding();
+    int count;
+    count = reads_accepted.size();
+    if (page_word != 0 && !page_orphan)
+      count++;
+    foreach (packet_queue[k])
+      if (is_page_read(packet_queue[k]))
+        count++;
+    if (presenting && is_page_read(host_in_data))
+      count++;
+    return count;
+  endfunction
+
+  function automatic void send(int unsigned word);
+    packet_queue.push_back(word);
+  endfunction
+
+  function automatic int unsigned gate_packet(int transmitter, int start, int length);
+    return {4'h1, 4'(transmitter), 16'(start), 8'(length)};
+  endfunction
+
+  function automatic int unsigned mode_packet(int decim_code, int window_code);
+    return {4'h2, 22'd0, 2'(window_code), 2'd0, 2'(decim_code)};
+  endfunction
+
+  function automatic int unsigned read_packet(int page);
+    return {4'h3, 20'd0, 8'(page)};
+  endfunction
+
+  function automatic void packet_accepted(int unsigned word);
+    PageRead read;
+    int      length;
+    case (word[31:28])
+      4'h1: begin
+        length = int'(word[7:0]);
+        if (length == 0 || length > 224)
+          count_up(count_bad, 255);
+        else begin
+          shadow_start[word[27:24]]  = int'(word[23:8]);
+          shadow_length[word[27:24]] = length;
+        end
+      end
+      4'h2: begin
+        if (word[1:0] == 2'd3)
+          count_up(count_bad, 255);
+        else begin
+          shadow_decim_code  = int'(word[1:0]);
+          shadow_window_code = int'(word[5:4]);
+        end
+      end
+      4'h3: begin
+        if (word[7:0] > 135)
+          count_up(count_bad, 255);
+        else begin
+          read = new();
+          read.page         = int'(word[7:0]);
+          read.request_time = $realtime;
+          reads_accepted.push_back(read);
+        end
+      end
+      4'h4: model_capture_start();
+      4'h5: begin
+        if (status_expected.size() > 0) begin
+          status_expected[status_expected.size() - 1] = status_word();
+          status_spare++;
+        end else begin
+          status_expected.push_back(status_word());
+          status_spare = 0;
+        end
+      end
+      default: count_up(count_bad, 255);
+    endcase
+  endfunction
+
+  // Words of a page read are checked against the pass that was final when the
+  // read was accepted and every later pass that had begun before the last
+  // word arrived, word by word, since a read that meets a merge may return
+  // either age of each word.
+  function automatic void check_page(PageRead read);
+    PageVersion   version;
+    version_queue history;
+    int         base;
+    int         newest;
+    int         differing;
+    bit         matched;
+    realtime    settle;
+    string      detail;
+    begin
+      settle  = SETTLE_CYCLES * core_period;
+      history = history_of(read.page);
+      base    = -1;
+      for (int v = 0; v < history.size(); v++) begin
+        version = history[v];
+        if ((version.noticed && version.notice_time < read.request_time) ||
+            (version.done && version.done_time < read.request_time - settle))
+          base = v;
+      end
+      reads_checked++;
+      if (base < 0)
+        return;
+      newest = base;
+      for (int v = base + 1; v < history.size(); v++)
+        if (history[v].start_time < $realtime)
+          newest = v;
+      if (newest > base)
+        reads_meeting++;
+      differing = 0;
+      detail    = "";
+      for (int w = 0; w < PAGE_WORDS; w++) begin
+        matched = 0;
+        for (int v = base; v <= newest; v++)
+          if (history[v].fits(w, page_buffer[w]))
+            matched = 1;
+        if (newest > base && history[base].known[w] && history[newest].known[w] &&
+            history[base].word[w] != history[newest].word[w]) begin
+          if (history[newest].word[w] == page_buffer[w])
+            words_newer++;
+          else if (history[base].word[w] == page_buffer[w])
+            words_older++;
+        end
+        if (!matched) begin
+          version = history[newest];
+          differing++;
+          if (differing <= 3)
+            detail = {detail, $sformatf(", word %0d got 0x%016h expected 0x%016h", w, page_buffer[w], version.word[w])};
+        end
+      end
+      if (differing > 0)
+        fail($sformatf("page %0d read accepted at %0.3f us: %0d words differ%s",
+                       read.page, read.request_time / 1000.0, differing, detail));
+    end
+  endfunction
+
+  function automatic void notice_received(longint unsigned word);
+    int  page;
+    bit  merged;
+    bit  expected;
+    int  found;
+    int  latency;
+    page     = int'(word[7:0]);
+    merged   = word[8];
+    expected = 0;
+    found    = 0;
+    notices_seen++;
+    if (word[63:9] != 0)
+      fail($sformatf("notice word 0x%016h has bits above 8 set", word));
+    if (page >= PAGES) begin
+      fail($sformatf("notice for page %0d, beyond the last page", page));
+      return;
+    end
+    if (order_check)
+      drained.push_back(page);
+
+    // Passes that reached the pins early enough to be in this notice
+    for (int c = completions.size() - 1; c >= 0; c--)
+      if (completions[c].page == page && completions[c].done_time < $realtime - NOTICE_CYCLES * core_period) begin
+        found++;
+        expected |= completions[c].merged;
+        latency = int'(cycle - completions[c].pin_cycle) - LANE_TO_PACKER;
+        if (measure_latency && latency > latency_max)
+          latency_max = latency;
+        completions[c].version.noticed     = 1;
+        completions[c].version.notice_time = $realtime;
+        completions.delete(c);
+      end
+    if (found == 0) begin
+      fail($sformatf("notice for page %0d with no finished pass waiting for one", page));
+      return;
+    end
+    if (merged != expected)
+      fail($sformatf("notice for page %0d has merged flag %0d, expected %0d", page, merged, expected));
+
+    // Host reaction
+    if (read_on_notice) begin
+      if (read_at_once && !presenting && packet_queue.size() == 0) begin
+        packet_queue.push_front(read_packet(page));
+        reads_at_once++;
+      end else
+        send(read_packet(page));
+    end
+  endfunction
+
+  function automatic void output_word(logic [1:0] kind, longint unsigned data, logic last);
+    if (status_first) begin
+      if (kind != 2'd2)
+        fail($sformatf("kind %0d word before the waiting status word", kind));
+      status_first = 0;
+    end
+    case (kind)
+      2'd0: begin
+        if (page_word == 0) begin
+          page_orphan = (reads_accepted.size() == 0);
+          if (page_orphan)
+            fail("page data with no page read outstanding");
+          else
+            page_request = reads_accepted.pop_front();
+        end
+        if (last != (page_word == PAGE_WORDS - 1))
+          fail($sformatf("host_out_last is %0d on page word %0d", last, page_word));
+        page_buffer[page_word] = data;
+        page_word++;
+        if (page_word == PAGE_WORDS) begin
+          page_word = 0;
+          if (!page_orphan)
+            check_page(page_request);
+        end
+      end
+      2'd1: begin
+        if (page_word != 0)
+          fail($sformatf("notice inside page data at word %0d", page_word));
+        if (!last)
+          fail("notice word without host_out_last");
+        notice_received(data);
+      end
+      2'd2: begin
+        if (page_word != 0)
+          fail($sformatf("status word inside page data at word %0d", page_word));
+        if (!last)
+          fail("status word without host_out_last");
+        status_seen = 1;
+        if (status_expected.size() == 0 && status_spare > 0) begin
+          status_spare--;
+          if (data != last_status)
+            fail($sformatf("second status word 0x%016h, expected 0x%016h", data, last_status));
+        end else if (status_expected.size() == 0)
+          fail($sformatf("status word 0x%016h with no status read outstanding", data));
+        else if (status_expected[0] != data)
+          fail($sformatf("status word 0x%016h, expected 0x%016h", data, status_expected.pop_front()));
+        else
+          void'(status_expected.pop_front());
+        last_status = data;
+      end
+      default: fail("host_out_kind 3");
+    endcase
+  endfunction
+
+  function automatic void sample_ports();
+    bit accepted;
+    bit in_reset;
+
+    // Reset rules at the ports, judged once the reset has been low since the
+    // last drive point
+    if (!core_rst_n)
+      core_up_edges = 0;
+    else if (core_up_edges < 100000)
+      core_up_edges++;
+    in_reset = !core_rst_n && core_reset_at_drive;
+    if (monitor_on) begin
+      if (in_reset && host_out_valid)
+        fail("host_out_valid high during core reset");
+      if ((in_reset || (core_rst_n && core_up_edges <= 2)) && host_in_ready)
+        fail($sformatf("host_in_ready high %0d edges after core reset release", core_up_edges));
+      if (core_rst_n && core_up_edges == 4 && !host_in_ready)
+        fail("host_in_ready still low at the fourth edge after core reset release");
+      if (core_rst_n && host_in_ready && first_ready_edge == 0)
+        first_ready_edge = core_up_edges;
+    end
+
+    // Host input transfer
+    accepted = host_in_valid && host_in_ready;
+    if (accepted && !lane_garbage) begin
+      presenting = 0;
+      if (model_on)
+        packet_accepted(host_in_data);
+    end
+
+    // Transmit port
+    if (tx_valid && core_rst_n && core_up_edges > 2 && model_on && !tx_garbage) begin
+      tx_flag   = 1;
+      tx_latest = int'(tx_index);
+    end
+
+    // Host output
+    if (monitor_on) begin
+      if (!core_rst_n) begin
+        output_stalled = 0;
+        page_word      = 0;
+      end else begin
+        if (output_stalled) begin
+          if (!host_out_valid)
+            fail("host_out_valid fell before its word was taken");
+          else if (host_out_data != held_data || host_out_kind != held_kind || host_out_last != held_last)
+            fail("host_out word changed before it was taken");
+        end
+        output_stalled = host_out_valid && !host_out_ready;
+        held_data      = host_out_data;
+        held_kind      = host_out_kind;
+        held_last      = host_out_last;
+        if (host_out_valid && host_out_ready)
+          output_word(host_out_kind, host_out_data, host_out_last);
+      end
+    end
+  endfunction
+
+  function automatic void drive_ports();
+    int page;
+    core_reset_at_drive = !core_rst_n;
+    if (lane_garbage) begin
+      host_in_valid  = random_word() % 3 == 0;
+      host_in_data   = random_word();
+      tx_valid       = random_word() % 40 == 0;
+      tx_index       = 4'(random_word());
+      host_out_ready = random_word() % 2 == 0;
+      presenting     = 0;
+      return;
+    end
+
+    // Background reads keep the host port busy
+    if (background_reads && reads_outstanding() < 2 && packet_queue.size() == 0) begin
+      if (background_pages.size() > 0)
+        page = background_pages[random_range(0, background_pages.size() - 1)];
+      else
+        page = random_range(0, PAGES - 1);
+      send(read_packet(page));
+    end
+
+    // Host input
+    if (!presenting) begin
+      if (host_gap > 0)
+        host_gap--;
+      if (host_gap == 0 && packet_queue.size() > 0) begin
+        host_in_data  = packet_queue.pop_front();
+        host_in_valid = 1;
+        presenting    = 1;
+        host_gap      = random_range(0, host_gap_max);
+      end else
+        host_in_valid = 0;
+    end
+
+    // Transmit announcement
+    if (tx_request) begin
+      tx_left    = tx_hold;
+      tx_request = 0;
+    end
+    if (tx_left > 0) begin
+      tx_valid = 1;
+      tx_index = 4'(tx_request_index);
+      tx_left--;
+    end else
+      tx_valid = 0;
+
+    // Host output ready
+    case (ready_mode)
+      0:       host_out_ready = 1;
+      1:       host_out_ready = random_range(0, 99) < ready_percent;
+      default: host_out_ready = 0;
+    endcase
+  endfunction
+
+  task automatic core_loop();
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+      sample_ports();
+      #(core_period * 0.2);
+      drive_ports();
+    end
+  endtask
+
+  // ===========================================================================
+  // Scenario helpers
+  // ===========================================================================
+
+  longint last_frames_cycle = 0;
+  int     fire_margin       = 6;
+  int     fire_spacing      = 64;
+  int     fires_done        = 0;
+  longint count_start_cycle = 0;
+  longint count_end_cycle   = 0;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (packet_queue.size() > 0 || presenting)
+      @(posedge core_clk);
+  endtask
+
+  task automatic configure(int decim_code, int window_code, int starts[16], int lengths[16]);
+    int gap;
+    gap          = host_gap_max;
+    host_gap_max = 0;
+    send(mode_packet(decim_code, window_code));
+    for (int i = 0; i < 16; i++)
+      send(gate_packet(i, starts[i], lengths[i]));
+    send(32'h4000_0000);
+    wait_sent();
+    host_gap_max = gap;
+  endtask
+
+  task automatic configure_all(int decim_code, int window_code, int start, int length);
+    int starts [16];
+    int lengths[16];
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = start;
+      lengths[i] = length;
+    end
+    configure(decim_code, window_code, starts, lengths);
+  endtask
+
+  function automatic int quiet_need();
+    return (1 << (window_bits(work_window_code) + 1)) + 24;
+  endfunction
+
+  task automatic announce(int transmitter);
+    longint earliest;
+    earliest = last_frames_cycle + 32 + random_range(0, 16);
+    while (cycle < earliest)
+      @(posedge core_clk);
+    tx_request_index = transmitter;
+    tx_request       = 1;
+    while (tx_request || tx_left > 0)
+      @(posedge core_clk);
+    wait_cycles(2);
+  endtask
+
+  task automatic request_frames(bit announced);
+    longint seen [4];
+    frame_announced = announced;
+    for (int l = 0; l < 4; l++) begin
+      seen[l]         = lane_frames[l];
+      fire_request[l] = 1;
+    end
+    while (lane_frames[0] == seen[0] || lane_frames[1] == seen[1] ||
+           lane_frames[2] == seen[2] || lane_frames[3] == seen[3])
+      @(posedge core_clk);
+    last_frames_cycle = cycle;
+    fires_done++;
+  endtask
+
+  // The next frame waits for every open gate to close, then for the margin,
+  // the minimum spacing and, after a reset, two full baseline windows of
+  // quiet samples.
+  task automatic wait_frame_allowed(int frame_at, bit quiet_rule);
+    int  target [4];
+    bit  closed;
+    bit  allowed;
+    closed = 0;
+    forever begin
+      allowed = 1;
+      if (frame_at >= 0) begin
+        for (int l = 0; l < 4; l++)
+          if (lane_group[l] < frame_at)
+            allowed = 0;
+      end else if (!closed) begin
+        allowed = 0;
+        if (!any_gate_armed()) begin
+          closed = 1;
+          for (int l = 0; l < 4; l++) begin
+            target[l] = lane_group[l] + fire_margin;
+            if (target[l] < fire_spacing)
+              target[l] = fire_spacing;
+          end
+        end
+      end else
+        for (int l = 0; l < 4; l++)
+          if (lane_group[l] < target[l])
+            allowed = 0;
+      if (quiet_rule)
+        for (int l = 0; l < 4; l++)
+          if (lane_quiet[l] && quiet_groups[l] < quiet_need())
+            allowed = 0;
+      if (allowed)
+        break;
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic fire(int transmitter, bit announced = 1, int frame_at = -1);
+    if (announced)
+      announce(transmitter);
+    else
+      wait_cycles(34);
+    wait_frame_allowed(frame_at, 1);
+    request_frames(announced);
+  endtask
+
+  task automatic wait_gates_closed();
+    while (any_gate_armed())
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_notices(int limit_cycles);
+    longint deadline;
+    wait_gates_closed();
+    deadline = cycle + limit_cycles;
+    while (completions.size() > 0 && cycle < deadline)
+      @(posedge core_clk);
+    if (completions.size() > 0)
+      fail($sformatf("time-out: %0d finished page passes have no notice, first page %0d finished at %0.3f us",
+                     completions.size(), completions[0].page, completions[0].done_time / 1000.0));
+  endtask
+
+  task automatic wait_reads(int limit_cycles);
+    longint deadline;
+    deadline = cycle + limit_cycles;
+    while (reads_outstanding() > 0 && cycle < deadline)
+      @(posedge core_clk);
+    if (reads_outstanding() > 0)
+      fail($sformatf("time-out: %0d page reads not answered", reads_outstanding()));
+  endtask
+
+  task automatic check_status(string when);
+    longint deadline;
+    wait_gates_closed();
+    wait_cycles(60);
+    send(32'h5000_0000);
+    wait_sent();
+    deadline = cycle + 400;
+    while (status_expected.size() > 0 && cycle < deadline)
+      @(posedge core_clk);
+    if (status_expected.size() > 0) begin
+      fail($sformatf("time-out: no status word (%s)", when));
+      status_expected.delete();
+    end
+  endtask
+
+  task automatic read_all_pages();
+    for (int p = 0; p < PAGES; p++)
+      if (history_of(p).size() > 0)
+        send(read_packet(p));
+    wait_reads(PAGES * 40 + 2000);
+  endtask
+
+  task automatic power_on(int length_ns);
+    model_on   = 1;
+    monitor_on = 1;
+    core_rst_n = 0;
+    for (int l = 0; l < 4; l++) begin
+      lane_rst_n[l]   = 0;
+      lane_quiet[l]   = 1;
+      quiet_groups[l] = 0;
+    end
+    model_core_reset();
+    for (int l = 0; l < 4; l++)
+      model_lane_reset(l);
+    #(length_ns);
+    for (int l = 0; l < 4; l++)
+      lane_rst_n[l] = 1;
+    core_rst_n = 1;
+    wait_cycles(3);
+  endtask
+
+  task automatic lane_reset(int lane, real length_ns);
+    lane_rst_n[lane]   = 0;
+    lane_quiet[lane]   = 1;
+    quiet_groups[lane] = 0;
+    model_lane_reset(lane);
+    #(length_ns);
+    lane_rst_n[lane] = 1;
+  endtask
+
+  task automatic core_reset(real length_ns);
+    core_rst_n = 0;
+    for (int l = 0; l < 4; l++) begin
+      lane_quiet[l]   = 1;
+      quiet_groups[l] = 0;
+    end
+    model_core_reset();
+    #(length_ns);
+    core_rst_n = 1;
+  endtask
+
+  task automatic all_reset(real length_ns);
+    core_rst_n = 0;
+    for (int l = 0; l < 4; l++) begin
+      lane_rst_n[l]   = 0;
+      lane_quiet[l]   = 1;
+      quiet_groups[l] = 0;
+      model_lane_reset(l);
+    end
+    model_core_reset();
+    #(length_ns);
+    for (int l = 0; l < 4; l++)
+      lane_rst_n[l] = 1;
+    core_rst_n = 1;
+  endtask
+
+  // Waits for the lane's raw counter, then places the reset start at a random
+  // point of a lane period.
+  task automatic lane_reset_at(int lane, int raw_index, real length_ns);
+    while (lane_group[lane] < raw_index)
+      @(posedge core_clk);
+    #(random_real(0.0, lane_period[lane]));
+    lane_reset(lane, length_ns);
+  endtask
+
+  function automatic void start_counting();
+    samples_counted   = 0;
+    count_start_cycle = cycle;
+    counting          = 1;
+  endfunction
+
+  task automatic stop_counting();
+    wait_gates_closed();
+    counting        = 0;
+    count_end_cycle = cycle;
+  endtask
+
+  function automatic void random_permutation(ref int order[16], input int last);
+    int pick;
+    int swap;
+    for (int i = 0; i < 16; i++)
+      order[i] = i;
+    for (int i = 15; i > 0; i--) begin
+      pick     = random_range(0, i);
+      swap     = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+    if (last >= 0)
+      for (int i = 0; i < 16; i++)
+        if (order[i] == last) begin
+          order[i]  = order[15];
+          order[15] = last;
+        end
+  endfunction
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  task automatic run_throughput(bit capacity);
+    int order[16];
+    random_permutation(order, capacity ? 15 : -1);
+    configure_all(0, 3, random_range(0, 16), 224);
+    read_on_notice = 1;
+    ready_mode     = 1;
+    ready_percent  = capacity ? 95 : 85;
+    if (capacity)
+      background_reads = 1;
+    fire(order[0]);
+    start_counting();
+    for (int f = 1; f < 16; f++)
+      fire(order[f]);
+    stop_counting();
+    background_reads = 0;
+    wait_notices(2000);
+    wait_reads(5000);
+    check_status("end of capture");
+  endtask
+
+  task automatic run_latency();
+    int lengths[16] = '{1, 8, 9, 16, 17, 129, 2, 24, 33, 7, 15, 136, 64, 3, 40, 224};
+    int starts [16];
+    int position;
+    position = 0;
+    for (int j = 0; j < 16; j++) begin
+      starts[j] = position;
+      position += lengths[j] + 6;
+    end
+    configure(0, 3, starts, lengths);
+    ready_mode      = 0;
+    measure_latency = 1;
+    fire(15);
+    start_counting();
+    fire(15);
+    stop_counting();
+    wait_notices(2000);
+    measure_latency = 0;
+    read_all_pages();
+    check_status("end of capture");
+  endtask
+
+  task automatic run_decimation(int decim_code);
+    int step;
+    int starts [16];
+    int lengths[16];
+    int order  [5] = '{0, 10, 15, 3, 12};
+    step = decimation(decim_code);
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = random_range(0, 60);
+      lengths[i] = random_range(1, 224);
+    end
+    starts[0]  = 0;
+    lengths[0] = 224;
+    starts[1]  = 1;
+    lengths[1] = 1;
+    starts[2]  = step + 1;
+    lengths[2] = 224;
+    starts[3]  = 3;
+    lengths[3] = 1;
+    starts[7]  = 2;
+    lengths[7] = 217;
+    starts[5]  = 0;
+    lengths[5] = 224;
+    starts[10] = 0;
+    lengths[10] = 224;
+    starts[15] = (decim_code == 1) ? 512 : 256;
+    lengths[15] = 224;
+    echo_strong[5]  = 1;
+    echo_strong[10] = 1;
+    dc_level[5]     = -1990;
+    dc_level[10]    = 1985;
+    configure(decim_code, decim_code + 3, starts, lengths);
+    read_on_notice = 1;
+    ready_mode     = 1;
+    ready_percent  = 90;
+    fire(order[0]);
+    start_counting();
+    for (int f = 1; f < ((decim_code == 2) ? 4 : 5); f++)
+      fire(order[f]);
+    stop_counting();
+    wait_notices(3000);
+    wait_reads(5000);
+    check_status("end of capture");
+  endtask
+
+  task automatic run_gates();
+    int starts [16];
+    int lengths[16];
+    int first_order [6] = '{5, 11, 0, 15, 7, 3};
+    int second_order[4] = '{2, 14, 6, 15};
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = random_range(0, 48);
+      lengths[i] = random_range(1, 160);
+    end
+    lengths[0]  = 224;
+    lengths[3]  = 1;
+    lengths[5]  = 217;
+    lengths[11] = 130;
+    configure(0, 0, starts, lengths);
+    read_on_notice = 1;
+    ready_mode     = 1;
+    ready_percent  = 90;
+    stray_frames   = 1;
+    start_counting();
+    for (int f = 0; f < 6; f++) begin
+
+      // A held tx_valid, and an announcement replaced before the frame
+      if (f == 1) begin
+        tx_hold = 3;
+        announce((first_order[f] + 5) % 16);
+        tx_hold = 1;
+      end
+      fire(first_order[f]);
+
+      // Next capture's configuration and bad packets in mid-capture
+      if (f == 2) begin
+        for (int i = 0; i < 16; i++) begin
+          starts[i]  = random_range(0, 40);
+          lengths[i] = random_range(1, 120);
+        end
+        send(mode_packet(1, 3));
+        for (int i = 0; i < 16; i++)
+          send(gate_packet(i, starts[i], lengths[i]));
+        send(32'h0000_0000);
+        send(32'h6123_4567);
+        send(32'hf000_0001);
+        send(gate_packet(3, 8, 0));
+        send(gate_packet(4, 8, 225));
+        send(mode_packet(3, 0));
+        send(read_packet(136));
+        send(read_packet(255));
+      end
+    end
+    stop_counting();
+    wait_notices(2000);
+    wait_reads(5000);
+    check_status("end of first capture");
+
+    // Second capture with a longer window. Its first frame finds no index,
+    // and the next one comes before a window of the new length is complete,
+    // so that fire has no baseline.
+    send(32'h4000_0000);
+    wait_sent();
+    fire(9, 0);
+    fire_spacing = 40;
+    fire(second_order[0]);
+    fire_spacing = 64;
+    for (int f = 1; f < 4; f++)
+      fire(second_order[f]);
+    wait_notices(2000);
+    wait_reads(5000);
+    for (int k = 0; k < 260; k++)
+      send(32'h7000_0000 + k);
+    wait_sent();
+    check_status("end of second capture");
+  endtask
+
+  task automatic run_hazards();
+    int stalled_reads;
+    configure_all(0, 3, 0, 224);
+    fire_margin    = 2;
+    read_on_notice = 1;
+    read_at_once   = 1;
+    ready_mode     = 1;
+    ready_percent  = 95;
+    start_counting();
+    for (int f = 0; f < 8; f++)
+      fire(f);
+
+    // Reads of the pages that transmitter 15 merges, while it merges them
+    for (int j = 0; j < 8; j++)
+      background_pages.push_back(page_index(j, 15));
+    background_reads = 1;
+    read_on_notice   = 0;
+    fire(15);
+    wait_gates_closed();
+    background_reads = 0;
+    background_pages.delete();
+    read_on_notice   = 1;
+    wait_notices(2000);
+    wait_reads(3000);
+
+    // Output held while fires continue, with two status reads that combine
+    ready_mode    = 2;
+    read_at_once  = 0;
+    read_on_notice = 0;
+    stalled_reads = 0;
+    wait_cycles(4);
+    send(32'h5000_0000);
+    send(32'h5000_0000);
+    for (int k = 0; k < 6; k++)
+      send(read_packet(page_index(k, 15)));
+    for (int k = 0; k < 200 && (packet_queue.size() > 0 || presenting); k++)
+      @(posedge core_clk);
+    stalled_reads = 6 - packet_queue.size() - (presenting ? 1 : 0);
+    if (status_expected.size() != 1)
+      fail($sformatf("%0d status words expected after two reads in one stall", status_expected.size()));
+    if (stalled_reads < 2 || stalled_reads > 5)
+      fail($sformatf("%0d page reads accepted while the output was held, expected 2 to 5", stalled_reads));
+    fire(8);
+    fire(9);
+    fire(8);
+    wait_gates_closed();
+    stop_counting();
+    wait_cycles(200);
+    order_check    = 1;
+    status_first   = 1;
+    ready_mode     = 0;
+    while (reads_accepted.size() > 0 || packet_queue.size() > 0 || presenting || page_word != 0)
+      @(posedge core_clk);
+    wait_cycles(300);
+    order_check = 0;
+
+    // Notices already in the output path when it stopped leave first, in
+    // the order they were raised, and the rest lowest page first.
+    order_prefix = 0;
+    for (int k = 1; k < drained.size(); k++)
+      if (drained[k] <= drained[k - 1])
+        order_prefix = k;
+    if (order_prefix > 6)
+      fail($sformatf("notices drained out of page order after %0d of %0d", order_prefix, drained.size()));
+    if (completions.size() > 0)
+      fail($sformatf("%0d page passes not announced after the output moved again", completions.size()));
+    read_on_notice = 1;
+    ready_mode     = 1;
+    wait_reads(3000);
+    check_status("end of capture");
+  endtask
+
+  task automatic run_reset_lane();
+    configure_all(0, 2, 0, 224);
+    read_on_notice = 1;
+    ready_mode     = 1;
+    ready_percent  = 90;
+    fire(4);
+
+    // Lane 1 reset while receiver 4 merges into page (4, 12)
+    fire(12);
+    lane_reset_at(1, 84, 200.0 + random_real(0.0, 60.0));
+    send(read_packet(page_index(4, 4)));
+
+    // The lanes' first fires after their resets have a baseline
+    fire(7);
+    lane_reset_at(0, 100, 200.0);
+    fire(9);
+    lane_reset_at(2, 60, 230.0);
+    fire(2);
+    lane_reset_at(3, 150, 200.0);
+    fire(11);
+
+    // Page (4, 12) lost its valid bit with the lane 1 reset, so it is written
+    // directly this time
+    fire(12);
+    wait_notices(2000);
+    check_status("after lane resets");
+
+    // Frame in the first allowed lane cycle after a lane reset, with no window
+    announce(6);
+    wait_frame_allowed(-1, 0);
+    lane_reset(3, 200.0);
+    request_frames(1);
+    wait_notices(2000);
+    check_status("after the frame at the end of a lane reset");
+
+    // Frame during open gates of pages that were valid, whose bits must clear
+    fire(3);
+    fire(3);
+    fire(10, 1, 100);
+    wait_notices(2000);
+    check_status("after a frame in open gates");
+
+    // Capture start during open gates
+    fire(13);
+    while (lane_group[0] < 120)
+      @(posedge core_clk);
+    send(32'h4000_0000);
+    wait_sent();
+    wait_gates_closed();
+    fire(5);
+    wait_notices(2000);
+    wait_reads(5000);
+    check_status("after a capture start in open gates");
+  endtask
+
+  task automatic run_reset_core();
+    configure_all(0, 1, 0, 224);
+    read_on_notice = 1;
+    ready_mode     = 1;
+    ready_percent  = 90;
+    fire(3);
+    fire(8);
+    while (lane_group[0] < 90)
+      @(posedge core_clk);
+    send(read_packet(page_index(3, 3)));
+    send(read_packet(page_index(3, 5)));
+    wait_cycles(5);
+
+    // Core reset with a status read held at the port and a tx_valid inside
+    fork
+      core_reset(200.0 + random_real(0.0, 40.0));
+      begin
+        wait_cycles(2);
+        send(32'h5000_0000);
+        wait_cycles(6);
+        tx_request_index = 11;
+        tx_request       = 1;
+      end
+    join
+    first_ready_edge = 0;
+    wait_cycles(12);
+    if (first_ready_edge == 0 || first_ready_edge > 4)
+      fail($sformatf("host_in_ready first high %0d edges after core reset release", first_ready_edge));
+    wait_cycles(400);
+
+    // Frame with the index announced in reset only, then reset values
+    fire(0, 0);
+    check_status("after the dropped frame");
+    fire(6);
+    fire(2);
+    wait_notices(2000);
+    wait_reads(5000);
+    check_status("end of capture");
+  endtask
+
+  task automatic run_reset_all();
+    configure_all(0, 3, 0, 64);
+    read_on_notice = 1;
+    ready_mode     = 1;
+    ready_percent  = 90;
+    fire(1);
+    for (int step = 0; step < 10; step++) begin
+      fire(step % 16);
+      while (lane_group[0] < 20)
+        @(posedge core_clk);
+      send(read_packet(page_index(1, 1)));
+      wait_cycles(3);
+      @(posedge lane_clk[0]);
+      #(2.0 * step);
+      fork
+        all_reset(200.0);
+        begin
+          #(1.0);
+          send(32'h5000_0000);
+        end
+      join
+
+      // Index at the first core cycle out of reset, frames at the first
+      // lane cycles, with no baseline window yet
+      if (step % 2 == 0) begin
+        while (core_up_edges < 2)
+          @(posedge core_clk);
+        tx_request_index = step;
+        tx_request       = 1;
+        request_frames(1);
+        wait_notices(3000);
+        check_status("after a fire in the first cycles after the resets");
+      end
+      wait_sent();
+      configure_all(0, 3, 0, 64);
+      wait_cycles(60);
+      fire((step + 3) % 16);
+      wait_notices(2000);
+    end
+    wait_reads(3000);
+    check_status("end of run");
+  endtask
+
+  task automatic run_reset_random();
+    real  start [5];
+    real  length[5];
+    int   decim_code;
+    int   first;
+    int   second;
+    for (int round = 0; round < 3; round++) begin
+
+      // Random inputs from whatever state the design is in
+      monitor_on   = 0;
+      model_on     = 0;
+      lane_garbage = 1;
+      tx_garbage   = 1;
+      #(random_real(600.0, 2500.0));
+
+      // Resets at random times, each at least the minimum length
+      for (int r = 0; r < 5; r++) begin
+        start[r]  = random_real(0.0, 300.0);
+        length[r] = random_real(200.0, 450.0);
+      end
+      fork
+        begin
+          #(start[0]);
+          core_reset_random(length[0]);
+        end
+        begin
+          #(start[1]);
+          lane_reset_random(0, length[1]);
+        end
+        begin
+          #(start[2]);
+          lane_reset_random(1, length[2]);
+        end
+        begin
+          #(start[3]);
+          lane_reset_random(2, length[3]);
+        end
+        begin
+          #(start[4]);
+          lane_reset_random(3, length[4]);
+        end
+      join
+      wait_cycles(4);
+      tx_garbage = 0;
+
+      // An exact capture
+      read_on_notice = 1;
+      ready_mode     = 1;
+      ready_percent  = 80;
+      decim_code = random_range(0, 2);
+      configure_all(decim_code, 0, random_range(0, 12), random_range(1, 64));
+      first  = random_range(0, 7);
+      second = random_range(8, 15);
+      fire(first);
+      fire(second);
+      wait_notices(2000);
+      wait_reads(3000);
+      check_status("after random resets");
+    end
+  endtask
+
+  // Inputs stop being random at the first reset of a round, and the model
+  // starts from a cleared state there.
+  function automatic void random_round_reset();
+    if (lane_garbage) begin
+      lane_garbage = 0;
+      host_in_valid = 0;
+      presenting    = 0;
+      packet_queue.delete();
+      version_list.delete();
+      for (int p = 0; p < PAGES; p++) begin
+        for (int w = 0; w < PAGE_WORDS; w++)
+          memory_known[p][w] = 0;
+      end
+      for (int l = 0; l < 4; l++) begin
+        lane_quiet[l]   = 1;
+        quiet_groups[l] = 0;
+        fire_request[l] = 0;
+      end
+      model_on = 1;
+      model_core_reset();
+      for (int l = 0; l < 4; l++)
+        model_lane_reset(l);
+    end
+  endfunction
+
+  task automatic core_reset_random(real length_ns);
+    random_round_reset();
+    core_rst_n = 0;
+    monitor_on = 1;
+    output_stalled = 0;
+    page_word  = 0;
+    for (int l = 0; l < 4; l++) begin
+      lane_quiet[l]   = 1;
+      quiet_groups[l] = 0;
+    end
+    model_core_reset();
+    #(length_ns);
+    core_rst_n = 1;
+  endtask
+
+  task automatic lane_reset_random(int lane, real length_ns);
+    random_round_reset();
+    lane_reset(lane, length_ns);
+  endtask
+
+  task automatic run_short_blocks();
+    int lengths[16] = '{217, 218, 129, 130, 131, 132, 133, 134, 135, 136, 217, 218, 209, 210, 224, 217};
+    int starts [16];
+    for (int i = 0; i < 16; i++)
+      starts[i] = 0;
+    configure(0, 3, starts, lengths);
+    read_on_notice = 1;
+    ready_mode     = 1;
+    ready_percent  = 95;
+    fire(0);
+    start_counting();
+    for (int f = 1; f < 16; f++)
+      fire(f);
+    stop_counting();
+    wait_notices(2000);
+    wait_reads(5000);
+    check_status("end of capture");
+  endtask
+
+  // ===========================================================================
+  // Watchdog, figures and verdict
+  // ===========================================================================
+
+  task automatic watchdog();
+    #(run_limit_us * 1000.0);
+    fail($sformatf("watchdog: run %s exceeded %0.0f us of simulated time", test_name, run_limit_us));
+    finish_run();
+  endtask
+
+  function automatic void finish_run();
+    int     lost;
+    real    rate;
+    longint window;
+    if (model_on && monitor_on) begin
+      foreach (completions[c]) begin
+        unnoticed_samples += completions[c].length;
+        fail($sformatf("page %0d finished at %0.3f us and was never announced",
+                       completions[c].page, completions[c].done_time / 1000.0));
+      end
+    end
+    if (in_spec) begin
+      lost   = unnoticed_samples + 8 * int'(last_status[55:48]);
+      window = count_end_cycle - count_start_cycle;
+      rate   = (window > 0) ? (real'(samples_counted) - real'(lost)) / real'(window) : 0.0;
+      $display("FIGURE samples_per_cycle %0.4f", rate);
+      $display("FIGURE lost_samples %0d", lost);
+      if (!status_seen)
+        fail("no status word was read, so lost_blocks is unknown");
+    end
+    if (test_name == "latency")
+      $display("FIGURE notice_latency_cycles %0d", latency_max);
+    $display("run %s: %0d fires, %0d notices, %0d page reads checked, %0d of them in the cycle after a notice",
+             test_name, fires_done, notices_seen, reads_checked, reads_at_once);
+    $display("run %s: %0d page reads met a later pass of their page, %0d words came back old and %0d new",
+             test_name, reads_meeting, words_older, words_newer);
+    $display("run %s: %0d output samples saturated", test_name, saturated_samples);
+    if (errors > 0) begin
+      $display("reason: %0d errors, first: %s", errors, first_error);
+      $display("BENCH FAIL");
+    end else begin
+      $display("reason: every page, notice and status word matched the model");
+      $display("BENCH PASS");
+    end
+    $finish(0);
+  endfunction
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin
+    int  seed;
+    real base_period;
+
+    // Ports idle
+    core_clk       = 0;
+    core_rst_n     = 0;
+    host_in_valid  = 0;
+    host_in_data   = 0;
+    host_out_ready = 0;
+    tx_valid       = 0;
+    tx_index       = 0;
+    for (int l = 0; l < 4; l++) begin
+      lane_clk[l]     = 0;
+      lane_rst_n[l]   = 0;
+      lane_data[l]    = 0;
+      lane_frame[l]   = 0;
+      lane_group[l]   = 1000;
+      lane_frames[l]  = 0;
+      lane_rising[l]  = 0;
+      fire_request[l] = 0;
+      lane_quiet[l]   = 1;
+      quiet_groups[l] = 0;
+    end
+    for (int p = 0; p < PAGES; p++) begin
+      page_valid[p] = 0;
+      for (int w = 0; w < PAGE_WORDS; w++) begin
+        memory_word[p][w]  = 0;
+        memory_known[p][w] = 0;
+      end
+    end
+    for (int j = 0; j < 16; j++)
+      clear_front_end(j);
+    model_reset_configuration();
+
+    // Plusargs
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    seed = 1;
+    for (int k = 0; k < test_name.len(); k++)
+      seed = seed * 31 + int'(test_name[k]);
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'(seed) ^ 32'h9e37_79b9;
+    if (random_state == 0)
+      random_state = 1;
+
+    // Lane clocks: phases and small drifts, never above the capacity rate
+    base_period = (test_name == "capacity" || test_name == "short_blocks") ? 17.391 : 20.0;
+    for (int l = 0; l < 4; l++) begin
+      lane_phase[l] = 1.3 + 4.7 * l + random_real(0.0, 2.0);
+      lane_duty[l]  = random_real(0.47, 0.53);
+    end
+    if (base_period < 18.0) begin
+      lane_period[0] = base_period;
+      lane_period[1] = base_period * 1.00002;
+      lane_period[2] = base_period * 1.00004;
+      lane_period[3] = base_period * 1.00007;
+    end else begin
+      lane_period[0] = base_period;
+      lane_period[1] = base_period * 1.00015;
+      lane_period[2] = base_period * 0.99990;
+      lane_period[3] = base_period * 1.00006;
+    end
+
+    // Channels
+    for (int j = 0; j < 16; j++) begin
+      dc_level[j]    = random_range(-350, 350);
+      noise_level[j] = random_range(1, 6);
+      echo_count[j]  = 0;
+      echo_strong[j] = 0;
+    end
+    echo_strong[6] = 1;
+    dc_level[13]   = 1200;
+
+    case (test_name)
+      "workload":     run_limit_us = 300.0;
+      "capacity":     run_limit_us = 260.0;
+      "latency":      run_limit_us = 120.0;
+      "decim2":       run_limit_us = 200.0;
+      "decim4":       run_limit_us = 300.0;
+      "gates":        run_limit_us = 300.0;
+      "hazards":      run_limit_us = 200.0;
+      "reset_lane":   begin run_limit_us = 200.0; in_spec = 0; end
+      "reset_core":   begin run_limit_us = 120.0; in_spec = 0; end
+      "reset_all":    begin run_limit_us = 320.0; in_spec = 0; end
+      "reset_random": begin run_limit_us = 150.0; in_spec = 0; end
+      "short_blocks": run_limit_us = 240.0;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+
+    fork
+      core_clock();
+      core_loop();
+      lane_drive(0);
+      lane_drive(1);
+      lane_drive(2);
+      lane_drive(3);
+      watchdog();
+    join_none
+
+    if (test_name == "reset_random") begin
+      for (int l = 0; l < 4; l++)
+        lane_rst_n[l] = 1;
+      core_rst_n = 1;
+      run_reset_random();
+    end else begin
+      power_on(300);
+      case (test_name)
+        "workload":     run_throughput(0);
+        "capacity":     run_throughput(1);
+        "latency":      run_latency();
+        "decim2":       run_decimation(1);
+        "decim4":       run_decimation(2);
+        "gates":        run_gates();
+        "hazards":      run_hazards();
+        "reset_lane":   run_reset_lane();
+        "reset_core":   run_reset_core();
+        "reset_all":    run_reset_all();
+        "short_blocks": run_short_blocks();
+        default: ;
+      endcase
+    end
+    wait_cycles(100);
+    finish_run();
+  end
+
+endmodule
