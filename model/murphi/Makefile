@@ -1,0 +1,9 @@
+# ==============================================================================
+# Makefile  Murphi model runs
+# ==============================================================================
+
+BUILD ?= $(CURDIR)/../../build/murphi
+
+.PHONY: all
+all:
+	./run.sh $(BUILD)

@@ -1,0 +1,138 @@
+#!/bin/sh
+# ============================================================================
+# run.sh  Build and run the Murphi models
+# ============================================================================
+#
+# Usage: model/murphi/run.sh [build-folder]
+# Exits non-zero when a model fails, a rule variant passes, or a run is cut
+# off by the time limit.
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+build=${1:-$here/../../build/murphi}
+limit=300
+status=0
+
+for tool in rumur gcc timeout; do
+  if ! command -v "$tool" >/dev/null 2>&1; then
+    echo "run.sh: $tool not found" >&2
+    exit 2
+  fi
+done
+mkdir -p "$build" || exit 2
+
+# ----------------------------------------------------------------------------
+# Build one model, run it, and check the outcome
+# ----------------------------------------------------------------------------
+# expect is "pass" or the text of the error the run must report.
+check() {
+  name=$1
+  source=$2
+  expect=$3
+  log=$build/$name.log
+
+  if ! rumur --threads 4 --pack-state off --set-capacity 268435456 \
+      --colour off --output "$build/$name.c" "$source" >"$build/$name.rumur.log" 2>&1; then
+    echo "FAIL  $name  rumur error (see $build/$name.rumur.log)"
+    status=1
+    return
+  fi
+  if ! gcc -std=c11 -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread \
+      >"$build/$name.gcc.log" 2>&1; then
+    echo "FAIL  $name  gcc error (see $build/$name.gcc.log)"
+    status=1
+    return
+  fi
+
+  start=$(date +%s)
+  timeout "$limit" "$build/$name" >"$log" 2>&1
+  rc=$?
+  seconds=$(( $(date +%s) - start ))
+  explored=$(grep -E '^[[:space:]]*[0-9]+ states, ' "$log" | tail -n 1 | awk '{print $1}')
+
+  if [ "$rc" -eq 124 ]; then
+    echo "FAIL  $name  cut off after ${limit} s"
+    status=1
+  elif [ "$expect" = pass ]; then
+    if [ "$rc" -eq 0 ] && grep -q 'No error found' "$log"; then
+      echo "PASS  $name  ${explored:-?} states  ${seconds} s"
+    else
+      echo "FAIL  $name  $(awk 'found && NF { print; exit } /error trace for the error/ { found = 1 }' "$log")"
+      status=1
+    fi
+  else
+    if [ "$rc" -ne 0 ] && grep -qF "$expect" "$log"; then
+      echo "PASS  $name  fails as expected: $expect  ${explored:-?} states  ${seconds} s"
+    else
+      echo "FAIL  $name  expected \"$expect\", rc $rc"
+      status=1
+    fi
+  fi
+}
+
+# Copy a model with one constant changed. The copy must differ from the source.
+variant() {
+  name=$1
+  source=$2
+  edit=$3
+  sed "$edit" "$source" >"$build/$name.m"
+  if cmp -s "$source" "$build/$name.m"; then
+    echo "FAIL  $name  edit matched nothing: $edit"
+    status=1
+    return 1
+  fi
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# Request model
+# ----------------------------------------------------------------------------
+requests=$here/requests.m
+check requests "$requests" pass
+
+variant requests_yield_any "$requests" 's/^  YIELD_RULE : 2;/  YIELD_RULE : 0;/' &&
+  check requests_yield_any "$build/requests_yield_any.m" \
+    'invariant "a request issues in every cycle the buffer is occupied" failed'
+
+variant requests_yield_other_address "$requests" 's/^  YIELD_RULE : 2;/  YIELD_RULE : 1;/' &&
+  check requests_yield_other_address "$build/requests_yield_other_address.m" \
+    'invariant "a request issues in every cycle the buffer is occupied" failed'
+
+variant requests_compare_sees_issue "$requests" \
+    's/^  COMPARE_MASKS_ISSUE : true;/  COMPARE_MASKS_ISSUE : false;/' &&
+  check requests_compare_sees_issue "$build/requests_compare_sees_issue.m" \
+    'invariant "wait count equals older same-address entries" failed'
+
+# ----------------------------------------------------------------------------
+# Merge pipeline model
+# ----------------------------------------------------------------------------
+merge=$here/merge_pipeline.m
+check merge_pipeline "$merge" pass
+
+variant merge_no_hold "$merge" 's/^  HOLD_RULE : 3;/  HOLD_RULE : 0;/' &&
+  check merge_no_hold "$build/merge_no_hold.m" \
+    'invariant "a page read after the notice sees the final page" failed'
+
+variant merge_hold_listed "$merge" 's/^  HOLD_RULE : 3;/  HOLD_RULE : 1;/' &&
+  check merge_hold_listed "$build/merge_hold_listed.m" \
+    'invariant "a page read after the notice sees the final page" failed'
+
+variant merge_hold_open "$merge" 's/^  HOLD_RULE : 3;/  HOLD_RULE : 2;/' &&
+  check merge_hold_open "$build/merge_hold_open.m" \
+    'block unpacked with an exponent of another pass'
+
+variant merge_no_host_hold "$merge" 's/^  HOST_HOLD : true;/  HOST_HOLD : false;/' &&
+  check merge_no_host_hold "$build/merge_no_host_hold.m" \
+    'invariant "a page read after the notice sees the final page" failed'
+
+variant merge_no_flush "$merge" 's/^  CAPTURE_FLUSH : true;/  CAPTURE_FLUSH : false;/' &&
+  check merge_no_flush "$build/merge_no_flush.m" \
+    'a pass of an earlier capture completes after capture start'
+
+if [ "$status" -eq 0 ]; then
+  echo "MODEL PASS"
+else
+  echo "MODEL FAIL"
+fi
+exit "$status"
