@@ -94,7 +94,7 @@
       "+test=reset_lane",
       "+test=reset_core",
       "+test=reset_all",
-      "+test=reset_random",
+      "+test=reset_random +verilator+rand+reset+2",
       "+test=short_blocks"
     ]
   },

@@ -340,7 +340,6 @@ module rigel_acq_tb;
   bit          status_first   = 0;
   int          order_prefix   = 0;
   longint unsigned last_status = 0;
-  int          status_spare   = 0;
   int          drained[$];
   bit          status_seen    = 0;
 
@@ -574,14 +573,11 @@ module rigel_acq_tb;
     count_abandoned = 0;
     count_lost      = 0;
     count_bad       = 0;
-    for (int j = 0; j < 16; j++) begin
+    for (int j = 0; j < 16; j++)
       abandon(j);
-      if (window_changed) begin
-        window_sum[j]   = 0;
-        window_count[j] = 0;
-        have[j]         = 0;
-      end
-    end
+
+    // A window in progress completes at the new length, so quiet lanes need
+    // two new windows before their first frame.
     if (window_changed)
       for (int l = 0; l < 4; l++)
         quiet_groups[l] = 0;
@@ -613,12 +609,12 @@ module rigel_acq_tb;
       window_sum[receiver]   = 0;
       window_count[receiver] = 0;
     end
+    if (missing)
+      count_up(count_baseline, 65535);
     if (!tx_flag) begin
       count_up(count_dropped, 65535);
       return;
     end
-    if (missing)
-      count_up(count_baseline, 65535);
     transmitter = tx_latest;
     step        = decimation(work_decim_code);
     for (int c = 0; c < 4; c++) begin
@@ -991,15 +987,7 @@ module rigel_acq_tb;
         end
       end
       4'h4: model_capture_start();
-      4'h5: begin
-        if (status_expected.size() > 0) begin
-          status_expected[status_expected.size() - 1] = status_word();
-          status_spare++;
-        end else begin
-          status_expected.push_back(status_word());
-          status_spare = 0;
-        end
-      end
+      4'h5: status_expected.push_back(status_word());
       default: count_up(count_bad, 255);
     endcase
   endfunction
@@ -1150,11 +1138,7 @@ module rigel_acq_tb;
         if (!last)
           fail("status word without host_out_last");
         status_seen = 1;
-        if (status_expected.size() == 0 && status_spare > 0) begin
-          status_spare--;
-          if (data != last_status)
-            fail($sformatf("second status word 0x%016h, expected 0x%016h", data, last_status));
-        end else if (status_expected.size() == 0)
+        if (status_expected.size() == 0)
           fail($sformatf("status word 0x%016h with no status read outstanding", data));
         else if (status_expected[0] != data)
           fail($sformatf("status word 0x%016h, expected 0x%016h", data, status_expected.pop_front()));
@@ -1302,6 +1286,15 @@ module rigel_acq_tb;
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_groups(int count);
+    int target [4];
+    for (int l = 0; l < 4; l++)
+      target[l] = lane_group[l] + count;
+    while (lane_group[0] < target[0] || lane_group[1] < target[1] ||
+           lane_group[2] < target[2] || lane_group[3] < target[3])
+      @(posedge core_clk);
   endtask
 
   task automatic wait_sent();
@@ -1677,6 +1670,7 @@ module rigel_acq_tb;
         send(mode_packet(1, 3));
         for (int i = 0; i < 16; i++)
           send(gate_packet(i, starts[i], lengths[i]));
+        send(gate_packet(6, 4, 77));
         send(32'h0000_0000);
         send(32'h6123_4567);
         send(32'hf000_0001);
@@ -1692,16 +1686,13 @@ module rigel_acq_tb;
     wait_reads(5000);
     check_status("end of first capture");
 
-    // Second capture with a longer window. Its first frame finds no index,
-    // and the next one comes before a window of the new length is complete,
-    // so that fire has no baseline.
+    // Second capture with a longer window. Its first frame, one new window
+    // after the capture start, finds no index and aligns the windows again.
     send(32'h4000_0000);
     wait_sent();
+    wait_groups(72);
     fire(9, 0);
-    fire_spacing = 40;
-    fire(second_order[0]);
-    fire_spacing = 64;
-    for (int f = 1; f < 4; f++)
+    for (int f = 0; f < 4; f++)
       fire(second_order[f]);
     wait_notices(2000);
     wait_reads(5000);
@@ -1736,21 +1727,21 @@ module rigel_acq_tb;
     wait_notices(2000);
     wait_reads(3000);
 
-    // Output held while fires continue, with two status reads that combine
+    // Output held while fires continue, with three status reads waiting
     ready_mode    = 2;
     read_at_once  = 0;
     read_on_notice = 0;
     stalled_reads = 0;
     wait_cycles(4);
-    send(32'h5000_0000);
-    send(32'h5000_0000);
+    for (int k = 0; k < 3; k++)
+      send(32'h5000_0000);
     for (int k = 0; k < 6; k++)
       send(read_packet(page_index(k, 15)));
     for (int k = 0; k < 200 && (packet_queue.size() > 0 || presenting); k++)
       @(posedge core_clk);
     stalled_reads = 6 - packet_queue.size() - (presenting ? 1 : 0);
-    if (status_expected.size() != 1)
-      fail($sformatf("%0d status words expected after two reads in one stall", status_expected.size()));
+    if (status_expected.size() != 3)
+      fail($sformatf("%0d of 3 status reads accepted while the output was held", status_expected.size()));
     if (stalled_reads < 2 || stalled_reads > 5)
       fail($sformatf("%0d page reads accepted while the output was held, expected 2 to 5", stalled_reads));
     fire(8);
@@ -1910,6 +1901,11 @@ module rigel_acq_tb;
         request_frames(1);
         wait_notices(3000);
         check_status("after a fire in the first cycles after the resets");
+      end else begin
+
+        // Frames with no index and no baseline window count in both counters
+        request_frames(0);
+        check_status("after frames in the first cycles after the resets");
       end
       wait_sent();
       configure_all(0, 3, 0, 64);
