@@ -7,10 +7,14 @@ Rigel-ACQ acquisition engine: design review
 
 The plan was reviewed against the requirements before design work, and a
 second review worked further cases through it. Each fault was shown with a
-failing case, and the plan was fixed. The table lists the faults of the
-first review (1 to 8 and the smaller corrections S1 to S5) and the cases
-of the second review (R1 to R6), with the run or check that covers each.
-Bench runs are named by their ``+test`` argument.
+failing case, and the plan was fixed. The model checking of the bank
+controller ordering then found further cases before the RTL was written.
+The table lists the faults of the first review (1 to 8 and the smaller
+corrections S1 to S5), the cases of the second review (R1 to R6) and the
+model-checking counterexamples (M1 to M7, cases 4.1 to 4.7 of
+model/murphi/README.rst), with the run or check that covers each. Bench
+runs are named by their ``+test`` argument, and model runs by their name
+in ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -154,4 +158,60 @@ Bench runs are named by their ``+test`` argument.
      - high
      - The open page is abandoned, with its bit cleared, no notice and a
        count. The valid bit is set only at the last block.
-     - decim4, gates
+     - reset_lane (a frame and a capture start during open gates)
+   * - M1
+     - A host read waits on a merge write of its address. A second merge
+       write of that address enters, the host read yields to it, and that
+       write waits on the read, so the bank stops.
+     - high
+     - Same-address order takes precedence over the yield, as in
+       finding 2.
+     - requests_yield_any, hazards (page read during its reciprocal merge)
+   * - M2
+     - With the yield limited to another address, host read H1 yields to a
+       merge write that waits on host read H2 of its address, and H2 waits
+       behind H1 because host reads issue in age order.
+     - high
+     - A host read yields only to a ready merge request, one with no older
+       request of its address.
+     - requests_yield_other_address, hazards
+   * - M3
+     - A request enters in the cycle in which an older request of its
+       address issues. Counted by the entry compare, the issuing entry
+       leaves a wait that never clears.
+     - high
+     - The entry compare excludes an entry that issues in the same cycle.
+     - requests_compare_sees_issue, hazards
+   * - M4
+     - The column pass takes block 0 of a page while the row pass has it
+       open with its last block still queued. Decided direct, it writes
+       word 0, and the row pass's last block then sets the valid bit and a
+       notice for a page holding words of both passes.
+     - high
+     - Block 0 waits at the pick while its page is open on another
+       channel, and the pick serves the other lanes meanwhile.
+     - merge_no_hold, merge_hold_listed, hazards
+   * - M5
+     - A channel's second merge pass takes block 0 before the first pass's
+       final exponent writes have entered, so block 0 is unpacked with the
+       exponents of the pass before.
+     - high
+     - Block 0 also waits while its page is on the pending-write list.
+     - merge_hold_open, hazards
+   * - M6
+     - Without the hold of page reads on the pending-write list, a read
+       started in the cycle after the notice enters ahead of the last
+       block's writes.
+     - high
+     - None needed. The case confirms the hold, and the registered query
+       of the list is safe.
+     - merge_no_host_hold, hazards (read in the cycle after a notice)
+   * - M7
+     - A capture start finds a direct page's last block still queued. It is
+       taken afterwards and sets the valid bit and a notice in the new
+       capture, where a column fire then averages with old data.
+     - high
+     - Capture start flushes the block queues and assembly registers, and
+       merge closes its open pages without valid bit or notice.
+     - merge_no_flush, reset_lane (capture start just after a direct
+       page's last sample)

@@ -98,6 +98,32 @@ Position  Pin             Position  Pin             Position  Pin
 
 This order is a hand-off document, and the floorplan places the pins in it.
 
+2.4 Delay to the packer
+-----------------------
+
+A sample's path from the lane pins to the packer input is fixed apart from
+FIFO backlog. It relates the notice latency of the specification (section
+13.5), which starts at the packer input, to the pins. The steps are given in
+the table.
+
+=====================================================  ================================
+Step                                                   Delay
+=====================================================  ================================
+Pair written into lane_fifo at the lane clock's        1 lane period after the rising
+rising edge after its falling sample                   sample, 1/2 after the falling
+Write pointer through the two-flop synchronizer,       3 core_clk edges, the first
+pair read into the front end's pair register           within one period of the lane
+                                                       edge
+Pair register to the packer input, through the         7 core_clk edges for the rising
+front end's seven stages                               sample, 8 for the falling
+=====================================================  ================================
+
+A rising-edge sample is therefore valid at the packer input after the 10th
+core_clk edge that follows the lane edge writing its pair, and a
+falling-edge sample after the 11th. A synchronizer that resolves one edge
+late adds one edge, and a pair that waits in the FIFO behind the previous
+one adds up to two.
+
 3. Host input
 =============
 
@@ -156,11 +182,14 @@ window code        2      1           3 (64 samples)  MODE
 =================  =====  ==========  ==============  ========
 
 A CAPTURE_START also clears the page-valid map, the pending notices, the
-status counters and the valid flag of the transmit index, and abandons
-every open gate. After a CAPTURE_START that changes the window code, the
-first frame must follow by at least one window of the new length (2.56 us
-for 64 samples at 25 MS/s), so that its baseline is the mean of a window of
-that length.
+status counters and the valid flag of the transmit index. It closes every
+open gate and drops every page whose last block merge has not yet taken
+(specification, section 8.6). The baseline windows keep running across it
+(specification, section 6.3). After a CAPTURE_START that changes the window
+code, the first frame must reach the lane pins at least one window of the
+new length plus one raw sample after the packet is accepted, that is
+2^W + 1 samples of each channel (2.6 us for 64 samples at 25 MS/s), so that
+its baseline is the mean of a window of that length.
 
 A PAGE_READ enters the page-read queue. Each STATUS_READ is answered by one
 status word. Up to 15 requests can wait, and a STATUS_READ that finds 15
@@ -196,9 +225,22 @@ Status      2     1      the status counters (section 4.5)
 
 ``host_out_last`` is 1 on word 29 of page data and on every notice and
 status word. ``host_out_valid`` may be low between the words of a page.
-At each message boundary a requested status word is sent first, then
-pending notices lowest page index first, then the next page read. Page reads are answered
-in the order in which they were accepted.
+At each message boundary a requested status word is sent first, then a
+pending notice, then page data. Page reads are answered in the order in
+which they were accepted.
+
+Page words are read into an output buffer of 8 words. A word's read is
+issued only when the word has a place in the buffer, counting the reads in
+flight, so a held output stops the page reads after 8 words and no word is
+lost.
+
+Pending notices are sent lowest page index first, with one exception.
+host_port keeps one notice selected for sending. It selects the lowest
+pending page as soon as no selected notice is waiting, and the selected
+notice goes out at the next message boundary. A notice that becomes pending
+after the selection follows it, even with a lower page index. After a held
+output, the word on the output leaves first, then the selected notice, then
+the others lowest index first.
 
 4.3 Page data
 -------------
@@ -240,8 +282,8 @@ Bits    Counter          Counts
 ======  ===============  ==================================================================
 15:0    dropped_frames   lane frames that found no transmit index announced since the
                          last capture start or core reset, one per lane
-31:16   no_baseline      lane frames at which a channel of the lane had no complete
-                         baseline window, one per lane
+31:16   no_baseline      lane frames, dropped ones included, at which a channel of the
+                         lane had no complete baseline window, one per lane
 47:32   abandoned_pages  pages abandoned after merge took their first block, one per page
 55:48   lost_blocks      blocks lost at a full block queue
 63:56   bad_packets      ignored packets
@@ -325,24 +367,31 @@ must accept either outcome.
        next fire that writes it.
    * - Page read accepted in or after the cycle in which the page's notice
        is transferred
-     - Returns the final page, until the next fire that writes the page. The
-       read is held until the page's last writes have entered the reorder
-       buffer, and it cannot pass them.
+     - Returns the final page if its words enter the reorder buffer before
+       the page's next pass takes its block 0, and words of either age after
+       that. The read is held until the page's last writes have entered the
+       reorder buffer, and it cannot pass them. A notice held at the output
+       can leave after the next pass has begun, so the host reads a page
+       between its notice and the next fire that writes it.
    * - Requests to one address in the reorder buffer
      - They issue in the order in which they entered, port 0 before port 1
        in one cycle. A read returns the data of the last older write.
    * - Host read and a younger merge request to the same bank
-     - The merge request goes first if its address differs. If the address
-       is the same, the host read goes first.
+     - The merge request goes first if it is ready, that is, if no older
+       request of its address waits. A merge request of the host read's
+       address waits for the host read.
    * - GATE or MODE packet in mid-capture
      - Written to the shadow registers and used from the next capture start
        only. Of two packets for one register, the later wins.
-   * - CAPTURE_START while a gate is open
-     - The gate's page is abandoned and counted in the status of the new
-       capture. The new configuration applies from the next frame. Pages
-       whose gates had already closed complete and are announced after the
-       capture start, so the host starts a capture after the previous
-       capture's last notices.
+   * - CAPTURE_START while a gate is open, or while blocks of the
+       previous capture wait in the block queues
+     - Every page whose last block merge has not taken is dropped, with no
+       notice and its valid bit clear. Those of which merge had taken a
+       block are counted in ``abandoned_pages`` of the new capture. Notices
+       still pending are cleared, and a notice already on the output is
+       sent. The new configuration applies from the next frame. The host
+       therefore starts a capture after the previous capture's last
+       notices.
    * - Frame on a lane while one of its gates is open
      - The open page is abandoned, with no notice, its valid bit cleared
        and a count in ``abandoned_pages``. The frame opens new gates if an
@@ -355,7 +404,8 @@ must accept either outcome.
      - Ignored.
    * - Host holds ``host_out_ready`` low while fires continue
      - Acquisition continues. Notices combine per page, so each page ready
-       is announced once when the output moves again. Page reads wait, and
+       is announced once when the output moves again, in the order of
+       section 4.2. Page reads stop when the output buffer is full, and
        once the page-read queue is full every packet waits.
    * - Status, notices and page data ready together
      - Status first, then notices, then page data, at message boundaries.

@@ -264,13 +264,17 @@ the first of a new window, and the baseline of the fire is latched as::
     B = (last_sum + 2^(W-1)) >>> W
 
 If a channel has no completed window since the last reset (``have`` is 0),
-its B is 0, and ``no_baseline`` counts one for each lane frame at which any
-of the lane's channels has none. The ``have`` flag is not cleared at a frame
-or a capture start. A capture start that changes W leaves the windows
-running, so a window in progress completes at the new length, and a frame
-that comes before such a window has completed uses a sum of the old length.
-The first frame after a capture start that changes W must therefore follow
-it by at least 2^W raw samples (2.56 us for 64 samples at 25 MS/s).
+its B is 0. ``no_baseline`` counts one for each lane frame at which any of
+the lane's four channels has none, dropped frames included. The ``have``
+flag is not cleared at a frame or a capture start.
+
+A capture start that changes W leaves the windows running and keeps
+``have``. A window in progress ends at the first sample at which it holds
+at least 2^W samples, so one that already holds that many ends with the
+next sample. A frame that comes before a window started after the capture
+start has ended uses a sum of the wrong length, which the interface rule on
+the first frame after a capture start excludes (interface specification,
+section 3.3).
 
 6.4 Output
 ----------
@@ -283,12 +287,12 @@ gain at DC, and saturates the result to 13 bits::
 6.5 Abandoned gates
 -------------------
 
-A frame that finds a channel's gate open, and a capture start that finds it
-open, abandon the page of that gate. The front end drops the channel's
-partial block and sends a marker block with its abandon flag set, which
-merge handles as in section 8.5. A capture start also loads the working
-configuration from the shadow registers and clears the transmit index's
-valid flag.
+A frame that finds a channel's gate open abandons the page of that gate.
+The front end drops the channel's partial block and sends a marker block
+with its abandon flag set, which merge handles as in section 8.5. A capture
+start closes every open gate, and its pages are dropped as in section 8.6.
+A capture start also loads the working configuration from the shadow
+registers and clears the transmit index's valid flag.
 
 7. Packer and block floating point
 ==================================
@@ -331,14 +335,21 @@ and an abandoned page has its bit cleared.
 
 A merge candidate is merged when its page's valid bit is set at the time
 merge takes its block 0, and written directly otherwise. The whole page
-follows that decision. Merge takes block 0 of a page only when the page is
-not on the pending-write list (section 8.4), so that the exponent words it
-reads include the previous pass's final writes.
+follows that decision.
+
+Block 0 of a page waits at the pick while the page is on the pending-write
+list (section 8.4) or open on another channel (section 8.5). The first wait
+makes the exponent words that block 0 reads include the previous pass's
+final writes. The second keeps two passes of one page from being open at
+once, which could announce a page holding words of both. The blocks behind
+block 0 in its lane's queue wait with it, and the pick serves the other
+lanes meanwhile, so the passes it waits for can finish.
 
 8.2 Averaging
 -------------
 
-A direct block is normalized as it stands. For a merged block b, merge reads
+Merge writes the blocks back in the order in which it took them. A direct
+block is normalized as it stands. For a merged block b, merge reads
 the block's mantissa word, rebuilds the stored samples and averages them
 with the new ones, rounding half up, before normalizing::
 
@@ -352,9 +363,11 @@ Merge keeps one 112-bit exponent register for each of the 16 channels,
 holding the 28 exponent nibbles of the page that the channel is writing.
 
 * At block 0 of a merged page, merge enters reads of words 28 and 29 ahead
-  of block 0's mantissa read, and loads the register from them. The three
-  reads go to one bank and issue in age order, so the exponents return
-  first.
+  of block 0's mantissa read. The three reads go to one bank and issue in
+  age order, so the exponents return first. The two words are held with
+  block 0 and loaded into the register at block 0's write-back, not on
+  their return, because until then the register may still be forming the
+  final exponent words of the channel's previous page.
 * At block 0 of a direct page the register is cleared.
 * The new exponent of each block replaces its nibble.
 * After the last block, words 28 and 29 are written from the register.
@@ -370,8 +383,9 @@ the page with a flag that says whether the page was merged. host_port keeps
 a pending-notice bit and a merged flag for each of the 136 pages. A request
 sets the page's bit and ORs its merged flag, so repeated requests for a page
 whose notice has not been sent combine into one. host_port sends pending
-notices lowest index first and clears each bit as its notice is sent.
-Capture start and core reset clear the set. Merge never waits for the host.
+notices in the order given in the interface specification (section 4.2)
+and clears each bit as its notice is sent. Capture start and core reset
+clear the set. Merge never waits for the host.
 
 From the pick of its last block until its final write (mantissa and both
 exponent words) has entered the reorder buffer, a page is on the
@@ -391,8 +405,21 @@ the page that merge had already taken complete their writes. A page is
 therefore not left marked valid with a partial merge, and the next
 capture writes it again.
 
-Pages abandoned by a capture start are counted after the capture start has
-cleared the counters, so they appear in the status of the new capture.
+8.6 Capture start
+-----------------
+
+A capture start flushes every lane's block queue and assembly registers,
+and drops the samples of earlier gates still in the front ends. Merge closes
+every page that it has open without setting its valid bit or sending a
+notice, and counts each once in ``abandoned_pages``. These counts come
+after the capture start has cleared the counters, so they appear in the
+status of the new capture. Blocks taken before the capture start complete
+their writes and leave the pending-write list as usual.
+
+No block of a gate opened before a capture start is therefore taken after
+it. A page of the previous capture can neither set a valid bit nor raise a
+notice in the new one, where a column fire would otherwise average with
+old data.
 
 9. Memory map
 =============
@@ -427,22 +454,29 @@ The buffer obeys the following rules:
 
 #. Two requests may enter a cycle. Merge has priority on both entry ports,
    so it can enter a read and a write in one cycle. A host read takes a port
-   that merge leaves free. A request enters only if an entry is free, and
-   merge presents requests only when two entries are free. Of two merge
-   requests entered together, port 0 is the older.
+   that merge leaves free. Merge presents requests only when two entries
+   are free. That count is registered, so an entry freed by an issue is
+   counted one cycle later. A host read enters only when at least two
+   entries stay free after the cycle's entries, so host reads never keep
+   merge out of the buffer. The requests entered in one cycle are aged
+   merge port 0, then merge port 1, then the host read.
 #. On entry, each request's address (bank and word address) is compared in
    the same cycle with every valid entry and with the other new request.
-   A request never issues ahead of an older request with the same address.
+   An entry that issues in the entry cycle is excluded from the compare,
+   because a wait on it would never clear. A request never issues ahead of
+   an older request with the same address.
 #. Merge reads issue in age order among themselves, and so do host reads,
-   so each requester receives its read data in request order. At most one
-   merge read and one host read issue a cycle.
+   across all banks, so each requester receives its read data in request
+   order. At most one merge read and one host read issue a cycle.
 #. Each bank issues at most one request a cycle. A request is ready when no
    older request has the same address. Of its ready merge writes and the
    oldest merge read, if that is ready and in the bank, the bank issues the
    oldest. The oldest host read issues when it is ready and its bank has no
-   merge request to issue in that cycle. A host read therefore yields to a
-   younger merge request of a different address, but not to one of the same
-   address.
+   ready merge request in that cycle. A host read therefore yields only to a
+   ready merge request, which never has the host read's address.
+#. At most two writes issue a cycle, the two oldest of those that the banks
+   pick, because two write-data buses serve the eight banks. A bank whose
+   write is not among them issues nothing in that cycle.
 #. Read data reaches its requester four cycles after issue (bank issue
    register, SRAM, read register at the SRAM pins, bank mux register),
    tagged with the requester's tag. Each return port carries one word a
@@ -639,18 +673,21 @@ The planned latency is 6 cycles, 12 below the limit. A notice does not wait
 for the page's writes, which the pending-write list covers. When a fire ends
 16 pages within a few cycles, merge takes one block a cycle and the notices
 leave one a cycle, lowest index first, so the last notice follows the first
-by about 16 cycles. That case has contention and is outside the limit.
+by about 16 cycles. That case has contention and is outside the limit. The
+interface specification (section 2.4) gives the fixed delay from the lane
+pins to the packer input, so the latency can be measured at the pins.
 
 13.6 Transmit index timing
 --------------------------
 
-A frame reaches its front end about 10 core cycles after it reaches the
-lane pins (up to one lane cycle to form the pair, three core cycles of
-pointer synchronization, one read register and up to two cycles of FIFO
-backlog). The interface rule places ``tx_valid`` at least 32 core cycles
-after the previous fire's frames reach the pins, which covers that delay
-with margin, and before the next fire's frames, which reach the front ends
-later than ``tx_valid`` reaches tx_port.
+A frame takes the transmit index in stage 1 of its front end at most about
+9 core cycles after it reaches the lane pins. That is one lane period until
+its pair is written (2.3 core cycles), three core edges to the pair
+register (interface specification, section 2.4), one edge to stage 1 and up
+to two edges of FIFO backlog. The interface rule places ``tx_valid`` at
+least 32 core cycles after the previous fire's frames reach the pins, which
+covers that delay with margin, and before the next fire's frames, which
+reach the front ends later than ``tx_valid`` reaches tx_port.
 
 13.7 Outline
 ------------
@@ -677,8 +714,130 @@ fixed at RTL freeze.
 14. Model-checking results
 ==========================
 
-The request model and the merge pipeline model of the bank controller are
-run by ``make model``, and their results are entered in this section.
+The ordering rules of the bank controller and of merge's page pipeline were
+checked with two rumur models before their RTL was written. Both models
+advance one core cycle per rule, with every input of that cycle chosen
+freely. ``make model`` runs them with a limit of 300 s a run. Each rule
+that a model found necessary is also run with the earlier rule in its
+place, and that run must fail with the recorded counterexample. The models,
+their traces and the run script are described in model/murphi/README.rst
+(Murphi models of the bank controller ordering), whose section 4 numbers
+the counterexamples 4.1 to 4.7. The design review lists them as M1 to M7.
+
+14.1 Models
+-----------
+
+The request model (``requests.m``) holds the reorder buffer, one SRAM bank
+per bank index, the 4-cycle read return and both requesters. It has 2
+banks, 3 addresses, 5 buffer entries and 2 read tags per requester, the
+smallest size at which the rules collide. It checks same-address order,
+read data, tag ownership, the wait counts and deadlock, the last as some
+entry issuing in every cycle in which the buffer is occupied.
+
+The merge pipeline model (``merge_pipeline.m``) holds one page of two
+blocks, written directly by one channel and merged by another on a second
+lane. Each lane has a one-entry block queue and its assembly register.
+The model contains the pick, the merge decision, the exponent reads and
+register, two merge slots, write-back, the valid bit, the notice set, the
+pending-write list with host_port's registered query, the page's bank with
+a 4-entry reorder buffer, and abandon by a frame, a lane reset and a capture
+start. Data is replaced by the identity of the pass that wrote it. The
+model checks that a valid page holds one pass, that a merged block is
+unpacked with its own pass's exponent, that a read after a notice sees the
+final page, that no pass of an earlier capture completes after a capture
+start, the ownership of read returns, and that the pipeline always drains.
+
+14.2 Results
+------------
+
+The runs were made with rumur 2025.02.02 and gcc 12.4.0 on 4 threads, and
+the whole script took 4 min 36 s. Their results are given in the table.
+Each variant restores one earlier rule and must fail with its case. The
+state counts of failing variants vary slightly between runs, because the
+search is multi-threaded.
+
+============================  ========================  ==========  =========  ======
+Run                           Rule changed              Outcome     States     Time
+============================  ========================  ==========  =========  ======
+requests                      none                      pass        1,884,640  122 s
+requests_yield_any            yield to any request      case 4.1    421        0 s
+requests_yield_other_address  yield to another address  case 4.2    2,769      0 s
+requests_compare_sees_issue   compare sees the issue    case 4.3    65         0 s
+merge_pipeline                none                      pass        90,212     60 s
+merge_no_hold                 no block-0 hold           case 4.4    47,598     6 s
+merge_hold_listed             hold while listed only    case 4.4    22,188     3 s
+merge_hold_open               hold while open only      case 4.5    185,218    34 s
+merge_no_host_hold            no page-read hold         case 4.6    541        0 s
+merge_no_flush                no capture-start flush    case 4.7    537        0 s
+============================  ========================  ==========  =========  ======
+
+Of the merge model's 60 s, about 17 s are the search and the rest is the
+liveness proof. The merge model also passed once with two queue entries per
+lane (381,668 states, 304 s) and once with three merge slots (212,970
+states, 166 s). These runs are not part of ``make model``, since the first
+exceeds the limit.
+
+14.3 Rules decided
+------------------
+
+The rules that the models decided are listed in the table. A rule marked
+found was needed for the checks to pass. A choice is one the models had to
+make, and the RTL must follow it. Each rule is specified in the section
+given.
+
+==========================================================  ==============  ============
+Rule                                                        Basis           Section
+==========================================================  ==============  ============
+A host read yields only to a ready younger merge request    found, 4.1 4.2  10
+The entry compare excludes an entry that issues in the      found, 4.3      10
+same cycle
+Block 0 of a page waits at the pick while the page is on    found, 4.4 4.5  8.1
+the pending-write list or open on another channel, and
+the pick serves the other lanes meanwhile
+Capture start flushes the block queues and assembly         found, 4.7      8.6
+registers, and merge closes its open pages without valid
+bit or notice
+A read issued after a notice sees the final page only       found           interface 7
+until the page's next pass takes its block 0
+Host reads issue in age order across all banks              choice          10
+Entries of one cycle are aged merge port 0, merge port 1,   choice          10
+then the host read
+Merge writes blocks back in pick order                      choice          8.2
+Words 28 and 29 are loaded into the exponent register at    choice          8.3
+block 0's write-back
+==========================================================  ==============  ============
+
+Case 4.6 confirmed that a page read must be held while its page is on the
+pending-write list (section 8.4), and that the registered query of the list
+is safe.
+
+14.4 What the models leave out
+------------------------------
+
+The request model has 5 of the 16 entries, no page structure, and an SRAM
+that is written at issue. With two banks the limit of two writes a cycle
+never binds. In the model each bank offers its oldest ready merge request,
+which may be a merge read younger than another bank's, and the bank stays
+idle when that read loses the read port. Section 10 offers only the oldest
+merge read, so such a bank issues a write instead. That variant was not
+run. The deadlock check asks that some
+request issue in every occupied cycle, not that every request issue. A host
+read can wait while younger merge requests of its bank keep entering, and
+only the bank load of section 13.4 (at most 12 accesses per bank in a
+32-cycle block period) bounds that wait.
+
+The merge model has one page, two channels on separate lanes, one of the
+four queue entries, two merge slots and a free pick in place of the round
+robin. Its reorder buffer serves one bank without the traffic of other
+pages. The host page read is reduced to the final-data check. The
+arithmetic, the merged flag, other pages on the notice set and the
+pending-write list, and core reset are left out. Environment timing is
+free, so cases 4.4 and 4.5 appear without the timing that the specification
+allows. Case 4.4 needs the row pass's last block to wait in its queue
+longer than the column receiver takes to fill its first block (about 37
+core cycles at D = 1), which only entry-port backpressure can cause. With
+one page the model does not show why the exponent register is loaded at
+write-back, which matters because a channel's next pass is on another page.
 
 15. Open points
 ===============

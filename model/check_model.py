@@ -315,6 +315,42 @@ def check_valid_at_last_block():
     expect("skewed valid", [result.valid[page] for page in (4, 5, 19, 58)], [True, False, True, True])
 
 
+def check_pick_hold():
+    # Receiver 0 completes block 0 of page (0,4) at group 39 while receiver 4
+    # has the page open in its late direct pass, which ends at group 51. The
+    # block waits at the pick with lane 0's later blocks, and then merges.
+    lane0 = tracks(66, (0, 0, 0, 0))
+    place(lane0[0], 32, [100] * 8)
+    lane0 = interleave(lane0, frame_groups=(0, 32))
+    lane1 = interleave(tracks(70, (0, 0, 0, 0)), frame_groups=(20, 60))
+    events = setup(gates=[(0, 0, 32), (1, 0, 8), (2, 0, 8), (3, 0, 8), (4, 0, 8)])
+    result = run([lane0, lane1, [], []], events, transmit=[[0, 4], [0, 4], [], []])
+    expect("pick hold notices", result.notices,
+           [(0, False), (1, False), (2, False), (3, False), (4, False), (19, False), (33, False), (46, False),
+            (5, False), (6, False), (7, False), (4, True), (58, False), (59, False), (60, False), (61, False)])
+    expect("pick hold page", result.page(4), page_image([[50] * 8] + [[0] * 8] * 3, 0))
+    expect("pick hold counters", (result.counters["abandoned_pages"], any(result.engine.queues)), (0, False))
+
+
+def check_capture_start_flush():
+    # Merge is held while the gates of transmitter 0 close, and capture start
+    # comes with their last blocks still queued. Held from group 20, block 0
+    # has been taken and the four pages are open in merge. Held from group 4,
+    # no block has been taken.
+    cases = [("flush open pages", 20, 4), ("flush queued pages", 4, 0)]
+    for name, hold_group, abandoned in cases:
+        lane = interleave(tracks(60, (0, 0, 0, 0)), frame_groups=(8, 40))
+        events = setup(gates=[(0, 0, 16), (1, 0, 8)])
+        events.append((4 * hold_group, "merge_ready", False))
+        events.append((4 * 26, "packet", capture_start_packet()))
+        events.append((4 * 28, "merge_ready", True))
+        events.append((4 * 30, "packet", status_read_packet()))
+        result = run([lane, [], [], []], events, transmit=[[0, 1], [], [], []])
+        expect(name + " notices", result.notices, [(16, False), (17, False), (18, False), (1, False)])
+        expect(name + " status", result.messages, [("status", abandoned << 32)])
+        expect(name + " valid", [page for page in range(PAGES) if result.valid[page]], [1, 16, 17, 18])
+
+
 def check_capture_start_abandon():
     channels = tracks(30, (0, 0, 0, 0))
     lane = interleave(channels, frame_groups=(8,))
@@ -350,7 +386,7 @@ def check_provisional_order():
     expect("no window page", result.page(0), page_image([[100 + k for k in range(8)]], 0))
     expect("no window count", result.counters["no_baseline"], 1)
     result = run([lane, [], [], []], setup(gates=[(0, 0, 8)]), transmit=[[None], [], [], []])
-    expect("no window dropped", (result.counters["no_baseline"], result.counters["dropped_frames"]), (0, 1))
+    expect("no window dropped", (result.counters["no_baseline"], result.counters["dropped_frames"]), (1, 1))
 
     # Filter history taken before the frame under the provisional order
     lane = interleave([ramp(40, channel) for channel in range(4)], frame_groups=(16,),
@@ -372,19 +408,27 @@ def check_baseline_windows():
             pack_mantissas(list(range(8)))])
     expect("split window count", result.counters["no_baseline"], 1)
 
-    # A capture start that changes the window code restarts the windows
-    cases = [("window change", 1, 30, [50 + k for k in range(8)], 1),
-             ("window kept over capture", 0, 24, list(range(8)), 0),
-             ("window change refilled", 1, 40, list(range(8)), 0)]
-    for name, window_code, frame, outputs, missing in cases:
+    # A capture start that changes the window code leaves the windows running.
+    # Windows of 8 end at groups 7 and 15. Lengthened at group 20, the window
+    # in progress ends at group 31. Shortened at group 26 from windows of 16,
+    # the window in progress already holds 10 samples, so it ends at once and
+    # the next ends at group 34. A frame 2^W + 1 groups after the capture
+    # start has a window of the new length.
+    cases = [("window change early frame", 0, 20, 1, 30, [25 + k for k in range(8)]),
+             ("window change one window on", 0, 20, 1, 37, list(range(8))),
+             ("window kept over capture", 0, 20, 0, 24, list(range(8))),
+             ("window shortened early frame", 1, 26, 0, 34, [-19 + k for k in range(8)]),
+             ("window shortened one window on", 1, 26, 0, 35, list(range(8)))]
+    for name, first_code, capture_group, window_code, frame, outputs in cases:
         channels = tracks(60, (50, 0, 0, 0))
         place(channels[0], frame, [50 + k for k in range(8)])
         lane = interleave(channels, frame_groups=(frame,))
-        events = setup(gates=[(0, 0, 8)])
-        events += [(80, "packet", mode_packet(0, window_code)), (80, "packet", capture_start_packet())]
+        events = setup(window_code=first_code, gates=[(0, 0, 8)])
+        step = 4 * capture_group
+        events += [(step, "packet", mode_packet(0, window_code)), (step, "packet", capture_start_packet())]
         result = run([lane, [], [], []], events, transmit=[[0], [], [], []])
         expect(name + " page", result.page(0), page_image([outputs], 0))
-        expect(name + " count", result.counters["no_baseline"], missing)
+        expect(name + " count", result.counters["no_baseline"], 0)
 
     # A frame keeps the window completed before the previous frame
     channels = tracks(24, (50, 0, 0, 0))
@@ -530,6 +574,8 @@ def main():
     check_abandon()
     check_lane_reset()
     check_valid_at_last_block()
+    check_pick_hold()
+    check_capture_start_flush()
     check_capture_start_abandon()
     check_provisional_order()
     check_baseline_windows()

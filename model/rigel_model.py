@@ -284,7 +284,7 @@ class SlotState:
     def accumulate(self, sample, window_bits):
         self.window_sum += sample
         self.window_count += 1
-        if self.window_count == (1 << window_bits):
+        if self.window_count >= (1 << window_bits):
             self.last_sum = self.window_sum
             self.have = True
             self.restart_window()
@@ -327,6 +327,21 @@ class Lane:
 # Merge state
 # ------------------------------------------------------------------------------
 
+class QueuedBlock:
+    """A completed block or abandon marker waiting in its lane's queue."""
+
+    def __init__(self, receiver, gate=None, index=0, samples=None, last=False):
+        self.receiver = receiver
+        self.gate = gate
+        self.index = index
+        self.samples = samples
+        self.last = last
+
+    @property
+    def abandon(self):
+        return self.gate is None
+
+
 class OpenPage:
     def __init__(self, page, merged, blocks, exponents):
         self.page = page
@@ -345,6 +360,7 @@ class Engine:
         self.page_blocks = [None] * PAGES
         self.transmit = [list(indices) for indices in transmit] if transmit is not None else None
         self.host_ready = host_ready
+        self.merge_ready = True
         self.notices = []
         self.messages = []
         self.lanes = [Lane(number) for number in range(LANES)]
@@ -359,6 +375,8 @@ class Engine:
         self.pending = [False] * PAGES
         self.pending_merged = [False] * PAGES
         self.open_pages = [None] * CHANNELS
+        self.queues = [[] for _ in range(LANES)]
+        self.last_lane = LANES - 1
         self.tx_latest = 0
         self.tx_valid = False
         self.clear_counters()
@@ -368,6 +386,7 @@ class Engine:
     def lane_reset(self, lane_number):
         lane = self.lanes[lane_number]
         lane.reset()
+        self.queues[lane_number] = []
         for channel in range(4):
             self.abandon(4 * lane_number + channel)
 
@@ -384,11 +403,7 @@ class Engine:
         self.tx_valid = True
 
     def capture_start(self):
-        if self.shadow.window_code != self.working.window_code:
-            for lane in self.lanes:
-                for slot in lane.slots:
-                    slot.restart_window()
-                    slot.have = False
+        # Baseline windows run on at the new length
         self.working = self.shadow.copy()
         self.valid = [False] * PAGES
         self.pending = [False] * PAGES
@@ -396,12 +411,13 @@ class Engine:
         self.tx_valid = False
         self.clear_counters()
 
-        # Open gates are cut after the clears, so they count in the new status
+        # Open gates and queued blocks are dropped, and pages open in merge are
+        # closed after the clears, so they count in the new status
         for lane in self.lanes:
-            for channel in range(4):
-                if lane.gates[channel] is not None:
-                    lane.gates[channel] = None
-                    self.abandon(4 * lane.number + channel)
+            lane.gates = [None] * 4
+            self.queues[lane.number] = []
+        for receiver in range(CHANNELS):
+            self.abandon(receiver)
 
     def packet(self, word):
         kind, fields = decode_packet(word)
@@ -474,11 +490,11 @@ class Engine:
     def frame(self, lane):
         lane.frame_position = lane.position
 
-        # Abandon and baseline latch
+        # Abandon markers and baseline latch
         for channel in range(4):
             if lane.gates[channel] is not None:
                 lane.gates[channel] = None
-                self.abandon(4 * lane.number + channel)
+                self.queue_block(lane, QueuedBlock(4 * lane.number + channel))
 
         window_bits = self.working.window_bits
         baselines = []
@@ -493,13 +509,13 @@ class Engine:
             slot.restart_window()
 
         # Transmit index
+        if missing:
+            self.count("no_baseline")
         transmitter = self.frame_transmitter(lane)
         lane.frames += 1
         if transmitter is None:
             self.count("dropped_frames")
             return
-        if missing:
-            self.count("no_baseline")
         for channel in range(4):
             receiver = 4 * lane.number + channel
             lane.gates[channel] = Gate(receiver, transmitter, self.working, baselines[channel])
@@ -518,13 +534,43 @@ class Engine:
         last = gate.produced == gate.length
         if len(gate.block) == BLOCK_SAMPLES or last:
             samples = gate.block + [0] * (BLOCK_SAMPLES - len(gate.block))
-            self.take_block(gate, gate.block_index, samples, last)
+            self.queue_block(lane, QueuedBlock(gate.receiver, gate, gate.block_index, samples, last))
             gate.block = []
             gate.block_index += 1
         if last:
             lane.gates[channel] = None
 
     # Merge
+
+    def queue_block(self, lane, block):
+        self.queues[lane.number].append(block)
+        self.serve()
+
+    def serve(self):
+        """Take queued blocks, one lane at a time in round robin, while merge is ready."""
+        progress = self.merge_ready
+        while progress:
+            progress = False
+            for step in range(1, LANES + 1):
+                lane_number = (self.last_lane + step) % LANES
+                queue = self.queues[lane_number]
+                if queue and self.can_take(queue[0]):
+                    block = queue.pop(0)
+                    self.last_lane = lane_number
+                    if block.abandon:
+                        self.abandon(block.receiver)
+                    else:
+                        self.take_block(block.gate, block.index, block.samples, block.last)
+                    progress = True
+                    break
+
+    def can_take(self, block):
+        # Block 0 waits while another channel has its page open
+        if block.abandon or block.index != 0:
+            return True
+        page = block.gate.page
+        return all(state is None or state.page != page
+                   for receiver, state in enumerate(self.open_pages) if receiver != block.receiver)
 
     def take_block(self, gate, block_index, samples, last):
         receiver = gate.receiver
@@ -621,7 +667,8 @@ def run(lanes, events=(), transmit=None, host_ready=True, drain_at_end=True):
     lanes: four lists of (sample, frame) or None for a step without a sample.
     events: (step, kind, argument) applied before the samples of that step, in
     list order. Kinds: packet, announce, capture_start, lane_reset, core_reset,
-    host_ready, drain.
+    host_ready, merge_ready, drain. While merge_ready is off, completed blocks
+    wait in their lane's queue, which has no depth limit here.
     transmit: four lists of the index taken at each frame (None drops it);
     without it, frames take the index from announce events.
     """
@@ -659,6 +706,9 @@ def apply_event(engine, kind, arguments):
         engine.core_reset()
     elif kind == "host_ready":
         engine.host_ready = bool(arguments[0])
+    elif kind == "merge_ready":
+        engine.merge_ready = bool(arguments[0])
+        engine.serve()
     elif kind == "drain":
         engine.drain_notices(arguments[0] if arguments else None)
     else:
