@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module bank_ctrl #(
-    parameter int DEPTH = 16
+    parameter int DEPTH = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -41,11 +41,10 @@ module bank_ctrl #(
     output logic [63:0] hr_data
 );
 
-    localparam int BANKS = 8;
-    localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
+    localparam int BANKS      = 8;
+    localparam int PAIRS      = DEPTH * (DEPTH - 1) / 2;
     localparam int COUNT_BITS = $clog2(DEPTH + 1);
-
-    localparam int TREE  = 1 << $clog2(DEPTH);
+    localparam int TREE       = 1 << $clog2(DEPTH);
 
     // Whether two or more bits are set, as a balanced tree
     function automatic logic two_or_more(input logic [DEPTH-1:0] bits);
@@ -155,9 +154,9 @@ module bank_ctrl #(
         for (int i = 0; i < DEPTH; i++) begin
             older_write[i]      = |(write_pick & ahead[i]);
             two_older_writes[i] = two_or_more(write_pick & ahead[i]);
-            write_first[i]  = write_pick[i] & ~older_write[i];
-            write_second[i] = write_pick[i] & older_write[i] & ~two_older_writes[i];
-            issue[i]        = (merge_pick[i] & ~entry_write_q[i]) | write_first[i] | write_second[i] | host_pick[i];
+            write_first[i]      = write_pick[i] & ~older_write[i];
+            write_second[i]     = write_pick[i] & older_write[i] & ~two_older_writes[i];
+            issue[i]            = (merge_pick[i] & ~entry_write_q[i]) | write_first[i] | write_second[i] | host_pick[i];
         end
     end
 
@@ -165,30 +164,52 @@ module bank_ctrl #(
     // Entry ports
     // ------------------------------------------------------------------------
 
-    logic [DEPTH-1:0] entry_free;
-    logic [DEPTH-1:0] free_below;
-    logic [DEPTH-1:0] two_free_below;
-    logic [DEPTH-1:0] first_free;
-    logic [DEPTH-1:0] second_free;
-    logic [COUNT_BITS-1:0] free_count;
+    // The entries that the next cycle's requests go into are chosen one
+    // cycle ahead from the entries free now and not filled now, so the
+    // search stays off the entry write path. An entry freed by an issue is
+    // offered one cycle later.
+    logic [DEPTH-1:0]      available;
+    logic [DEPTH-1:0]      free_below;
+    logic [DEPTH-1:0]      two_free_below;
+    logic [DEPTH-1:0]      slot_a_q;
+    logic [DEPTH-1:0]      slot_b_q;
+    logic [COUNT_BITS-1:0] available_count;
+    logic                  m_ready_q;
+    logic                  three_free_q;
+    logic                  four_free_q;
+    logic [DEPTH-1:0]      new_entry;
 
-    assign entry_free = ~entry_valid_q;
-    assign free_count = $countones(entry_free);
+    assign available       = ~entry_valid_q & ~new_entry;
+    assign available_count = $countones(available);
 
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
             free_below[i]     = 1'b0;
             two_free_below[i] = 1'b0;
             for (int j = 0; j < i; j++) begin
-                free_below[i] = free_below[i] | entry_free[j];
+                free_below[i] = free_below[i] | available[j];
             end
         end
         for (int i = 0; i < DEPTH; i++) begin
             for (int j = 0; j < i; j++) begin
-                two_free_below[i] = two_free_below[i] | (entry_free[j] & free_below[j]);
+                two_free_below[i] = two_free_below[i] | (available[j] & free_below[j]);
             end
-            first_free[i]  = entry_free[i] & ~free_below[i];
-            second_free[i] = entry_free[i] & free_below[i] & ~two_free_below[i];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_a_q     <= '0;
+            slot_b_q     <= '0;
+            m_ready_q    <= 1'b0;
+            three_free_q <= 1'b0;
+            four_free_q  <= 1'b0;
+        end else begin
+            slot_a_q     <= available & ~free_below;
+            slot_b_q     <= available & free_below & ~two_free_below;
+            m_ready_q    <= available_count >= COUNT_BITS'(2);
+            three_free_q <= available_count >= COUNT_BITS'(3);
+            four_free_q  <= available_count >= COUNT_BITS'(4);
         end
     end
 
@@ -199,41 +220,26 @@ module bank_ctrl #(
     logic merge_accept;
     logic merge_second;
     logic host_accept;
-    logic m_ready_q;
-    logic [1:0] entries_taken;
 
-    // m_ready is registered for the long stall path in merge. It counts the
-    // entries that were free at the last edge minus those filled there, so
-    // an entry freed by an issue is seen one cycle late.
-    assign m_ready       = m_ready_q;
-    assign entries_taken = 2'(new_a_valid) + 2'(new_b_valid);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            m_ready_q <= 1'b0;
-        end else begin
-            m_ready_q <= free_count >= COUNT_BITS'(entries_taken) + COUNT_BITS'(2);
-        end
-    end
-
+    assign m_ready      = m_ready_q;
     assign merge_accept = m_ready & m0_valid;
     assign merge_second = merge_accept & m1_valid;
-    assign h_ready      = merge_accept ? (~m1_valid & (free_count >= 4)) : (free_count >= 3);
+    assign h_ready      = merge_accept ? (~m1_valid & four_free_q) : three_free_q;
     assign host_accept  = h_valid & h_ready;
 
     // New request A (older) and B
-    logic        new_a_valid;
-    logic        new_a_write;
-    logic        new_a_host;
-    logic [2:0]  new_a_bank;
-    logic [8:0]  new_a_addr;
-    logic [4:0]  new_a_tag;
-    logic        new_b_valid;
-    logic        new_b_write;
-    logic        new_b_host;
-    logic [2:0]  new_b_bank;
-    logic [8:0]  new_b_addr;
-    logic [4:0]  new_b_tag;
+    logic       new_a_valid;
+    logic       new_a_write;
+    logic       new_a_host;
+    logic [2:0] new_a_bank;
+    logic [8:0] new_a_addr;
+    logic [4:0] new_a_tag;
+    logic       new_b_valid;
+    logic       new_b_write;
+    logic       new_b_host;
+    logic [2:0] new_b_bank;
+    logic [8:0] new_b_addr;
+    logic [4:0] new_b_tag;
 
     assign new_a_valid = merge_accept | host_accept;
     assign new_a_write = merge_accept & m0_write;
@@ -251,10 +257,9 @@ module bank_ctrl #(
 
     logic [DEPTH-1:0] alloc_a;
     logic [DEPTH-1:0] alloc_b;
-    logic [DEPTH-1:0] new_entry;
 
-    assign alloc_a   = first_free & {DEPTH{new_a_valid}};
-    assign alloc_b   = second_free & {DEPTH{new_b_valid}};
+    assign alloc_a   = slot_a_q & {DEPTH{new_a_valid}};
+    assign alloc_b   = slot_b_q & {DEPTH{new_b_valid}};
     assign new_entry = alloc_a | alloc_b;
 
     // Address compare against every entry that stays, and B against A
@@ -297,7 +302,7 @@ module bank_ctrl #(
                     entry_write_q[i] <= new_b_write;
                     entry_host_q[i]  <= new_b_host;
                     entry_bank_q[i]  <= BANKS'(1) << new_b_bank;
-                    wait_q[i]        <= match_b | (first_free & {DEPTH{match_pair}});
+                    wait_q[i]        <= match_b | (slot_a_q & {DEPTH{match_pair}});
                 end else begin
                     entry_valid_q[i] <= entry_valid_q[i] & ~issue[i];
                     wait_q[i]        <= wait_q[i] & ~issue;
@@ -360,7 +365,10 @@ module bank_ctrl #(
     logic [63:0]      bank_iss_wdata [BANKS];
     logic [63:0]      bank_rd_data   [BANKS];
 
-    // Issue is one-hot within a bank, so the entry fields are AND-OR selected
+    // The pick is one-hot within a bank, so the entry fields are AND-OR
+    // selected. Address and write flag follow the pick, which is known before
+    // the write limit, and only the valid bit waits for the issue.
+    logic [DEPTH-1:0] bank_pick   [BANKS];
     logic [DEPTH-1:0] bank_select [BANKS];
     logic [63:0]      first_wdata;
     logic [63:0]      second_wdata;
@@ -369,6 +377,7 @@ module bank_ctrl #(
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             for (int i = 0; i < DEPTH; i++) begin
+                bank_pick[b][i]   = (merge_pick[i] | host_pick[i]) & entry_bank_q[i][b];
                 bank_select[b][i] = issue[i] & entry_bank_q[i][b];
             end
         end
@@ -392,8 +401,8 @@ module bank_ctrl #(
             bank_iss_addr[b]  = '0;
             for (int i = 0; i < DEPTH; i++) begin
                 bank_iss_valid[b] = bank_iss_valid[b] | bank_select[b][i];
-                bank_iss_write[b] = bank_iss_write[b] | (bank_select[b][i] & entry_write_q[i]);
-                bank_iss_addr[b]  = bank_iss_addr[b] | (entry_addr_q[i] & {9{bank_select[b][i]}});
+                bank_iss_write[b] = bank_iss_write[b] | (bank_pick[b][i] & entry_write_q[i]);
+                bank_iss_addr[b]  = bank_iss_addr[b] | (entry_addr_q[i] & {9{bank_pick[b][i]}});
             end
             bank_iss_wdata[b] = first_bank[b] ? first_wdata : second_wdata;
         end

@@ -70,15 +70,20 @@ module merge (
     // Lane pick
     // ------------------------------------------------------------------------
 
-    logic [1:0] last_lane_q;
-    logic [3:0] lane_request;
-    logic [1:0] grant_lane;
-    logic       pick_enable;
-    logic       pick_fire;
-    logic       slot_space;
+    logic [1:0]          last_lane_q;
+    logic [3:0]          lane_blocked;
+    logic [3:0]          pick_hit;
+    logic                capture_start_q;
+    logic [3:0]          lane_request;
+    logic [1:0]          grant_lane;
+    logic                pick_enable;
+    logic                pick_fire;
+    logic                slot_space;
     logic [CHANNELS-1:0] clear_pending_q;
 
-    assign lane_request = blk_valid & ~lane_clear;
+    // No block is taken in the cycle of a capture start or the cycle after,
+    // while the pages still open from before it are closed.
+    assign lane_request = blk_valid & ~lane_clear & ~lane_blocked & {4{~capture_start & ~capture_start_q}};
 
     // Round robin, starting after the lane taken last
     always_comb begin
@@ -94,7 +99,7 @@ module merge (
     assign pick_fire   = pick_enable & |lane_request;
 
     always_comb begin
-        blk_ready = '0;
+        blk_ready             = '0;
         blk_ready[grant_lane] = pick_fire;
     end
 
@@ -111,6 +116,7 @@ module merge (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pick_valid_q     <= 1'b0;
+            capture_start_q  <= 1'b0;
             last_lane_q      <= '0;
             pick_lane_q      <= '0;
             pick_channel_q   <= '0;
@@ -120,7 +126,8 @@ module merge (
             pick_page_q      <= '0;
             pick_candidate_q <= 1'b0;
         end else begin
-            pick_valid_q <= pick_fire;
+            pick_valid_q    <= pick_fire;
+            capture_start_q <= capture_start;
             if (pick_fire) begin
                 last_lane_q      <= grant_lane;
                 pick_lane_q      <= grant_lane;
@@ -171,8 +178,8 @@ module merge (
     assign block_take      = pick_valid_q & ~pick_abandon_q;
     assign marker_take     = pick_valid_q & pick_abandon_q;
 
-    // Abandon of an open page, by marker block or by lane clear. A lane clear
-    // is served one channel a cycle while no block is in this stage.
+    // Abandon of an open page, by marker block, lane clear or capture start.
+    // A clear is served one channel a cycle while no block is in this stage.
     logic       serve_valid;
     logic [3:0] serve_channel;
     logic       abandon_event;
@@ -205,7 +212,7 @@ module merge (
             end
         end else begin
             for (int c = 0; c < CHANNELS; c++) begin
-                clear_pending_q[c] <= (clear_pending_q[c] | (lane_clear[c / 4] & channel_open_q[c])) & ~(abandon_event & (abandon_channel == 4'(c)));
+                clear_pending_q[c] <= (clear_pending_q[c] | ((lane_clear[c / 4] | capture_start_q) & channel_open_q[c])) & ~(abandon_event & (abandon_channel == 4'(c)));
                 if (block_take && pick_channel_id == 4'(c)) begin
                     if (pick_first) begin
                         channel_page_q[c]   <= pick_page_q;
@@ -250,7 +257,7 @@ module merge (
             notice_merged  <= 1'b0;
             abandoned_page <= 1'b0;
         end else begin
-            notice_set     <= block_take & pick_last_q;
+            notice_set     <= block_take & pick_last_q & ~capture_start;
             abandoned_page <= abandon_hit;
             if (block_take && pick_last_q) begin
                 notice_page   <= pick_page_q;
@@ -276,7 +283,7 @@ module merge (
     logic [3:0]       slot_channel_q [SLOTS];
     logic [4:0]       slot_index_q   [SLOTS];
     logic [7:0]       slot_page_q    [SLOTS];
-    logic [103:0]     slot_samples [SLOTS];
+    logic [103:0]     slot_samples   [SLOTS];
     logic [SLOTS-1:0] slot_busy;
 
     logic [SLOT_BITS-1:0] tail_q;
@@ -285,6 +292,50 @@ module merge (
     assign slot_busy  = slot_occupied_q | slot_pend_q;
     assign tail_next  = next_slot(tail_q);
     assign slot_space = ~slot_busy[tail_q] & ~slot_busy[tail_next];
+
+    // Block 0 of a page waits at the pick while the page is on the
+    // pending-write list or open on another channel. Its exponent words then
+    // include the previous pass's final writes, and no two passes of one page
+    // are open at once. The compare with the list and the open pages is
+    // registered, so a new head of a lane's queue waits one cycle, and the
+    // block in the pick register is compared directly.
+    logic [3:0] page_hit;
+    logic [3:0] page_blocked_q;
+    logic [3:0] head_new_q;
+    logic [3:0] own_channel [4];
+
+    for (genvar l = 0; l < 4; l++) begin : lane_channel
+        assign own_channel[l] = {2'(l), blk_channel[l]};
+    end
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            page_hit[l] = pick_hit[l];
+            for (int k = 0; k < SLOTS; k++) begin
+                page_hit[l] = page_hit[l] | (slot_pend_q[k] & (slot_page_q[k] == blk_page[l]));
+            end
+            for (int c = 0; c < CHANNELS; c++) begin
+                page_hit[l] = page_hit[l] | (channel_open_q[c] & (channel_page_q[c] == blk_page[l]) & (4'(c) != own_channel[l]));
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            page_blocked_q <= '0;
+            head_new_q     <= '0;
+        end else begin
+            page_blocked_q <= page_hit;
+            head_new_q     <= ~blk_valid | blk_ready;
+        end
+    end
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            pick_hit[l]     = block_take & (pick_page_q == blk_page[l]) & (pick_last_q | (pick_first & (pick_channel_id != own_channel[l])));
+            lane_blocked[l] = (blk_index[l] == 5'd0) & ~blk_abandon[l] & (page_blocked_q[l] | head_new_q[l] | pick_hit[l]);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Read sender
@@ -311,12 +362,12 @@ module merge (
     logic [1:0]           offer_count;
     logic                 send_done;
 
-    logic       n_valid_q;
-    logic [3:0] n_channel_q;
-    logic [7:0] n_page_q;
-    logic       w_valid_q;
-    logic [3:0] w_channel_q;
-    logic [7:0] w_page_q;
+    logic       normalise_valid_q;
+    logic [3:0] normalise_channel_q;
+    logic [7:0] normalise_page_q;
+    logic       write_valid_q;
+    logic [3:0] write_channel_q;
+    logic [2:0] write_bank_q;
 
     // Slot fields at the send pointer, selected by its one-hot copy
     always_comb begin
@@ -334,8 +385,8 @@ module merge (
         end
     end
 
-    assign send_base    = page_base(send_page[7:3]);
-    assign send_first   = send_index == 5'd0;
+    assign send_base  = page_base(send_page[7:3]);
+    assign send_first = send_index == 5'd0;
 
     always_comb begin
         if (!send_merged) begin
@@ -352,19 +403,19 @@ module merge (
 
     // Words 28 and 29 are loaded into the channel's exponent register when
     // they return, so they are read only after every older block of the
-    // same channel or page has left the normaliser and its final writes have
-    // entered the buffer.
+    // channel has left the normaliser and its final writes have entered the
+    // buffer.
     always_comb begin
         send_hazard = 1'b0;
         for (int k = 0; k < SLOTS; k++) begin
-            if (slot_busy[k] && slot_passed_q[k] && (slot_channel_q[k] == send_channel || slot_page_q[k] == send_page)) begin
+            if (slot_busy[k] && slot_passed_q[k] && slot_channel_q[k] == send_channel) begin
                 send_hazard = 1'b1;
             end
         end
-        if (n_valid_q && (n_channel_q == send_channel || n_page_q == send_page)) begin
+        if (normalise_valid_q && normalise_channel_q == send_channel) begin
             send_hazard = 1'b1;
         end
-        if (w_valid_q && (w_channel_q == send_channel || w_page_q == send_page)) begin
+        if (write_valid_q && write_channel_q == send_channel) begin
             send_hazard = 1'b1;
         end
     end
@@ -408,37 +459,37 @@ module merge (
     // Request ports
     // ------------------------------------------------------------------------
 
-    logic                 req_free;
-    logic                 req_pair_q;
-    logic [SLOT_BITS-1:0] req_pair_slot_q;
+    logic                 request_free;
+    logic                 request_pair_q;
+    logic [SLOT_BITS-1:0] request_pair_slot_q;
     logic                 pair_accepted;
     logic [3:0]           outstanding_q;
     logic [1:0]           read_ports;
     logic [1:0]           read_budget;
     logic [1:0]           reads_sent;
 
-    logic                 w_pair_q;
-    logic                 w_last_q;
-    logic                 w_merged_q;
-    logic [8:0]           w_base_q;
-    logic [4:0]           w_index_q;
-    logic [SLOT_BITS-1:0] w_slot_q;
-    logic [63:0]          w_mantissa_q;
-    logic                 w_pair_now;
-    logic                 w_write_now;
-    logic                 w_leave;
-    logic                 w_free;
-    logic [111:0]         w_exponents;
+    logic                 write_pair_q;
+    logic                 write_last_q;
+    logic                 write_merged_q;
+    logic [8:0]           write_base_q;
+    logic [4:0]           write_index_q;
+    logic [SLOT_BITS-1:0] write_slot_q;
+    logic [63:0]          write_mantissa_q;
+    logic                 write_pair_now;
+    logic                 write_word_now;
+    logic                 write_leave;
+    logic                 write_free;
+    logic [111:0]         write_exponents;
 
-    assign req_free      = ~m0_valid | m_ready;
-    assign pair_accepted = m0_valid & m_ready & req_pair_q;
-    assign w_pair_now    = w_valid_q & w_pair_q;
-    assign w_write_now   = w_valid_q & ~w_pair_q;
+    assign request_free   = ~m0_valid | m_ready;
+    assign pair_accepted  = m0_valid & m_ready & request_pair_q;
+    assign write_pair_now = write_valid_q & write_pair_q;
+    assign write_word_now = write_valid_q & ~write_pair_q;
 
     always_comb begin
-        if (w_pair_now) begin
+        if (write_pair_now) begin
             read_ports = 2'd0;
-        end else if (w_write_now) begin
+        end else if (write_word_now) begin
             read_ports = 2'd1;
         end else begin
             read_ports = 2'd2;
@@ -459,63 +510,63 @@ module merge (
         if (read_budget < reads_sent) begin
             reads_sent = read_budget;
         end
-        if (!req_free) begin
+        if (!request_free) begin
             reads_sent = 2'd0;
         end
     end
 
-    assign send_done = send_live & (send_remaining == reads_sent) & ~exponent_wait;
-    assign w_leave   = req_free & w_valid_q & (w_pair_q | ~w_last_q);
-    assign w_free    = ~w_valid_q | w_leave;
+    assign send_done   = send_live & (send_remaining == reads_sent) & ~exponent_wait;
+    assign write_leave = request_free & write_valid_q & (write_pair_q | ~write_last_q);
+    assign write_free  = ~write_valid_q | write_leave;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            m0_valid        <= 1'b0;
-            m0_write        <= 1'b0;
-            m0_bank         <= '0;
-            m0_addr         <= '0;
-            m0_tag          <= '0;
-            m1_valid        <= 1'b0;
-            m1_write        <= 1'b0;
-            m1_bank         <= '0;
-            m1_addr         <= '0;
-            m1_tag          <= '0;
-            req_pair_q      <= 1'b0;
-            req_pair_slot_q <= '0;
-            outstanding_q   <= '0;
-            send_ptr_q      <= '0;
-            send_select_q   <= SLOTS'(1);
-            send_count_q    <= '0;
+            m0_valid            <= 1'b0;
+            m0_write            <= 1'b0;
+            m0_bank             <= '0;
+            m0_addr             <= '0;
+            m0_tag              <= '0;
+            m1_valid            <= 1'b0;
+            m1_write            <= 1'b0;
+            m1_bank             <= '0;
+            m1_addr             <= '0;
+            m1_tag              <= '0;
+            request_pair_q      <= 1'b0;
+            request_pair_slot_q <= '0;
+            outstanding_q       <= '0;
+            send_ptr_q          <= '0;
+            send_select_q       <= SLOTS'(1);
+            send_count_q        <= '0;
         end else begin
             outstanding_q <= outstanding_q + 4'(reads_sent) - 4'(mr_valid);
 
             if (send_done) begin
                 send_ptr_q    <= next_slot(send_ptr_q);
                 send_select_q <= {send_select_q[SLOTS-2:0], send_select_q[SLOTS-1]};
-                send_count_q <= '0;
+                send_count_q  <= '0;
             end else begin
                 send_count_q <= send_count_q + reads_sent;
             end
 
-            if (req_free) begin
-                req_pair_q      <= w_pair_now;
-                req_pair_slot_q <= w_slot_q;
-                if (w_pair_now) begin
+            if (request_free) begin
+                request_pair_q      <= write_pair_now;
+                request_pair_slot_q <= write_slot_q;
+                if (write_pair_now) begin
                     m0_valid <= 1'b1;
                     m0_write <= 1'b1;
-                    m0_bank  <= w_page_q[2:0];
-                    m0_addr  <= w_base_q + 9'd28;
+                    m0_bank  <= write_bank_q;
+                    m0_addr  <= write_base_q + 9'd28;
                     m0_tag   <= '0;
                     m1_valid <= 1'b1;
                     m1_write <= 1'b1;
-                    m1_bank  <= w_page_q[2:0];
-                    m1_addr  <= w_base_q + 9'd29;
+                    m1_bank  <= write_bank_q;
+                    m1_addr  <= write_base_q + 9'd29;
                     m1_tag   <= '0;
-                end else if (w_write_now) begin
+                end else if (write_word_now) begin
                     m0_valid <= 1'b1;
                     m0_write <= 1'b1;
-                    m0_bank  <= w_page_q[2:0];
-                    m0_addr  <= w_base_q + {4'd0, w_index_q};
+                    m0_bank  <= write_bank_q;
+                    m0_addr  <= write_base_q + {4'd0, write_index_q};
                     m0_tag   <= '0;
                     m1_valid <= reads_sent != 2'd0;
                     m1_write <= 1'b0;
@@ -542,17 +593,17 @@ module merge (
 
     clk_gate request_gate (
         .clk      (clk),
-        .enable   (req_free),
+        .enable   (request_free),
         .scan_en  (scan_en),
         .gated_clk(request_clock)
     );
 
     always_ff @(posedge request_clock) begin
-        if (w_pair_now) begin
-            m0_wdata <= w_exponents[63:0];
-            m1_wdata <= {16'd0, w_exponents[111:64]};
+        if (write_pair_now) begin
+            m0_wdata <= write_exponents[63:0];
+            m1_wdata <= {16'd0, write_exponents[111:64]};
         end else begin
-            m0_wdata <= w_mantissa_q;
+            m0_wdata <= write_mantissa_q;
             m1_wdata <= '0;
         end
     end
@@ -629,18 +680,19 @@ module merge (
     logic                 head_merged;
     logic                 head_ok;
     logic                 pop;
-    logic                 n_free;
-    logic                 n_advance;
+    logic                 normalise_free;
+    logic                 normalise_advance;
+    logic                 normalise_conflict;
     logic [5:0]           head_shift_select;
 
-    logic [103:0]         n_samples_q;
-    logic [5:0]           n_shift_q;
-    logic [4:0]           n_index_q;
-    logic                 n_last_q;
-    logic                 n_merged_q;
-    logic [SLOT_BITS-1:0] n_slot_q;
-    logic [63:0]          n_mantissas;
-    logic [3:0]           n_exponent;
+    logic [103:0]         normalise_samples_q;
+    logic [5:0]           normalise_shift_q;
+    logic [4:0]           normalise_index_q;
+    logic                 normalise_last_q;
+    logic                 normalise_merged_q;
+    logic [SLOT_BITS-1:0] normalise_slot_q;
+    logic [63:0]          normalise_mantissas;
+    logic [3:0]           normalise_exponent;
 
     always_comb begin
         head_ok      = 1'b0;
@@ -661,9 +713,13 @@ module merge (
         end
     end
 
-    assign n_advance = n_valid_q & w_free;
-    assign n_free    = ~n_valid_q | n_advance;
-    assign pop       = head_ok & n_free;
+    // A block writes its exponent nibble while it is in this stage. It waits
+    // here while the write stage holds the last block of an older page of
+    // its channel, whose final words still read the register.
+    assign normalise_conflict = write_valid_q & write_last_q & (write_channel_q == normalise_channel_q);
+    assign normalise_advance  = normalise_valid_q & write_free & ~normalise_conflict;
+    assign normalise_free     = ~normalise_valid_q | normalise_advance;
+    assign pop                = head_ok & normalise_free;
 
     merge_exponent exponent_unit (
         .samples     (head_samples),
@@ -672,30 +728,30 @@ module merge (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head_q        <= '0;
-            head_select_q <= SLOTS'(1);
-            n_valid_q   <= 1'b0;
-            n_shift_q   <= '0;
-            n_channel_q <= '0;
-            n_index_q   <= '0;
-            n_last_q    <= 1'b0;
-            n_merged_q  <= 1'b0;
-            n_page_q    <= '0;
-            n_slot_q    <= '0;
+            head_q              <= '0;
+            head_select_q       <= SLOTS'(1);
+            normalise_valid_q   <= 1'b0;
+            normalise_shift_q   <= '0;
+            normalise_channel_q <= '0;
+            normalise_index_q   <= '0;
+            normalise_last_q    <= 1'b0;
+            normalise_merged_q  <= 1'b0;
+            normalise_page_q    <= '0;
+            normalise_slot_q    <= '0;
         end else begin
             if (pop) begin
-                head_q        <= next_slot(head_q);
-                head_select_q <= {head_select_q[SLOTS-2:0], head_select_q[SLOTS-1]};
-                n_valid_q     <= 1'b1;
-                n_shift_q     <= head_shift_select;
-                n_channel_q   <= head_channel;
-                n_index_q     <= head_index;
-                n_last_q      <= head_last;
-                n_merged_q    <= head_merged;
-                n_page_q      <= head_page;
-                n_slot_q      <= head_q;
-            end else if (n_advance) begin
-                n_valid_q <= 1'b0;
+                head_q              <= next_slot(head_q);
+                head_select_q       <= {head_select_q[SLOTS-2:0], head_select_q[SLOTS-1]};
+                normalise_valid_q   <= 1'b1;
+                normalise_shift_q   <= head_shift_select;
+                normalise_channel_q <= head_channel;
+                normalise_index_q   <= head_index;
+                normalise_last_q    <= head_last;
+                normalise_merged_q  <= head_merged;
+                normalise_page_q    <= head_page;
+                normalise_slot_q    <= head_q;
+            end else if (normalise_advance) begin
+                normalise_valid_q <= 1'b0;
             end
         end
     end
@@ -710,20 +766,20 @@ module merge (
     );
 
     always_ff @(posedge normalise_clock) begin
-        n_samples_q <= head_samples;
+        normalise_samples_q <= head_samples;
     end
 
     merge_round round_unit (
-        .samples     (n_samples_q),
-        .shift_select(n_shift_q),
-        .mantissas   (n_mantissas)
+        .samples     (normalise_samples_q),
+        .shift_select(normalise_shift_q),
+        .mantissas   (normalise_mantissas)
     );
 
     always_comb begin
-        n_exponent = '0;
+        normalise_exponent = '0;
         for (int e = 0; e < 6; e++) begin
-            if (n_shift_q[e]) begin
-                n_exponent = 4'(e);
+            if (normalise_shift_q[e]) begin
+                normalise_exponent = 4'(e);
             end
         end
     end
@@ -731,30 +787,30 @@ module merge (
     // Write stage: the mantissa word, then words 28 and 29 after a last block
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            w_valid_q   <= 1'b0;
-            w_pair_q    <= 1'b0;
-            w_channel_q <= '0;
-            w_page_q    <= '0;
-            w_base_q    <= '0;
-            w_index_q   <= '0;
-            w_last_q    <= 1'b0;
-            w_merged_q  <= 1'b0;
-            w_slot_q    <= '0;
+            write_valid_q   <= 1'b0;
+            write_pair_q    <= 1'b0;
+            write_channel_q <= '0;
+            write_bank_q    <= '0;
+            write_base_q    <= '0;
+            write_index_q   <= '0;
+            write_last_q    <= 1'b0;
+            write_merged_q  <= 1'b0;
+            write_slot_q    <= '0;
         end else begin
-            if (n_advance) begin
-                w_valid_q   <= 1'b1;
-                w_pair_q    <= 1'b0;
-                w_channel_q <= n_channel_q;
-                w_page_q    <= n_page_q;
-                w_base_q    <= page_base(n_page_q[7:3]);
-                w_index_q   <= n_index_q;
-                w_last_q    <= n_last_q;
-                w_merged_q  <= n_merged_q;
-                w_slot_q    <= n_slot_q;
-            end else if (w_leave) begin
-                w_valid_q <= 1'b0;
-            end else if (req_free && w_write_now && w_last_q) begin
-                w_pair_q <= 1'b1;
+            if (normalise_advance) begin
+                write_valid_q   <= 1'b1;
+                write_pair_q    <= 1'b0;
+                write_channel_q <= normalise_channel_q;
+                write_bank_q    <= normalise_page_q[2:0];
+                write_base_q    <= page_base(normalise_page_q[7:3]);
+                write_index_q   <= normalise_index_q;
+                write_last_q    <= normalise_last_q;
+                write_merged_q  <= normalise_merged_q;
+                write_slot_q    <= normalise_slot_q;
+            end else if (write_leave) begin
+                write_valid_q <= 1'b0;
+            end else if (request_free && write_word_now && write_last_q) begin
+                write_pair_q <= 1'b1;
             end
         end
     end
@@ -763,27 +819,27 @@ module merge (
 
     clk_gate write_gate (
         .clk      (clk),
-        .enable   (n_advance),
+        .enable   (normalise_advance),
         .scan_en  (scan_en),
         .gated_clk(write_clock)
     );
 
     always_ff @(posedge write_clock) begin
-        w_mantissa_q <= n_mantissas;
+        write_mantissa_q <= normalise_mantissas;
     end
 
     // A direct page owns nibbles 0 to its last block and writes zero above.
     // A merged page keeps the stored nibbles above its last block.
     logic [111:0] channel_exponents;
 
-    assign channel_exponents = exponent_q[w_channel_q];
+    assign channel_exponents = exponent_q[write_channel_q];
 
     always_comb begin
         for (int b = 0; b < 28; b++) begin
-            if (w_merged_q || 5'(b) <= w_index_q) begin
-                w_exponents[4*b +: 4] = channel_exponents[4*b +: 4];
+            if (write_merged_q || 5'(b) <= write_index_q) begin
+                write_exponents[4*b +: 4] = channel_exponents[4*b +: 4];
             end else begin
-                w_exponents[4*b +: 4] = 4'd0;
+                write_exponents[4*b +: 4] = 4'd0;
             end
         end
     end
@@ -793,10 +849,9 @@ module merge (
     // ------------------------------------------------------------------------
 
     // A merged page loads the register from words 28 and 29 at block 0, and
-    // each block then replaces its own nibble.
-    // Words 28 and 29 load one cycle after they return, from the registered
-    // read data. The old word of block 0 returns a cycle after word 29 at the
-    // earliest and only uses nibble 0.
+    // each block then replaces its own nibble. The words load one cycle after
+    // they return. The old word of block 0 can return in the cycle word 29
+    // loads, and it only uses nibble 0.
     logic                 load_low_q;
     logic                 load_high_q;
     logic [SLOT_BITS-1:0] load_slot_q;
@@ -834,8 +889,8 @@ module merge (
         end else begin
             for (int c = 0; c < CHANNELS; c++) begin
                 for (int b = 0; b < 28; b++) begin
-                    if (n_advance && n_channel_q == 4'(c) && n_index_q == 5'(b)) begin
-                        exponent_q[c][4*b +: 4] <= n_exponent;
+                    if (normalise_valid_q && !normalise_conflict && normalise_channel_q == 4'(c) && normalise_index_q == 5'(b)) begin
+                        exponent_q[c][4*b +: 4] <= normalise_exponent;
                     end else if (load_channel == 4'(c) && (b < 16 ? load_low_q : load_high_q)) begin
                         exponent_q[c][4*b +: 4] <= load_nibble[b];
                     end
@@ -892,7 +947,7 @@ module merge (
                     if (pop && head_select_q[k]) begin
                         slot_occupied_q[k] <= 1'b0;
                     end
-                    if (pair_accepted && req_pair_slot_q == SLOT_BITS'(k)) begin
+                    if (pair_accepted && request_pair_slot_q == SLOT_BITS'(k)) begin
                         slot_pend_q[k] <= 1'b0;
                     end
                 end

@@ -25,8 +25,8 @@ module merge_average (
             for (int e = 0; e < 6; e++) begin
                 unpacked = unpacked | ((widened << e) & {13{old_shift_select[e]}});
             end
-            addend = {new_samples[13*k+12], new_samples[13*k +: 13]};
-            sum    = {unpacked[12], unpacked} + addend + 14'd1;
+            addend               = {new_samples[13*k+12], new_samples[13*k +: 13]};
+            sum                  = {unpacked[12], unpacked} + addend + 14'd1;
             averaged[13*k +: 13] = 13'(sum >> 1);
         end
     end

@@ -18,11 +18,11 @@ module merge_exponent (
         for (int k = 0; k < 8; k++) begin
             high_bits = samples[13*k+7 +: 6];
             differ    = high_bits[11:7] ^ {5{high_bits[12]}};
-            needs[1] = needs[1] | (|differ[11:7]);
-            needs[2] = needs[2] | (|differ[11:8]);
-            needs[3] = needs[3] | (|differ[11:9]);
-            needs[4] = needs[4] | (|differ[11:10]);
-            needs[5] = needs[5] | differ[11];
+            needs[1]  = needs[1] | (|differ[11:7]);
+            needs[2]  = needs[2] | (|differ[11:8]);
+            needs[3]  = needs[3] | (|differ[11:9]);
+            needs[4]  = needs[4] | (|differ[11:10]);
+            needs[5]  = needs[5] | differ[11];
         end
     end
 
