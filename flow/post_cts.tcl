@@ -1,0 +1,17 @@
+# ==============================================================================
+# post_cts.tcl : constraints read again on the built tree, then repair
+# ==============================================================================
+
+# Port delays count from the mean clock arrival at the registers, which exists
+# only once the tree is built.
+set ::clock_tree_built 1
+source $::env(RIGEL_SDC)
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
