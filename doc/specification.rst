@@ -446,8 +446,12 @@ their content is undefined.
 10. Bank controller
 ===================
 
-The reorder buffer holds ``DEPTH`` requests, 16 by default. The depth is a
-parameter from 8 to 24. Requests are merge writes, merge reads (exponent or
+The reorder buffer holds ``DEPTH`` requests, 8 by default. The depth is a
+parameter from 8 to 24. It was set after the first synthesis, which gave
+89,629 cells at 16 entries and 78,969 at 8 (flow synthesis, buffers
+excluded, runs R3 and R4). Both counts lie far above the planned 31,000, so
+the smallest depth was chosen. The capacity and short_blocks runs pass at 8
+entries with no lost sample. Requests are merge writes, merge reads (exponent or
 mantissa words) and host reads. Writes are full 64-bit words.
 
 The buffer obeys the following rules:
@@ -844,10 +848,6 @@ write-back, which matters because a channel's next pass is on another page.
 
 The following points are not decided yet:
 
-* The reorder-buffer depth is set from 8 to 24 after the first synthesis,
-  to bring the cell count nearest 31,000. The capacity and short_blocks
-  runs must pass at the chosen depth, since the block-0 read backlog of
-  section 13.4 is held partly in the buffer.
 * The minimum frame spacing for short gates at capacity (section 13.4) is
   not set. The transmit rule alone allows fires about 40 core cycles apart,
   which gates shorter than 20 samples at D = 1 cannot sustain.

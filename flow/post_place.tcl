@@ -8,6 +8,7 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 20 -skip_last_gasp
 detailed_placement
+global_connect
 estimate_parasitics -placement
 
 report_worst_slack -max

@@ -254,3 +254,6 @@ proc scan_stitch::run {} {
 }
 
 scan_stitch::run
+
+# Buffers from the timing-driven placement join the supply nets here
+global_connect

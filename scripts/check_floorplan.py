@@ -161,7 +161,7 @@ def check_macros(block):
     return rows
 
 
-def check_keepouts(block, srams):
+def check_keepouts(block, srams, legal):
     halos = []
     for inst in srams:
         box = box_um(block, inst.getBBox())
@@ -176,8 +176,26 @@ def check_keepouts(block, srams):
             if box[0] < halo[2] - 0.01 and box[2] > halo[0] + 0.01 and box[1] < halo[3] - 0.01 and box[3] > halo[1] + 0.01:
                 inside.append(inst.getName())
                 break
+    set_halos = []
+    for inst in srams:
+        halo = inst.getHalo()
+        if halo is not None:
+            edges = [microns(block, value) for value in (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax())]
+            if min(edges) >= HALO - 0.01:
+                set_halos.append(inst.getName())
+    report(len(set_halos) == len(srams), "halo settings",
+           "%d of %d SRAMs carry a %.0f um placement halo" % (len(set_halos), len(srams), HALO))
+    if not legal:
+        print("note  %-22s cells in the halos are not counted on a global placement, which is not yet legalised"
+              % "halos")
+        check_channel_blockages(block)
+        return
     report(not inside, "halos", "%d cells within %.0f um of an SRAM%s"
            % (len(inside), HALO, (": " + ", ".join(inside[:5])) if inside else ""))
+    check_channel_blockages(block)
+
+
+def check_channel_blockages(block):
     soft = [b for b in block.getBlockages() if b.isSoft()]
     report(len(soft) >= 2, "channel blockages", "%d soft placement blockages" % len(soft))
 
@@ -416,6 +434,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan database, for the starting utilisation")
     parser.add_argument("--chains", required=True, help="scan_chains.json written by the stitch")
     parser.add_argument("--config", required=True, help="flow/config.mk")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is a global placement: halo settings are checked in place of cell positions")
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF")
     args = parser.parse_args()
 
@@ -432,7 +452,7 @@ def main():
 
     check_outline(block)
     rows = check_macros(block)
-    check_keepouts(block, sram_instances(block))
+    check_keepouts(block, sram_instances(block), not args.global_placement)
     check_macro_legality(block, sram_instances(block))
     check_supplies(block)
     check_pins(block, rows)

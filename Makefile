@@ -1,0 +1,59 @@
+# ==============================================================================
+# Makefile : Rigel-ACQ build, checks and hand-off views
+# ==============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG   = signoff/rigel_acq.toml
+
+.PHONY: all ci bench model model-check signoff clean
+
+all: final
+
+include flow/Makefile.inc
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+model-check:
+	$(PYTHON) model/check_model.py
+
+model: model-check
+	$(MAKE) -C model/murphi
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The function checks and the flow run side by side: signoff's simulations on
+# 6 cores, the flow on 8.
+CI_CHECKS = lock,design,bench,mutants
+CI_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci-function ci-flow
+
+ci: model-check
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) -j 6 --only $(CI_CHECKS) --out build/signoff/ci
+
+ci-flow:
+	$(MAKE) --no-print-directory place-global FLOW_CORES=8
+	$(SIGNOFF) run $(CONFIG) -j 4 --early $(CI_PLACED) --out build/signoff/early
+	$(MAKE) --no-print-directory floorplan-check FLOW_CHECKED=$(CI_PLACED) FLOW_CHECK_ARGS=--global-placement
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/rigel_acq
+
+clean:
+	rm -rf build/*
