@@ -318,6 +318,11 @@ def write_files(out, die, core, slots, channel, sram_size, pins, summary):
         for slot in slots:
             handle.write("place_macro -macro_name %s -location {%.3f %.3f} -orientation %s\n"
                          % (tcl_name(slot["instance"]), slot["x"], slot["y"], slot["orient"]))
+        handle.write("\n# Halos on every SRAM, as the instances' own keep-out\n")
+        handle.write("set halo [ord::microns_to_dbu %.1f]\n" % HALO)
+        for slot in slots:
+            handle.write("odb::dbBox_create [[ord::get_db_block] findInst %s] $halo $halo $halo $halo\n"
+                         % tcl_name(slot["instance"]))
         handle.write("\n# Channel mouths kept for the pin routes to the band\n")
         north_y = min(slot["y"] for slot in slots if slot["row"] == "north")
         south_top = core[1] + height
