@@ -8,7 +8,8 @@ Rigel-ACQ acquisition engine: design review
 The plan was reviewed against the requirements before design work, and a
 second review worked further cases through it. Each fault was shown with a
 failing case, and the plan was fixed. The model checking of the bank
-controller ordering then found further cases before the RTL was written.
+controller ordering, run while its RTL was being written, found further
+cases, and the RTL was changed to follow them.
 The table lists the faults of the first review (1 to 8 and the smaller
 corrections S1 to S5), the cases of the second review (R1 to R6) and the
 model-checking counterexamples (M1 to M7, cases 4.1 to 4.7 of

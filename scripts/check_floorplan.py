@@ -311,8 +311,20 @@ def check_settings(settings):
 # Scan chains
 # ------------------------------------------------------------------------------
 
+DRIVERS = {}
+
+
 def through_buffers(iterm_or_net, block):
-    # The driver of a net, past buffers that repair may have inserted
+    # The driver of a net, past buffers that repair may have inserted. A net
+    # such as scan_en reaches every flop, so each net is traced once.
+    key = iterm_or_net.getId() if iterm_or_net is not None else None
+    if key in DRIVERS:
+        return DRIVERS[key]
+    DRIVERS[key] = trace_driver(iterm_or_net)
+    return DRIVERS[key]
+
+
+def trace_driver(iterm_or_net):
     net = iterm_or_net
     while net is not None:
         for bterm in net.getBTerms():

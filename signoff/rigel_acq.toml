@@ -41,3 +41,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Macro pins
+# ------------------------------------------------------------------------------
+
+# The kit's SRAM views state the A_DOUT load limit as 6.4e-14 in a library
+# whose capacitance unit is the picofarad, a limit that no net meets. The SDC
+# sets 0.064 pF on these pins instead, the top of the pins' own tables.
+[[timing.macro_pin]]
+name   = ["u_bank_ctrl.bank*.interface_unit.memory.macro/A_DOUT*"]
+reason = "the kit's Liberty gives the A_DOUT load limit in farads within a picofarad library"
