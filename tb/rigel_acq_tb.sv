@@ -11,8 +11,8 @@
 //   decim2         3
 //   decim4         3
 //   gates          3
-//   hazards        2, 6, R5, S2
-//   reset_lane     4, R1, R2, R6
+//   hazards        2, 6, R5, S2, M1 to M6
+//   reset_lane     4, R1, R2, R6, M7
 //   reset_core     4, R1
 //   reset_all      R1, R2
 //   reset_random   R1, R2
@@ -53,7 +53,7 @@ module rigel_acq_tb;
   localparam int PAGE_WORDS     = 30;
   localparam int LANE_TO_PACKER = 4;
   localparam int SETTLE_CYCLES  = 300;
-  localparam int NOTICE_CYCLES  = 4;
+  localparam int NOTICE_CYCLES  = 10;
 
   // ===========================================================================
   // Records
@@ -96,6 +96,7 @@ module rigel_acq_tb;
   class Completion;
     int         page;
     bit         merged;
+    bit         joined;
     int         length;
     realtime    done_time;
     longint     pin_cycle;
@@ -264,6 +265,8 @@ module rigel_acq_tb;
   int         gate_block  [16];
   int         block_fill  [16];
   int         block_data  [16][8];
+  bit         held_first  [16];
+  int         held_block  [16][8];
   int         exponent    [16][28];
   realtime    gate_frame_time[16];
   PageVersion gate_version[16];
@@ -295,6 +298,9 @@ module rigel_acq_tb;
   real echo_freq  [16][6];
   real echo_phase [16][6];
   bit  echo_strong[16];
+  int  spike_count[16];
+  int  spike_at   [16][6];
+  int  spike_value[16][6];
   bit  lane_quiet [4];
   int  quiet_groups[4];
   bit  lane_garbage = 0;
@@ -306,6 +312,10 @@ module rigel_acq_tb;
   int     lane_group   [4];
   int     lane_rising  [4];
   longint lane_frames  [4];
+  longint lane_groups_seen[4];
+  longint window_frame_ok [4];
+  longint frame_cycle     [4];
+  longint group_cycle     [4];
   longint samples_counted  = 0;
   bit     counting         = 0;
 
@@ -326,6 +336,7 @@ module rigel_acq_tb;
   int          words_older    = 0;
   int          words_newer    = 0;
   int          notices_seen   = 0;
+  longint      notice_cycle[PAGES];
   int          core_up_edges  = 0;
   int          first_ready_edge = 0;
   bit          core_reset_at_drive = 0;
@@ -478,9 +489,29 @@ module rigel_acq_tb;
       gate_version[receiver].done_time = $realtime;
       for (int w = 0; w < PAGE_WORDS; w++)
         memory_known[page][w] = 0;
+      gate_open[receiver] = 0;
+      release_held(page);
     end
     gate_armed[receiver] = 0;
     gate_open[receiver]  = 0;
+    held_first[receiver] = 0;
+  endfunction
+
+  function automatic bit open_elsewhere(int page, int receiver);
+    for (int j = 0; j < 16; j++)
+      if (j != receiver && gate_armed[j] && gate_open[j] && gate_page[j] == page)
+        return 1;
+    return 0;
+  endfunction
+
+  // Block 0 of a page that another receiver has open waits at the pick, and
+  // is taken once that pass has ended
+  function automatic void release_held(int page);
+    for (int j = 0; j < 16; j++)
+      if (held_first[j] && gate_page[j] == page) begin
+        held_first[j] = 0;
+        model_block(j, 0, 0, held_block[j]);
+      end
   endfunction
 
   // A page written or read in the cycle of a core reset may be corrupted, so
@@ -564,8 +595,10 @@ module rigel_acq_tb;
     work_window_code = shadow_window_code;
     for (int p = 0; p < PAGES; p++)
       page_valid[p] = 0;
-    if (completions.size() > 0)
-      $display("NOTE capture start with %0d notices outstanding", completions.size());
+    // A pass without its notice yet may have lost its last block to the
+    // flush, so its page content is unknown and no notice may follow
+    foreach (completions[c])
+      spoil_page(completions[c].page);
     completions.delete();
     tx_flag         = 0;
     count_dropped   = 0;
@@ -576,11 +609,11 @@ module rigel_acq_tb;
     for (int j = 0; j < 16; j++)
       abandon(j);
 
-    // A window in progress completes at the new length, so quiet lanes need
-    // two new windows before their first frame.
+    // After a new window length the first frame comes at least 2^W + 1
+    // samples of each channel after the packet
     if (window_changed)
       for (int l = 0; l < 4; l++)
-        quiet_groups[l] = 0;
+        window_frame_ok[l] = lane_groups_seen[l] + (1 << window_bits(work_window_code)) + 1;
   endfunction
 
   // ===========================================================================
@@ -636,9 +669,8 @@ module rigel_acq_tb;
     end
   endfunction
 
-  function automatic void model_block(int receiver, bit last);
+  function automatic void model_block(int receiver, int b, bit last, int block[8]);
     int              page;
-    int              b;
     int              e;
     int              old_exponent;
     int              samples [8];
@@ -648,7 +680,17 @@ module rigel_acq_tb;
     PageVersion      version;
     Completion       completion;
     page = gate_page[receiver];
-    b    = gate_block[receiver];
+
+    // Block 0 waits at the pick while another receiver has the page open
+    if (b == 0 && open_elsewhere(page, receiver)) begin
+      if (last)
+        fail("bench: a single-block page waits at the pick, which the model leaves out");
+      held_first[receiver] = 1;
+      held_block[receiver]  = block;
+      return;
+    end
+    if (b > 0 && held_first[receiver])
+      fail("bench: block 1 completes while block 0 waits at the pick, which the model leaves out");
 
     // Page decision at block 0
     if (b == 0) begin
@@ -674,7 +716,7 @@ module rigel_acq_tb;
 
     // Average with the stored pass
     for (int k = 0; k < 8; k++)
-      samples[k] = block_data[receiver][k];
+      samples[k] = block[k];
     if (gate_merged[receiver]) begin
       if (!memory_known[page][b])
         fail($sformatf("bench: merge into page %0d from unknown block %0d", page, b));
@@ -722,6 +764,7 @@ module rigel_acq_tb;
       completions.push_back(completion);
       gate_open[receiver]  = 0;
       gate_armed[receiver] = 0;
+      release_held(page);
     end
   endfunction
 
@@ -772,11 +815,20 @@ module rigel_acq_tb;
       if (block_fill[receiver] == 8 || gate_count[receiver] == gate_length[receiver]) begin
         for (int k = block_fill[receiver]; k < 8; k++)
           block_data[receiver][k] = 0;
-        model_block(receiver, gate_count[receiver] == gate_length[receiver]);
+        model_block(receiver, gate_block[receiver], gate_count[receiver] == gate_length[receiver], block_data[receiver]);
         block_fill[receiver] = 0;
         gate_block[receiver]++;
       end
     end
+  endfunction
+
+  function automatic int unannounced();
+    int count;
+    count = 0;
+    foreach (completions[c])
+      if (!completions[c].joined)
+        count++;
+    return count;
   endfunction
 
   function automatic bit any_gate_armed();
@@ -827,6 +879,20 @@ module rigel_acq_tb;
       echo_freq[receiver][count - 1]   = 0.045;
     end
     echo_count[receiver] = count;
+
+    // Single large samples among small ones, mostly next to an exponent
+    // boundary, so that one sample sets a block's exponent
+    spike_count[receiver] = random_range(3, 6);
+    for (int k = 0; k < spike_count[receiver]; k++) begin
+      spike_at[receiver][k]    = random_range(0, 250);
+      spike_value[receiver][k] = spike_magnitude() * ((random_word() & 1) ? 1 : -1);
+    end
+  endfunction
+
+  function automatic int spike_magnitude();
+    if (random_word() % 3 == 0)
+      return random_range(96, 2400);
+    return (128 << random_range(0, 4)) + random_range(-6, 5);
   endfunction
 
   function automatic int generate_sample(int receiver, int raw_index);
@@ -843,6 +909,9 @@ module rigel_acq_tb;
           value += echo_amp[receiver][e] * $exp(-offset * offset)
                  * $cos(6.2831853 * echo_freq[receiver][e] * real'(raw_index) + echo_phase[receiver][e]);
       end
+      for (int k = 0; k < spike_count[receiver]; k++)
+        if (raw_index == spike_at[receiver][k])
+          value = dc_level[receiver] + spike_value[receiver][k];
     end
     result = $rtoi(value + ((value >= 0.0) ? 0.5 : -0.5));
     return saturate(result, 12);
@@ -873,11 +942,19 @@ module rigel_acq_tb;
       if (present_time > $realtime)
         #(present_time - $realtime);
 
-      // Data for the coming edge
+      // Data for the coming edge. Samples that the design must drop, from
+      // the reset up to the lane clock's first edge after the release, carry
+      // random data and frame bits.
       frame = 0;
       if (lane_garbage) begin
         value = random_range(-2048, 2047);
         frame = (random_word() % 13) == 0;
+      end else if (!lane_rst_n[lane] || !core_rst_n || lane_rising[lane] == 0 ||
+                   (lane_rising[lane] == 1 && !rising)) begin
+        value = random_range(-2048, 2047);
+        frame = rising || (random_word() & 1);
+        if (channel == 0 && lane_group[lane] < 1000000)
+          lane_group[lane]++;
       end else begin
         if (channel == 0) begin
           if (fire_request[lane] && lane_rising[lane] >= 3) begin
@@ -904,8 +981,14 @@ module rigel_acq_tb;
         lane_rising[lane] = 0;
       else if (rising && lane_rising[lane] < 1000)
         lane_rising[lane]++;
-      if (frame && channel == 0)
+      if (frame && channel == 0 && lane_rising[lane] >= 3) begin
         lane_frames[lane]++;
+        frame_cycle[lane] = cycle;
+      end
+      if (channel == 0) begin
+        lane_groups_seen[lane]++;
+        group_cycle[lane] = cycle;
+      end
       if (model_on && !lane_garbage && lane_rising[lane] >= 3) begin
         model_sample(lane, channel, value, frame, lane_group[lane]);
         if (channel == 0 && lane_quiet[lane])
@@ -1055,12 +1138,12 @@ module rigel_acq_tb;
     int  page;
     bit  merged;
     bit  expected;
-    int  found;
+    bit  possible;
+    int  first;
     int  latency;
+    int  waiting[$];
     page     = int'(word[7:0]);
     merged   = word[8];
-    expected = 0;
-    found    = 0;
     notices_seen++;
     if (word[63:9] != 0)
       fail($sformatf("notice word 0x%016h has bits above 8 set", word));
@@ -1070,25 +1153,33 @@ module rigel_acq_tb;
     end
     if (order_check)
       drained.push_back(page);
+    notice_cycle[page] = cycle;
 
-    // Passes that reached the pins early enough to be in this notice
-    for (int c = completions.size() - 1; c >= 0; c--)
-      if (completions[c].page == page && completions[c].done_time < $realtime - NOTICE_CYCLES * core_period) begin
-        found++;
-        expected |= completions[c].merged;
-        latency = int'(cycle - completions[c].pin_cycle) - LANE_TO_PACKER;
-        if (measure_latency && latency > latency_max)
-          latency_max = latency;
-        completions[c].version.noticed     = 1;
-        completions[c].version.notice_time = $realtime;
-        completions.delete(c);
-      end
-    if (found == 0) begin
+    // Passes that reached the pins early enough to be in this notice. The
+    // oldest one is in it. A later one may have joined it, or may still get
+    // a notice of its own, since the notice may have waited at the output.
+    foreach (completions[c])
+      if (completions[c].page == page && completions[c].done_time < $realtime - NOTICE_CYCLES * core_period)
+        waiting.push_back(c);
+    if (waiting.size() == 0) begin
       fail($sformatf("notice for page %0d with no finished pass waiting for one", page));
       return;
     end
-    if (merged != expected)
+    first    = waiting[0];
+    expected = completions[first].merged;
+    possible = expected;
+    for (int k = 1; k < waiting.size(); k++) begin
+      possible |= completions[waiting[k]].merged;
+      completions[waiting[k]].joined = 1;
+    end
+    if (merged != expected && merged != possible)
       fail($sformatf("notice for page %0d has merged flag %0d, expected %0d", page, merged, expected));
+    latency = int'(cycle - completions[first].pin_cycle) - LANE_TO_PACKER;
+    if (measure_latency && latency > latency_max)
+      latency_max = latency;
+    completions[first].version.noticed     = 1;
+    completions[first].version.notice_time = $realtime;
+    completions.delete(first);
 
     // Host reaction
     if (read_on_notice) begin
@@ -1340,23 +1431,30 @@ module rigel_acq_tb;
     wait_cycles(2);
   endtask
 
-  task automatic request_frames(bit announced);
+  task automatic request_frames(bit announced, int late_lane = -1, int late_groups = 0);
     longint seen [4];
+    longint release_group;
     frame_announced = announced;
     for (int l = 0; l < 4; l++) begin
       seen[l]         = lane_frames[l];
-      fire_request[l] = 1;
+      fire_request[l] = (l != late_lane);
     end
+    release_group = (late_lane >= 0) ? lane_groups_seen[late_lane] + late_groups : 0;
     while (lane_frames[0] == seen[0] || lane_frames[1] == seen[1] ||
-           lane_frames[2] == seen[2] || lane_frames[3] == seen[3])
+           lane_frames[2] == seen[2] || lane_frames[3] == seen[3]) begin
+      if (late_lane >= 0 && lane_frames[late_lane] == seen[late_lane] &&
+          lane_groups_seen[late_lane] >= release_group)
+        fire_request[late_lane] = 1;
       @(posedge core_clk);
+    end
     last_frames_cycle = cycle;
     fires_done++;
   endtask
 
   // The next frame waits for every open gate to close, then for the margin,
   // the minimum spacing and, after a reset, two full baseline windows of
-  // quiet samples.
+  // quiet samples. After a capture start that changes the window length it
+  // waits for 2^W + 1 samples of each channel.
   task automatic wait_frame_allowed(int frame_at, bit quiet_rule);
     int  target [4];
     bit  closed;
@@ -1386,6 +1484,9 @@ module rigel_acq_tb;
         for (int l = 0; l < 4; l++)
           if (lane_quiet[l] && quiet_groups[l] < quiet_need())
             allowed = 0;
+      for (int l = 0; l < 4; l++)
+        if (lane_groups_seen[l] < window_frame_ok[l])
+          allowed = 0;
       if (allowed)
         break;
       @(posedge core_clk);
@@ -1410,11 +1511,11 @@ module rigel_acq_tb;
     longint deadline;
     wait_gates_closed();
     deadline = cycle + limit_cycles;
-    while (completions.size() > 0 && cycle < deadline)
+    while (unannounced() > 0 && cycle < deadline)
       @(posedge core_clk);
-    if (completions.size() > 0)
+    if (unannounced() > 0)
       fail($sformatf("time-out: %0d finished page passes have no notice, first page %0d finished at %0.3f us",
-                     completions.size(), completions[0].page, completions[0].done_time / 1000.0));
+                     unannounced(), completions[0].page, completions[0].done_time / 1000.0));
   endtask
 
   task automatic wait_reads(int limit_cycles);
@@ -1686,20 +1787,38 @@ module rigel_acq_tb;
     wait_reads(5000);
     check_status("end of first capture");
 
-    // Second capture with a longer window. Its first frame, one new window
-    // after the capture start, finds no index and aligns the windows again.
-    send(32'h4000_0000);
-    wait_sent();
-    wait_groups(72);
-    fire(9, 0);
+    // Second capture with a longer window, and a third with a shorter one
+    window_change_fire(9);
     for (int f = 0; f < 4; f++)
       fire(second_order[f]);
+    wait_notices(2000);
+    wait_reads(5000);
+    check_status("end of second capture");
+    send(mode_packet(1, 0));
+    window_change_fire(14);
+    fire(3);
     wait_notices(2000);
     wait_reads(5000);
     for (int k = 0; k < 260; k++)
       send(32'h7000_0000 + k);
     wait_sent();
-    check_status("end of second capture");
+    check_status("end of third capture");
+  endtask
+
+  // Capture start that changes the window length, and the first fire at
+  // 2^W + 2 samples of each channel after it, the earliest that the
+  // interface allows. The lanes carry their DC level alone from a few sample
+  // groups before the capture start, so every window of the right length
+  // holds the same sum in the design and the model, wherever its bounds.
+  task automatic window_change_fire(int transmitter);
+    for (int l = 0; l < 4; l++)
+      lane_quiet[l] = 1;
+    wait_groups(12);
+    send(32'h4000_0000);
+    wait_sent();
+    announce(transmitter);
+    wait_frame_allowed(-1, 0);
+    request_frames(1);
   endtask
 
   task automatic run_hazards();
@@ -1766,12 +1885,194 @@ module rigel_acq_tb;
         order_prefix = k;
     if (order_prefix > 6)
       fail($sformatf("notices drained out of page order after %0d of %0d", order_prefix, drained.size()));
-    if (completions.size() > 0)
-      fail($sformatf("%0d page passes not announced after the output moved again", completions.size()));
+    if (unannounced() > 0)
+      fail($sformatf("%0d page passes not announced after the output moved again", unannounced()));
     read_on_notice = 1;
     ready_mode     = 1;
     wait_reads(3000);
     check_status("end of capture");
+
+    hazards_short_gates();
+    hazards_open_page();
+    hazards_held_capture();
+    hazards_notice_groups();
+  endtask
+
+  // For every low index k, the notice of page k (0, k) is raised right
+  // after the notice of page 16m + k, with no other notice between them.
+  // The earlier page is the last of its fire because its gate is the
+  // longest. Page (0, k) is the first of the next fire, since its receiver
+  // uses the single-sample gate of row 0 (for k = 0 every receiver does).
+  task automatic hazards_notice_groups();
+    int starts [16];
+    int lengths[16];
+    int earlier;
+    int row;
+    read_on_notice = 0;
+    ready_mode     = 0;
+    for (int low = 0; low < 16; low++) begin
+      earlier = 15;
+      row     = -1;
+      for (int j = 0; j < 16; j++)
+        if (page_index(j, 15) % 16 == low && page_index(j, 15) >= 16)
+          row = j;
+      if (row < 0) begin
+        earlier = 5;
+        row     = 3;
+      end
+      for (int i = 0; i < 16; i++) begin
+        starts[i]  = 0;
+        lengths[i] = 8;
+      end
+      lengths[0]   = 1;
+      lengths[row] = 16;
+      configure(0, 3, starts, lengths);
+      fire(earlier);
+      wait_notices(2000);
+      fire(low);
+      wait_notices(2000);
+    end
+    check_status("after notices of every low page index");
+  endtask
+
+  // Single-block pages with frames as close as the interface allows
+  task automatic hazards_short_gates();
+    int notice_offset;
+    configure_all(0, 3, 0, 8);
+    fire_spacing   = 12;
+    fire_margin    = 1;
+    read_on_notice = 0;
+    read_at_once   = 0;
+    ready_mode     = 0;
+    for (int f = 0; f < 15; f++)
+      fire(f);
+    wait_notices(2000);
+
+    // A second merge pass of each page (j, 15) starts while the first one's
+    // final writes wait behind the read backlog of 15 block-0 merges. The
+    // direct row pages of transmitter 0 then follow at once, on the channels
+    // whose merged blocks are still in that backlog.
+    fire(15);
+    fire(15, 1, 8);
+    fire(15, 1, 8);
+    fire(0, 1, 8);
+    fire(15, 1, 8);
+    fire(0, 1, 8);
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++)
+      send(read_packet(page_index(j, 15)));
+    wait_reads(3000);
+
+    // Page (0, 1) read while transmitter 1 merges into it, the read starting
+    // one cycle later each fire. Over the sweep every host word read meets
+    // the merge unit's read or write of the same word on the idle bank in the
+    // cycle before and the cycle after.
+    host_gap_max = 0;
+    measure_notice_offset(1, notice_offset);
+    for (int offset = notice_offset - 40; offset <= notice_offset + 2; offset++)
+      fire_with_read(1, page_index(0, 1), offset);
+    wait_notices(2000);
+    wait_reads(3000);
+    host_gap_max = 2;
+    check_status("after short gates");
+  endtask
+
+  // Page (11, 15) with both passes open at once. Lane 3's frames come 12
+  // sample groups after the other lanes', which the transmit rule allows, so
+  // the row pass (receiver 15 on lane 3) is still open when the column pass
+  // (receiver 11 on lane 2) completes its block 0. That block waits at the
+  // pick until the row pass has ended, and the page ends merged.
+  task automatic hazards_open_page();
+    int starts [16];
+    int lengths[16];
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = 0;
+      lengths[i] = (i >= 8 && i < 11) ? 1 : 24;
+    end
+    configure(0, 3, starts, lengths);
+    read_on_notice = 0;
+    ready_mode     = 1;
+    ready_percent  = 95;
+    announce(11);
+    wait_frame_allowed(-1, 1);
+    request_frames(1, 3, 12);
+    announce(15);
+    while (lane_group[0] < 24 || lane_group[1] < 24 || lane_group[2] < 24)
+      @(posedge core_clk);
+    request_frames(1, 3, 12);
+    wait_notices(2000);
+    for (int j = 8; j < 16; j++)
+      send(read_packet(page_index(j, 15)));
+    wait_reads(3000);
+    check_status("after two passes of one page open at once");
+  endtask
+
+  // Output held through a whole capture, so that every page's notice is
+  // pending at once, across all groups of 16 pages
+  task automatic hazards_held_capture();
+    configure_all(0, 3, 0, 8);
+    read_on_notice = 0;
+    ready_mode     = 2;
+    for (int f = 0; f < 16; f++)
+      fire(f);
+    wait_gates_closed();
+    wait_cycles(100);
+    drained.delete();
+    order_check = 1;
+    ready_mode  = 0;
+    wait_notices(2000);
+    wait_cycles(20);
+    order_check = 0;
+
+    // The word on the output and the selected notice leave first, and may
+    // come again for a later pass of their page
+    order_prefix = 0;
+    for (int k = 1; k < drained.size(); k++)
+      if (drained[k] <= drained[k - 1])
+        order_prefix = k;
+    for (int p = 0; p < PAGES; p++) begin
+      int count;
+      count = 0;
+      foreach (drained[k])
+        if (drained[k] == p)
+          count++;
+      if (count == 0)
+        fail($sformatf("no notice for page %0d after a held capture", p));
+    end
+    if (order_prefix > 2)
+      fail($sformatf("notices drained out of page order after %0d of %0d", order_prefix, drained.size()));
+    read_on_notice = 1;
+    ready_mode     = 1;
+    check_status("after a held capture");
+  endtask
+
+  // Core cycles from the frame on lane 0 to the notice of page (0, i)
+  task automatic measure_notice_offset(int transmitter, output int offset);
+    int page;
+    page = page_index(0, transmitter);
+    fire(transmitter);
+    wait_notices(2000);
+    offset = int'(notice_cycle[page] - frame_cycle[0]);
+  endtask
+
+  // Fire with a page read accepted a given number of cycles after the frame
+  // on lane 0
+  task automatic fire_with_read(int transmitter, int page, int offset);
+    longint frames_before;
+    announce(transmitter);
+    wait_frame_allowed(-1, 1);
+    frames_before = lane_frames[0];
+    fork
+      request_frames(1);
+      begin
+        while (lane_frames[0] == frames_before)
+          @(posedge core_clk);
+        while (cycle < frame_cycle[0] + offset - 1)
+          @(posedge core_clk);
+        #(0.1 * core_period);
+        packet_queue.push_front(read_packet(page));
+      end
+    join
   endtask
 
   task automatic run_reset_lane();
@@ -1827,6 +2128,74 @@ module rigel_acq_tb;
     wait_notices(2000);
     wait_reads(5000);
     check_status("after a capture start in open gates");
+
+    // Frame once block 0 of each page has been taken and block 1 has not.
+    // The abandoned passes clear their own pages' valid bits, so page (3, 5)
+    // and the column pages of transmitter 3 are written directly next time.
+    fire(3);
+    fire(10, 1, 12);
+    fire(5);
+    fire(3);
+    wait_notices(2000);
+    check_status("after a frame behind block 0");
+
+    reset_lane_capture_start();
+  endtask
+
+  // Capture start accepted from the edge after which the last sample of
+  // direct pages (14, 14) and (14, 15) is at the packer input to three
+  // edges later. Neither page gets a notice or keeps its valid bit, so the
+  // column fire of the new capture writes page (14, 15) directly.
+  task automatic reset_lane_capture_start();
+    int starts [16];
+    int lengths[16];
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = 0;
+      lengths[i] = 1;
+    end
+    starts[14]  = 16;
+    lengths[14] = 8;
+    starts[15]  = 16;
+    lengths[15] = 8;
+    configure(0, 2, starts, lengths);
+    read_on_notice = 0;
+    host_gap_max   = 0;
+    for (int offset = 11; offset <= 14; offset++) begin
+      fire_with_capture_start(14, 3, 23, offset);
+      fire(15);
+      wait_notices(2000);
+    end
+    host_gap_max = 2;
+    check_status("after capture starts behind direct pages");
+  endtask
+
+  // CAPTURE_START accepted a given number of core edges after the lane edge
+  // that writes the pair holding a sample of the given raw index on the
+  // lane's channel 3. That sample is valid at the packer input after the
+  // 11th edge.
+  task automatic fire_with_capture_start(int transmitter, int lane, int raw_index, int offset);
+    longint frames_before;
+    longint pair_group;
+    longint pair_cycle;
+    announce(transmitter);
+    wait_frame_allowed(-1, 1);
+    frames_before = lane_frames[lane];
+    fork
+      request_frames(1);
+      begin
+        while (lane_frames[lane] == frames_before)
+          @(posedge core_clk);
+        pair_group = lane_groups_seen[lane] + raw_index + 1;
+        while (lane_groups_seen[lane] < pair_group)
+          @(posedge core_clk);
+        pair_cycle = group_cycle[lane];
+        while (cycle < pair_cycle + offset - 1)
+          @(posedge core_clk);
+        #(0.1 * core_period);
+        packet_queue.push_front(32'h4000_0000);
+      end
+    join
+    wait_sent();
   endtask
 
   task automatic run_reset_core();
@@ -2040,6 +2409,28 @@ module rigel_acq_tb;
     wait_notices(2000);
     wait_reads(5000);
     check_status("end of capture");
+
+    // 20-sample gates with each frame in the sample group after the last
+    // gate closes, the shortest gate whose buffer entries fit in its own
+    // length at capacity. Transmitter 15 then merges 15 pages each fire,
+    // alternating with the direct row pages of transmitter 0.
+    configure_all(0, 3, 0, 20);
+    read_on_notice = 0;
+    ready_mode     = 1;
+    ready_percent  = 95;
+    background_reads = 1;
+    fire(0);
+    for (int f = 1; f < 16; f++)
+      fire(f, 1, 20);
+    for (int k = 0; k < 6; k++)
+      fire((k % 2 == 0) ? 0 : 15, 1, 20);
+    fire(15, 1, 20);
+    background_reads = 0;
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++)
+      send(read_packet(page_index(j, 15)));
+    wait_reads(5000);
+    check_status("end of back-to-back capture");
   endtask
 
   // ===========================================================================
@@ -2058,6 +2449,8 @@ module rigel_acq_tb;
     longint window;
     if (model_on && monitor_on) begin
       foreach (completions[c]) begin
+        if (completions[c].joined)
+          continue;
         unnoticed_samples += completions[c].length;
         fail($sformatf("page %0d finished at %0.3f us and was never announced",
                        completions[c].page, completions[c].done_time / 1000.0));
@@ -2112,6 +2505,10 @@ module rigel_acq_tb;
       lane_frame[l]   = 0;
       lane_group[l]   = 1000;
       lane_frames[l]  = 0;
+      lane_groups_seen[l] = 0;
+      window_frame_ok[l]  = 0;
+      frame_cycle[l]      = 0;
+      group_cycle[l]      = 0;
       lane_rising[l]  = 0;
       fire_request[l] = 0;
       lane_quiet[l]   = 1;
@@ -2139,17 +2536,19 @@ module rigel_acq_tb;
     if (random_state == 0)
       random_state = 1;
 
-    // Lane clocks: phases and small drifts, never above the capacity rate
+    // Lane clocks: phases and small drifts, never above the capacity rate.
+    // At capacity each lane slips through a whole core period every 15 to
+    // 50 us, so the FIFO pointers cross the core clock at every phase.
     base_period = (test_name == "capacity" || test_name == "short_blocks") ? 17.391 : 20.0;
     for (int l = 0; l < 4; l++) begin
       lane_phase[l] = 1.3 + 4.7 * l + random_real(0.0, 2.0);
       lane_duty[l]  = random_real(0.47, 0.53);
     end
     if (base_period < 18.0) begin
-      lane_period[0] = base_period;
-      lane_period[1] = base_period * 1.00002;
-      lane_period[2] = base_period * 1.00004;
-      lane_period[3] = base_period * 1.00007;
+      lane_period[0] = base_period * 1.0002;
+      lane_period[1] = base_period * 1.0006;
+      lane_period[2] = base_period * 1.0004;
+      lane_period[3] = base_period * 1.0009;
     end else begin
       lane_period[0] = base_period;
       lane_period[1] = base_period * 1.00015;
@@ -2163,6 +2562,7 @@ module rigel_acq_tb;
       noise_level[j] = random_range(1, 6);
       echo_count[j]  = 0;
       echo_strong[j] = 0;
+      spike_count[j] = 0;
     end
     echo_strong[6] = 1;
     dc_level[13]   = 1200;
@@ -2174,8 +2574,8 @@ module rigel_acq_tb;
       "decim2":       run_limit_us = 200.0;
       "decim4":       run_limit_us = 300.0;
       "gates":        run_limit_us = 300.0;
-      "hazards":      run_limit_us = 200.0;
-      "reset_lane":   begin run_limit_us = 200.0; in_spec = 0; end
+      "hazards":      run_limit_us = 400.0;
+      "reset_lane":   begin run_limit_us = 320.0; in_spec = 0; end
       "reset_core":   begin run_limit_us = 120.0; in_spec = 0; end
       "reset_all":    begin run_limit_us = 320.0; in_spec = 0; end
       "reset_random": begin run_limit_us = 150.0; in_spec = 0; end
