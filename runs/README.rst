@@ -108,3 +108,29 @@ halo setting, and no cell lies within 40 um of an SRAM); the floorplan
 generator now writes the halos.
 
 What was not run on R4: the clock tree, routing and everything after.
+
+3. Function runs
+================
+
+The bench runs through ``signoff run --only lock,design,bench,mutants`` are
+recorded here, since they decided RTL changes.
+
+=========================  ===========  ================================================================
+Bench and RTL              Runs passed  Result
+=========================  ===========  ================================================================
+352e4e5 (16 entries)       12 of 12     mutants 22 of 30 (85% needed) and 15 of 20 (70% needed)
+832073b (8 entries)        12 of 12     capacity 3.9977 samples per cycle, no loss
+b53c396 bench, 832073b     10 of 12     reset_lane and short_blocks fail; mutants not scored
+=========================  ===========  ================================================================
+
+The extended bench of b53c396 plants CAPTURE_START 0 to 3 edges after a
+direct page's last sample reaches the packer (case M7). At offsets 0 to 2
+the pages' last blocks are still taken after the capture start, raise
+notices in the new capture, and page (14,15) keeps its valid bit, so the
+next column fire merges into it. The packer has no capture-start flush, and
+the merge unit masks its pick only in the capture-start cycle and the next.
+The same bench runs 20-sample gates back to back at the capacity rate,
+which the specification's budget (section 13.4) allows, and the design
+reports 102 lost blocks: the block-0 merge reads hold all 12 merge slots
+and the pick stalls for 5 to 10 cycles at a time. Both runs stay in as
+misses until the RTL is fixed.
