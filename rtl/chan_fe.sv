@@ -743,6 +743,8 @@ module chan_fe #(
     logic [12:0] stage5_y2;
     logic [5:0]  stage5_fraction_unused;
 
+    // Samples already past the gate decision are dropped at a capture start.
+    // Markers go on, because they close pages that merge may hold open.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage5_emit   <= 1'b0;
@@ -752,7 +754,7 @@ module chan_fe #(
         end else begin
             stage5_emit   <= decide_emit & ~lane_clear;
             stage5_marker <= decide_marker & ~lane_clear;
-            stage6_emit   <= stage5_emit & ~lane_clear;
+            stage6_emit   <= stage5_emit & ~lane_clear & ~capture_start;
             stage6_marker <= stage5_marker & ~lane_clear;
         end
     end
@@ -813,7 +815,7 @@ module chan_fe #(
             smp_valid   <= 1'b0;
             smp_abandon <= 1'b0;
         end else begin
-            smp_valid   <= stage6_emit & ~lane_clear;
+            smp_valid   <= stage6_emit & ~lane_clear & ~capture_start;
             smp_abandon <= stage6_marker & ~lane_clear;
         end
     end

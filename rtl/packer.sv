@@ -7,6 +7,7 @@ module packer (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         lane_clear,
+    input  logic         capture_start,
     input  logic         scan_en,
 
     // Samples from the front end
@@ -36,6 +37,11 @@ module packer (
 
     localparam int QUEUE_DEPTH = 4;
     localparam int ENTRY_WIDTH = 122;
+
+    // Capture start empties the lane like a lane reset
+    logic flush;
+
+    assign flush = lane_clear | capture_start;
 
     // ========================================================================
     // Channel state
@@ -128,7 +134,7 @@ module packer (
             block_complete <= '0;
             marker_waiting <= '0;
             lost_block     <= 1'b0;
-        end else if (lane_clear) begin
+        end else if (flush) begin
             page_open      <= '0;
             fill_position  <= '0;
             block_complete <= '0;
@@ -215,7 +221,7 @@ module packer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             move_priority <= 2'd0;
-        end else if (lane_clear) begin
+        end else if (flush) begin
             move_priority <= 2'd0;
         end else if (move_grant) begin
             move_priority <= move_channel + 2'd1;
@@ -285,7 +291,7 @@ module packer (
             write_pointer <= 2'd0;
             read_pointer  <= 2'd0;
             queue_count   <= 3'd0;
-        end else if (lane_clear) begin
+        end else if (flush) begin
             write_pointer <= 2'd0;
             read_pointer  <= 2'd0;
             queue_count   <= 3'd0;

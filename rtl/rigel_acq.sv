@@ -214,6 +214,7 @@ module rigel_acq (
             .clk           (core_clk),
             .rst_n         (core_reset_n),
             .lane_clear    (lane_clear[lane]),
+            .capture_start (capture_start),
             .scan_en       (scan_en),
             .smp_valid     (smp_valid),
             .smp_channel   (smp_channel),

@@ -121,6 +121,7 @@ Bench and RTL              Runs passed  Result
 352e4e5 (16 entries)       12 of 12     mutants 22 of 30 (85% needed) and 15 of 20 (70% needed)
 832073b (8 entries)        12 of 12     capacity 3.9977 samples per cycle, no loss
 b53c396 bench, 832073b     10 of 12     reset_lane and short_blocks fail; mutants not scored
+capture-start flush        11 of 12     short_blocks fails; mutants not scored
 =========================  ===========  ================================================================
 
 The extended bench of b53c396 plants CAPTURE_START 0 to 3 edges after a
@@ -134,3 +135,12 @@ which the specification's budget (section 13.4) allows, and the design
 reports 102 lost blocks: the block-0 merge reads hold all 12 merge slots
 and the pick stalls for 5 to 10 cycles at a time. Both runs stay in as
 misses until the RTL is fixed.
+
+The packer then took a capture-start input that flushes its channel
+state, markers and block queue as a lane reset does, and the front end
+drops samples already past its gate decision at capture start. reset_lane
+passes with that change and the other runs are unchanged. The merge unit
+was not changed: it already closes its open pages at capture start, and
+its two-cycle pick mask now covers the emptied queues. This was read from
+the code and shown by the runs; the Murphi merge model was not rerun.
+short_blocks still fails with the same lost blocks.

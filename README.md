@@ -19,9 +19,8 @@ each row, and the logic band between the rows.
 
 The design is **not signed off**. The RTL and its testbench are complete at
 full size, and the flow reaches a placed database at 115 MHz within the
-placement bar. Two of the twelve bench runs fail on the RTL: a capture start
-right after a page's last sample still lets that page be announced, and
-20-sample gates back to back at the capacity rate lose blocks. Routing, the
+placement bar. One of the twelve bench runs fails on the RTL: 20-sample
+gates back to back at the capacity rate lose blocks. Routing, the
 clock-tree design, the GDS and a full sign-off run are still open, and the
 cell count is over the specification's plan. Every open item is listed in
 `signoff/pending`.
@@ -34,8 +33,8 @@ figure names the run that made it.
 | Throughput, capacity run | at least 3.96 samples per core cycle | 3.9977 | bench `test=capacity` |
 | Lost samples, every in-spec run | 0 | 0, except 1676 in `test=short_blocks` (20-sample gates back to back) | bench, all in-spec runs |
 | Notice latency, uncontended | at most 18 core cycles | 18 (upper bound, from the lane pins less the fixed 4-cycle path) | bench `test=latency` |
-| Bench runs passing | 12 of 12 | 10 of 12 (`reset_lane`, `short_blocks` fail) | `make bench`, commit b53c396 |
-| Mutants caught, all modules | at least 85% | not scored while two runs fail; 22 of 30 on an earlier bench | `signoff run --only mutants` |
+| Bench runs passing | 12 of 12 | 11 of 12 (`short_blocks` fails) | `make bench`, this commit |
+| Mutants caught, all modules | at least 85% | not scored while a run fails; 22 of 30 on an earlier bench | `signoff run --only mutants` |
 | Mutants caught, control logic | at least 70% | not scored; 15 of 20 on an earlier bench | same run |
 | Cells after synthesis | about 31,000 (plan) | 78,969 without buffers, 21,194 flops, at 8 reorder-buffer entries (89,629 at 16) | flow synthesis, R4 (R3) |
 | Placed setup slack, slow corner | no worse than -0.43 ns | -0.079 ns (TNS -0.227 ns) | R4 placement |
@@ -101,6 +100,8 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
   the smallest reorder-buffer depth (8). The size is set by the stored state
   (about 21,000 flops) and by the merge unit's and reorder buffer's
   selection logic.
-- The capture-start flush of the block queues (case M7 of the design review)
-  and the merge rate for very short back-to-back gates are not in the RTL
-  yet, so the mutants cannot be scored (see `signoff/pending`).
+- The merge rate for very short back-to-back gates is not enough, so the
+  short_blocks run fails and the mutants cannot be scored (see
+  `signoff/pending`).
+- The placed database of run R4 predates the capture-start flush (a
+  change of 14 lines in the packer and front end).
