@@ -33,7 +33,7 @@ figure names the run that made it.
 | Throughput, capacity run | at least 3.96 samples per core cycle | 3.9977 | bench `test=capacity` |
 | Lost samples, every in-spec run | 0 | 0, except 1676 in `test=short_blocks` (20-sample gates back to back) | bench, all in-spec runs |
 | Notice latency, uncontended | at most 18 core cycles | 18 (upper bound, from the lane pins less the fixed 4-cycle path) | bench `test=latency` |
-| Bench runs passing | 12 of 12 | 11 of 12 (`short_blocks` fails) | `make bench`, this commit |
+| Bench runs passing | 12 of 12 | 11 of 12 (`short_blocks` fails) | `make bench`, commit f8ffbfb |
 | Mutants caught, all modules | at least 85% | not scored while a run fails; 22 of 30 on an earlier bench | `signoff run --only mutants` |
 | Mutants caught, control logic | at least 70% | not scored; 15 of 20 on an earlier bench | same run |
 | Cells after synthesis | about 31,000 (plan) | 78,969 without buffers, 21,194 flops, at 8 reorder-buffer entries (89,629 at 16) | flow synthesis, R4 (R3) |
