@@ -32,7 +32,7 @@ def expect(name, got, want):
 
 
 # ------------------------------------------------------------------------------
-# Stimulus helpers
+# Stimulus building
 # ------------------------------------------------------------------------------
 
 def setup(decimation_code=0, window_code=0, gates=()):
