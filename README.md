@@ -23,7 +23,8 @@ placement bar. One of the twelve bench runs fails on the RTL: 20-sample
 gates back to back at the capacity rate lose blocks. Routing, the
 clock-tree design, the GDS and a full sign-off run are still open, and the
 cell count is over the specification's plan. Every open item is listed in
-`signoff/pending`.
+`signoff/pending`. The block is one flat level, so there is no hierarchy to
+time flat.
 
 The table compares the specification's targets with what was measured. Each
 figure names the run that made it.
