@@ -32,7 +32,7 @@ figure names the run that made it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, capacity run | at least 3.96 samples per core cycle | 3.9977 | bench `test=capacity` |
-| Lost samples, every in-spec run | 0 | 0, except 1676 in `test=short_blocks` (20-sample gates back to back) | bench, all in-spec runs |
+| Lost samples, every in-spec run | 0 | 0 in every passing run; `test=short_blocks` fails with 102 lost blocks (20-sample gates back to back) | bench, all in-spec runs |
 | Notice latency, uncontended | at most 18 core cycles | 18 (upper bound, from the lane pins less the fixed 4-cycle path) | bench `test=latency` |
 | Bench runs passing | 12 of 12 | 11 of 12 (`short_blocks` fails) | `make bench`, commit f8ffbfb |
 | Mutants caught, all modules | at least 85% | not scored while a run fails; 22 of 30 on an earlier bench | `signoff run --only mutants` |
