@@ -144,3 +144,16 @@ was not changed: it already closes its open pages at capture start, and
 its two-cycle pick mask now covers the emptied queues. This was read from
 the code and shown by the runs; the Murphi merge model was not rerun.
 short_blocks still fails with the same lost blocks.
+
+4. Project checks
+=================
+
+The floorplan and scan check (``scripts/check_floorplan.py``) was seen to
+fail on bad inputs: on a DEF copy with SRAM bank 0 flipped from N to FS it
+reported the north row and exited 1, and on the placed database of run R3,
+written before the placement hooks ran ``global_connect``, it reported
+40,338 unconnected supply pins of repair buffers. A clean clone of the
+repository, with an empty HOME, ran ``.ci/run`` in 12 min 18 s: the model
+self-check, the function checks (bench and mutants open as listed), the
+flow through global placement, ``signoff run --early`` (sdc, constrained
+and exceptions passed) and the floorplan check (passed).
