@@ -55,21 +55,41 @@ repair_design -slew_margin 15 -cap_margin 25
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
 
-# Inputs without a buffer
-# The scan stitch ties some scan inputs straight to their first flop after the
-# flow has buffered the ports. Each input port whose net reaches a cell other
-# than a buffer gets a buffer of its own next to the pin.
-set db  [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
+# Ports without a buffer
+# The scan stitch ties some scan inputs straight to their first flop, and the
+# last flop of a chain straight to its scan output, after the flow has
+# buffered the ports. Each input port whose net reaches a cell other than a
+# buffer, and each output port driven by a cell other than a buffer, gets a
+# buffer of its own next to the pin.
+set db   [ord::get_db]
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+proc rigel_near_pin {port core dbu} {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inset [expr {int(15 * $dbu)}]
+    set x [expr {max([$core xMin] + $inset, min($x, [$core xMax] - $inset))}]
+    set y [expr {max([$core yMin] + $inset, min($y, [$core yMax] - $inset))}]
+    return [list $x $y]
+}
 set port_buffers 0
 foreach port [$block getBTerms] {
-    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} {
+    set direction [$port getIoType]
+    if {$direction ni {INPUT OUTPUT} || [$port getSigType] ne "SIGNAL"} {
         continue
     }
     set net [$port getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
     set bare 0
     foreach pin [$net getITerms] {
-        if {![string match "sg13g2_buf_*" [[[$pin getInst] getMaster] getName]]} {
+        set buffer_cell [string match "sg13g2_buf_*" [[[$pin getInst] getMaster] getName]]
+        if {$direction eq "INPUT" && !$buffer_cell} {
+            set bare 1
+        }
+        if {$direction eq "OUTPUT" && [$pin isOutputSignal] && !$buffer_cell} {
             set bare 1
         }
     }
@@ -78,20 +98,28 @@ foreach port [$block getBTerms] {
     }
     # Bus brackets in a new name would need escapes in the netlist and SPEF
     set stem   [string map {[ _ ] _} [$port getName]]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_input_${stem}"]
-    set inner  [odb::dbNet_create $block "eco_input_net_${stem}"]
+    set kind   [expr {$direction eq "INPUT" ? "input" : "output"}]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_${kind}_${stem}"]
+    set inner  [odb::dbNet_create $block "eco_${kind}_net_${stem}"]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
     foreach pin [$net getITerms] {
         $pin disconnect
         $pin connect $inner
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-    set box [[lindex [$port getBPins] 0] getBBox]
-    $buffer setLocation [$box xMin] [expr {[$box yMax] + int(15 * $dbu)}]
+    if {$direction eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    $buffer setLocation {*}[rigel_near_pin $port $core $dbu]
     $buffer setPlacementStatus PLACED
     incr port_buffers
 }
-puts "eco.tcl: $port_buffers input ports buffered"
+puts "eco.tcl: $port_buffers ports buffered"
 
 # Clock buffers over the fanout limit
 # A few nodes of the register tree drive 16 loads. Each gets a twin on the
@@ -208,15 +236,17 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 
-repair_antennas
-if {[check_antennas]} {
+# Antenna repair inserts diodes and takes the wires off the nets it changes
+# and off the nets of cells that the diodes push aside. Those nets are routed
+# again after each round; checking the antennas first would pass them unrouted.
+set antenna_rounds 0
+while {$antenna_rounds < 3 && [repair_antennas]} {
     detailed_route {*}$route_args
+    incr antenna_rounds
 }
+puts "eco.tcl: $antenna_rounds rounds of antenna repair"
 
 # Nets left without wires
-# Incremental global routing leaves some nets that the repairs changed
-# without a route (R6 and R7 of the run records), and detailed routing then
-# leaves them open. Each round marks them again and routes them.
 proc rigel_unrouted {block} {
     set nets {}
     foreach net [$block getNets] {
@@ -231,21 +261,6 @@ proc rigel_unrouted {block} {
     return $nets
 }
 
-for {set round 1} {$round <= 2} {incr round} {
-    set missing [rigel_unrouted $block]
-    puts "eco.tcl: round $round, [llength $missing] nets without wires"
-    if {[llength $missing] == 0} {
-        break
-    }
-    global_route -start_incremental
-    foreach net $missing {
-        set pin [lindex [$net getITerms] 0]
-        $pin disconnect
-        $pin connect $net
-    }
-    global_route -end_incremental
-    detailed_route {*}$route_args
-}
 set missing [rigel_unrouted $block]
 if {[llength $missing] > 0} {
     error "eco.tcl: [llength $missing] nets still without wires, first [[lindex $missing 0] getName]"

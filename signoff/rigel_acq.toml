@@ -6,17 +6,28 @@ include = ["signoff/rigel_acq.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
+# The flow's build folder; a recorded run elsewhere is judged with
+# -D flow=build/OTHER
+[vars]
+flow = "build/flow"
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/rigel_acq/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/rigel_acq/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/rigel_acq/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/rigel_acq/base/1_2_yosys.v"
+odb   = "$flow/results/ihp-sg13g2/rigel_acq/base/6_final.odb"
+gds   = "$flow/results/ihp-sg13g2/rigel_acq/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The kit's main rule decks. The extra rule decks are left out, as at a
+# release of a block of over 10,000 cells: on this 6.3 mm2 die they had not
+# finished after 97 minutes (run records, R6).
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Modes
