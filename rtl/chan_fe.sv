@@ -22,6 +22,7 @@ module chan_fe #(
     input  logic [15:0]      tx_gate_start,
     input  logic [7:0]       tx_gate_len,
     input  logic [1:0]       cfg_decim,
+    input  logic [1:0]       output_decim,   // cfg_decim three cycles later, for stage 6
     input  logic [1:0]       cfg_window,
     input  logic             capture_start,
 
@@ -613,7 +614,6 @@ module chan_fe #(
     logic        stage4_candidate;
     logic        stage4_wide;
     logic [11:0] stage4_baseline;
-    logic [1:0]  stage4_decim;
     logic [12:0] stage4_value;
     logic [13:0] stage4_near;
     logic [13:0] stage4_far;
@@ -646,7 +646,6 @@ module chan_fe #(
         stage4_candidate   <= stage3_frame_group ? stage3_fresh_candidate : gate_candidate[stage3_slot];
         stage4_wide        <= stage3_frame_group ? stage3_fresh_last[7] : stored_last[7];
         stage4_baseline    <= stage3_frame_group ? stage3_fresh_baseline : gate_baseline[stage3_slot];
-        stage4_decim       <= cfg_decim;
         stage4_value       <= (cfg_decim == 2'd0) ? {stage3_sample[11], stage3_sample} : stage3_y1;
         stage4_near        <= {tap2_minus4[12], tap2_minus4} + {tap2_minus8[12], tap2_minus8};
         stage4_far         <= {stage3_y1[12], stage3_y1} + {tap2_minus12[12], tap2_minus12};
@@ -728,7 +727,6 @@ module chan_fe #(
     logic        stage5_candidate;
     logic        stage5_wide;
     logic [11:0] stage5_baseline;
-    logic [1:0]  stage5_decim;
     logic [12:0] stage5_value;
     logic [14:0] stage5_t2;
     logic [14:0] stage5_r2;
@@ -742,7 +740,6 @@ module chan_fe #(
     logic        stage6_candidate;
     logic        stage6_wide;
     logic [11:0] stage6_baseline;
-    logic [1:0]  stage6_decim;
     logic [12:0] stage6_value;
     logic [12:0] stage6_y2;
     logic [12:0] stage5_y2;
@@ -775,7 +772,6 @@ module chan_fe #(
         stage5_candidate <= stage4_candidate;
         stage5_wide      <= stage4_wide;
         stage5_baseline  <= stage4_baseline;
-        stage5_decim     <= stage4_decim;
         stage5_value     <= stage4_value;
         stage5_t2        <= {{1{stage4_centre[12]}}, stage4_centre, 1'b0} + {stage4_near[13], stage4_near};
         stage5_r2        <= {stage4_near[13], stage4_near} - {stage4_far[13], stage4_far};
@@ -787,7 +783,6 @@ module chan_fe #(
         stage6_candidate <= stage5_candidate;
         stage6_wide      <= stage5_wide;
         stage6_baseline  <= stage5_baseline;
-        stage6_decim     <= stage5_decim;
         stage6_value     <= stage5_value;
         stage6_y2        <= stage5_y2;
     end
@@ -800,7 +795,8 @@ module chan_fe #(
     logic [13:0] output_difference;
     logic [12:0] output_saturated;
 
-    assign output_value = (stage6_decim == 2'd2) ? stage6_y2 : stage6_value;
+    // The setting that stage 4 read is delayed once at the top for all lanes
+    assign output_value = (output_decim == 2'd2) ? stage6_y2 : stage6_value;
     assign output_difference = {output_value[12], output_value} - {{2{stage6_baseline[11]}}, stage6_baseline};
 
     always_comb begin

@@ -27,7 +27,10 @@ module lane_fifo (
     logic [DEPTH-1:0] entry_clock;
     logic [DEPTH-1:0] entry_enable;
 
+    // The top bit of a binary count is the top bit of its Gray code, so each
+    // pointer keeps it in the Gray register only
     logic [3:0] write_binary;
+    logic [2:0] write_binary_low;
     logic [3:0] write_gray;
     logic [3:0] write_binary_next;
     logic [3:0] read_gray_synced;
@@ -35,6 +38,7 @@ module lane_fifo (
     logic       write_accept;
 
     logic [3:0] read_binary;
+    logic [2:0] read_binary_low;
     logic [3:0] read_gray;
     logic [3:0] read_binary_next;
     logic [3:0] write_gray_synced;
@@ -49,6 +53,7 @@ module lane_fifo (
     // Full when the pointers differ only in the two top Gray bits
     assign full = (write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]});
     assign write_accept = write_valid & ~full;
+    assign write_binary      = {write_gray[3], write_binary_low};
     assign write_binary_next = write_binary + 4'd1;
 
     // Pointers are cleared by the core reset only, so the core never sees a
@@ -56,11 +61,11 @@ module lane_fifo (
     // lane_rx instead.
     always_ff @(posedge write_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
-            write_binary <= 4'd0;
-            write_gray   <= 4'd0;
+            write_binary_low <= 3'd0;
+            write_gray       <= 4'd0;
         end else if (write_accept) begin
-            write_binary <= write_binary_next;
-            write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+            write_binary_low <= write_binary_next[2:0];
+            write_gray       <= write_binary_next ^ (write_binary_next >> 1);
         end
     end
 
@@ -114,20 +119,21 @@ module lane_fifo (
     assign empty = (read_gray == write_gray_synced);
     assign rd_valid = ~empty & ~read_clear;
     assign read_accept = rd_valid & rd_ready;
+    assign read_binary      = {read_gray[3], read_binary_low};
     assign read_binary_next = read_binary + 4'd1;
 
     // A lane clear drops every stored pair by moving the read pointer onto
     // the write pointer. Writes are stopped for the whole clear.
     always_ff @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
-            read_binary <= 4'd0;
-            read_gray   <= 4'd0;
+            read_binary_low <= 3'd0;
+            read_gray       <= 4'd0;
         end else if (read_clear) begin
-            read_binary <= write_binary_synced;
-            read_gray   <= write_gray_synced;
+            read_binary_low <= write_binary_synced[2:0];
+            read_gray       <= write_gray_synced;
         end else if (read_accept) begin
-            read_binary <= read_binary_next;
-            read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+            read_binary_low <= read_binary_next[2:0];
+            read_gray       <= read_binary_next ^ (read_binary_next >> 1);
         end
     end
 

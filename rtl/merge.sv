@@ -105,7 +105,6 @@ module merge (
     end
 
     logic         pick_valid_q;
-    logic [1:0]   pick_lane_q;
     logic [1:0]   pick_channel_q;
     logic [4:0]   pick_index_q;
     logic         pick_last_q;
@@ -120,7 +119,6 @@ module merge (
             pick_valid_q     <= 1'b0;
             capture_start_q  <= 1'b0;
             last_lane_q      <= '0;
-            pick_lane_q      <= '0;
             pick_channel_q   <= '0;
             pick_index_q     <= '0;
             pick_last_q      <= 1'b0;
@@ -133,7 +131,6 @@ module merge (
             capture_start_q <= capture_start;
             if (pick_fire) begin
                 last_lane_q      <= grant_lane;
-                pick_lane_q      <= grant_lane;
                 pick_channel_q   <= blk_channel[grant_lane];
                 pick_index_q     <= blk_index[grant_lane];
                 pick_last_q      <= blk_last[grant_lane];
@@ -175,7 +172,8 @@ module merge (
     logic       block_take;
     logic       marker_take;
 
-    assign pick_channel_id = {pick_lane_q, pick_channel_q};
+    // The arbiter's last grant is also the lane of the block in the pick stage
+    assign pick_channel_id = {last_lane_q, pick_channel_q};
     assign pick_first      = pick_index_q == 5'd0;
     assign pick_map_hit    = (pick_page_q < 8'(PAGES)) & page_map_q[pick_page_q];
     assign pick_merged     = pick_first ? (pick_candidate_q & pick_map_hit) : channel_merged_q[pick_channel_id];
@@ -639,7 +637,6 @@ module merge (
     logic [3:0]           old_exponent;
     logic                 load_low_q;
     logic                 load_high_q;
-    logic [SLOT_BITS-1:0] load_slot_q;
     logic [5:0]           old_shift_select;
 
     assign return_slot     = mr_tag[SLOT_BITS-1:0];
@@ -666,7 +663,7 @@ module merge (
     // nibble 0 from the load.
     logic old_bypass;
 
-    assign old_bypass   = load_low_q & (load_slot_q == return_slot);
+    assign old_bypass   = load_low_q & (average_slot_q == return_slot);
     assign old_exponent = old_bypass ? average_old_q[3:0] : exponent_q[return_channel][4*return_index +: 4];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -893,15 +890,14 @@ module merge (
         if (!rst_n) begin
             load_low_q  <= 1'b0;
             load_high_q <= 1'b0;
-            load_slot_q <= '0;
         end else begin
             load_low_q  <= exponent_load & ~slot_word29_q[return_slot];
             load_high_q <= exponent_load & slot_word29_q[return_slot];
-            load_slot_q <= return_slot;
         end
     end
 
-    assign load_channel = slot_channel_q[load_slot_q];
+    // The slot of the returned word, one cycle later, is the averager's slot
+    assign load_channel = slot_channel_q[average_slot_q];
 
     always_comb begin
         for (int b = 0; b < 16; b++) begin

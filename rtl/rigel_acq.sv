@@ -110,6 +110,19 @@ module rigel_acq (
     logic [3:0]         blk_wide;
     logic [3:0][103:0]  blk_samples;
 
+    // Each front end selects its output by the decimation setting that its
+    // stage 4 read three core cycles before. The delay is the same for every
+    // lane, so one copy here serves all four.
+    logic [1:0] decim_stage4_q;
+    logic [1:0] decim_stage5_q;
+    logic [1:0] output_decim;
+
+    always_ff @(posedge core_clk) begin
+        decim_stage4_q <= cfg_decim;
+        decim_stage5_q <= decim_stage4_q;
+        output_decim   <= decim_stage5_q;
+    end
+
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         logic        lane_reset_n;
         logic        lane_core_reset_n;
@@ -196,6 +209,7 @@ module rigel_acq (
             .tx_gate_start       (tx_gate_start),
             .tx_gate_len         (tx_gate_len),
             .cfg_decim           (cfg_decim),
+            .output_decim        (output_decim),
             .cfg_window          (cfg_window),
             .capture_start       (capture_start),
             .tx_valid_flag       (tx_valid_flag),
