@@ -742,20 +742,37 @@ A 4:1 core of 4.18 mm2 is 4,087 by 1,022 um. These planning figures were
 estimates. Synthesis gave far more cells than planned (section 10), and the
 floorplan is sized from the synthesized cell area instead.
 
-The RTL is frozen at the design of this revision (run R5 in the run
-records). Its synthesis gives 79,385 cells without buffers, of which
-21,258 are flops, and 16,573 tie cells for the flops without a reset. The
-floorplan counts 2.005 mm2 of cells (scan flops and ties included, the
-synthesis buffers left out) and 1.201 mm2 of SRAMs. At 52% starting
-utilization on a 4:1 outline, with the die and core snapped to the site and
-row grid (51.9% results), this gives the frozen outline in the table.
+The RTL is frozen at the design of this revision. Its last change came
+after the first sign-off runs (R5 to R7 in the run records): sign-off's rtl
+check passed on R7's placed netlist (21,258 of 21,258 registers) and
+failed from the clock tree on, downstream of registers that synthesis had
+merged with an equal one. The RTL now keeps one register of each such set:
+
+- merge's pick stage takes the lane of its block from the arbiter's last
+  grant (``last_lane_q``), which was loaded with the same value in the same
+  cycle;
+- the exponent load reads the averager's slot (``average_slot_q``), which is
+  the returned word's slot one cycle later, as the load's own copy was;
+- each lane FIFO pointer keeps its top binary bit in its Gray register
+  only, since the top bits of a binary count and of its Gray code are equal;
+- the decimation setting that every front end delayed by three core cycles
+  for its output select is delayed once at the top for all four lanes.
+
+The bench (19 of 19 items), coverage (99.9% of lines, 98.8% of branches)
+and mutants (27 of 30 and 18 of 20 caught) pass on the changed RTL (runs
+bench_fix and covmut_fix). Its synthesis (run R9) gives 156,158 cells, or
+79,082 without buffers, of which 21,258 are flops, as before the change.
+The floorplan counts the scan flops and the tie cells of the flops without
+a reset and leaves the synthesis buffers out. At 52% starting utilization
+on a 4:1 outline, with the die and core snapped to the site and row grid,
+this gives the frozen outline in the table.
 
 =====================  ==========================================
 Item                   Value
 =====================  ==========================================
-Die                    5,021.28 x 1,258.74 um
-Die area               6,320,486 um2
-Core                   5,002.08 x 1,236.06 um at (9.60, 11.34) um
+Die                    5,021.76 x 1,258.74 um
+Die area               6,321,090 um2
+Core                   5,002.56 x 1,236.06 um at (9.60, 11.34) um
 =====================  ==========================================
 
 

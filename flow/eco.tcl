@@ -21,8 +21,13 @@ set block [ord::get_db_block]
 
 # Sign-off reads the kit's nominal extraction with its capacitance unit at
 # 1.12 pF for the slow corner and 0.88 pF for the fast one, so each corner
-# here reads such a copy of extract.tcl's SPEF, and the repair needs only
-# small margins.
+# here reads such a copy of extract.tcl's SPEF. On R8's final layout with
+# sign-off's own SPEF this timer gave sign-off's slack to the picosecond.
+# Every net first gets a placement estimate, which the SPEF then replaces:
+# the nets that the repairs create or change are estimated again from
+# placement, where with the SPEF alone they had no wire at all and the
+# repairs judged them 0.5 ns too fast (R8 in the run records).
+estimate_parasitics -placement
 set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
 foreach {corner scale} {slow 1.12 fast 0.88} {
     set scaled $::env(RESULTS_DIR)/5_3_fillcell_${corner}.spef
@@ -49,11 +54,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 15 -cap_margin 25
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
 
 # Ports without a buffer
 # The scan stitch ties some scan inputs straight to their first flop, and the
@@ -120,6 +120,17 @@ foreach port [$block getBTerms] {
     incr port_buffers
 }
 puts "eco.tcl: $port_buffers ports buffered"
+
+# Antenna diodes added after this repair load their nets further, so slew
+# keeps half its limit in reserve; the SRAM output pins, whose nets are
+# routed again below, keep 30% of their capacitance limit.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 50 -cap_margin 30
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
+report_worst_slack -max
+report_worst_slack -min
+
 
 # Clock buffers over the fanout limit
 # A few nodes of the register tree drive 16 loads. Each gets a twin on the
