@@ -7,6 +7,10 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG   = signoff/rigel_acq.toml
 
+# Extra arguments of the full sign-off run, e.g. SIGNOFF_ARGS=--record to
+# write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 .PHONY: all ci bench model model-check signoff clean
 
 all: final
@@ -62,7 +66,7 @@ PROJECT_CHECKS = timing-checks scan-shift four-state handoff
 
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/rigel_acq || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/rigel_acq || status=1; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 

@@ -21,8 +21,8 @@ The outline is given in the table.
 =====================  ==========================================
 Item                   Value
 =====================  ==========================================
-Die                    5,021.28 x 1,258.74 um, origin at (0, 0)
-Core                   (9.60, 11.34) to (5,011.68, 1,247.40) um
+Die                    5,021.76 x 1,258.74 um, origin at (0, 0)
+Core                   (9.60, 11.34) to (5,012.16, 1,247.40) um
 Routing layers         Metal2 to Metal5 for signals
 Supply layer           TopMetal1, straps and supply pins
 Layer left to the      TopMetal2

@@ -282,8 +282,8 @@ decks were stopped after 97 minutes, unfinished: the back-end, wells and
 three of the extra rule decks had finished with no marker, and the
 front-end deck and the other extra decks had not.
 
-2.8 R7: second ECO and the run of record
-----------------------------------------
+2.8 R7: second ECO
+-----------------
 
 R7 runs the ECO stage again on R6's routed layout (before R6's ECO), with
 four changes that R6's sign-off called for. Every pin of a changed cell is
@@ -331,15 +331,83 @@ parasitics, so the clock tree and lane figures of R7 were not measured.
 The buffer names that the stage gave the input ports contained bus
 brackets, which the power check could not find in the parasitics.
 
-After R7 the stage got a loop that finds the nets still without a wire
-after detailed routing, marks them once more and routes them again, for
-up to two rounds, and fails if any remain; and the input buffers got names
-without brackets. Neither change has been through a run of the whole stage.
-A first trial of such a round on R7's routed database (239 nets without
-a wire, marked and routed again with 7 threads) was stopped after its first
-two passes of detailed routing (2,520 violations after the first) to free
-the machine, so it gave no result.
+2.9 The open nets of R7
+------------------------
 
+A read of R7's routed database (``5_route.odb``) found 239 signal nets with
+two pins or more and no wire, each with its routing guides; the layout
+before the stage (``5_3_fillcell.odb``) had none. The stage ran
+``repair_antennas`` after detailed routing and routed again only if
+``check_antennas`` then found a violation. Antenna repair takes the wires
+off the nets it changes and off those of the cells that its diodes push
+aside, so the check found nothing and the second routing never ran. The
+flow's own routing stage routes after every antenna round that inserted
+diodes; the ECO stage now does the same, for up to three rounds, fails if
+a net is left without a wire, and buffers output ports driven by a cell
+other than a buffer (scan_out[10] on R7).
+
+2.10 R8: third ECO on R6's routed layout
+----------------------------------------
+
+R8 runs that stage on the same routed layout as R7 (R6 before its ECO,
+build folder ``flow_R8``). The stage inserted 87 buffers for slew,
+capacitance and fanout, resized 9 cells for setup, inserted 317 hold
+buffers and 33 port buffers, and needed three antenna rounds (56, 1 and
+then no diodes): 55 minutes on 7 threads, then finishing and GDS.
+
+The sign-off run on R8 (``-D flow=build/flow_R8``, build/signoff/R8) left
+out the checks that read the RTL, which had changed since R6 (bench,
+coverage, mutants, gatesim, rtl, lock, design). Routing, parasitics
+(no net without parasitics), LVS, the main DRC decks (32 minutes; the
+extra decks are left out as at a release, density not checked), antenna,
+power, macros, grid, placement, equiv, crossings, clocks, sdc, constrained,
+exceptions and corners passed. It failed as below.
+
+.. code-block:: text
+
+   OPEN  slack       setup/func/slow: -0.3027 ns, u_merge.pick_page_q[2] to u_merge.pick_samples_q[19]; 29 endpoints, 3.853 ns in all
+                     hold/func/fast: -0.0347 ns, u_bank_ctrl.payload[0].wdata_q[51] to bank[7] wdata_q[47]/SCD; 19 endpoints
+                     hold/func/slow: -0.00015 ns at bank[6] A_ADDR[5]
+   OPEN  electrical  slew: ANTENNA_221/A and history2[550]/SCD 2.843 ns (at most 2.507)
+                     capacitance: eco_input_scan_in_5_/X 742.8 fF (at most 600), bank[5] A_DOUT[46] 71.95 fF (at most 64)
+
+The worst setup path runs through three buffers that the stage's own
+``repair_design`` had added: ``sg13g2_buf_1`` cells driving 207, 157 and
+125 fF of routed wire with up to 1.07 ns of slew. The stage had judged the
+path met (+0.211 ns after its setup repair). After ``read_spef`` the timer
+holds no parasitics for nets created later, so the new buffers' nets
+counted as bare pins. A trial on R8's final layout (a scratch script, not kept) read
+sign-off's own SPEF files into the stage's timer and gave sign-off's figures exactly (-0.303 and -0.035 ns). With a placement
+estimate on every net first and the SPEF read over it, the new and changed
+nets are estimated from placement again during the repairs: the same
+trial then repaired the layout to +0.146 ns of setup and +0.050 ns of hold
+in its own timer (not routed). The ECO stage now works so, places the port
+buffers before ``repair_design`` (the scan_in[5] buffer drove the whole
+route to its chain's first flop), and keeps 50% of the slew and 30% of the
+capacitance limits in reserve, since diodes come later; the hold margin
+is 0.08 ns.
+
+2.11 The rtl check, stage by stage
+----------------------------------
+
+Sign-off's rtl check was run alone on R7's databases, one stage at a
+time (``-D flow=`` a folder whose ``6_final.odb`` is the stage's database).
+
+======================  ==========================================================
+Database                rtl registers
+======================  ==========================================================
+1_synth (R7's RTL)      21,258 of 21,258 proved equal
+3_place                 21,258 of 21,258 proved equal
+4_cts                   2,357 of 21,252 differ, 49 RTL registers without partner
+5_1_grt, 5_3_fillcell   the same as 4_cts
+4_cts of R9 (new RTL)   21,258 of 21,258 proved equal
+======================  ==========================================================
+
+From the clock tree on, the check no longer paired the registers that
+synthesis had merged with an equal one, nor those downstream of them. The
+cause inside the check was not found. The RTL was changed so that it holds
+none of these duplicates (specification, section 13.7); on the new RTL the
+check passed on the database after the clock tree.
 
 3. Function runs
 ================
