@@ -16,6 +16,19 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Incremental edit
+# ------------------------------------------------------------------------------
+
+# Masters before the repair, so that unchanged cells can be held in place
+array set master_before {}
+foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
 # Parasitics of the routed layout
 # ------------------------------------------------------------------------------
 
@@ -26,7 +39,9 @@ set block [ord::get_db_block]
 # Every net first gets a placement estimate, which the SPEF then replaces:
 # the nets that the repairs create or change are estimated again from
 # placement, where with the SPEF alone they had no wire at all and the
-# repairs judged them 0.5 ns too fast (R8 in the run records).
+# repairs judged them 0.5 ns too fast (R8 in the run records). The estimate
+# comes after incremental global routing has started: the other way round,
+# repair_design stops with EST-0104.
 estimate_parasitics -placement
 set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
 foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -45,15 +60,6 @@ report_tns
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-
-# Masters before the repair, so that unchanged cells can be held in place
-array set master_before {}
-foreach inst [$block getInsts] {
-    set master_before([$inst getName]) [[$inst getMaster] getName]
-}
-
-remove_fillers
-global_route -start_incremental
 
 # Ports without a buffer
 # The scan stitch ties some scan inputs straight to their first flop, and the
