@@ -28,39 +28,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# ------------------------------------------------------------------------------
-# Parasitics of the routed layout
-# ------------------------------------------------------------------------------
-
-# Sign-off reads the kit's nominal extraction with its capacitance unit at
-# 1.12 pF for the slow corner and 0.88 pF for the fast one, so each corner
-# here reads such a copy of extract.tcl's SPEF. On R8's final layout with
-# sign-off's own SPEF this timer gave sign-off's slack to the picosecond.
-# Every net first gets a placement estimate, which the SPEF then replaces:
-# the nets that the repairs create or change are estimated again from
-# placement, where with the SPEF alone they had no wire at all and the
-# repairs judged them 0.5 ns too fast (R8 in the run records). The estimate
-# comes after incremental global routing has started: the other way round,
-# repair_design stops with EST-0104.
-estimate_parasitics -placement
-set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(RESULTS_DIR)/5_3_fillcell_${corner}.spef
-    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $scaled
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF" $scaled}]} {
-        error "eco.tcl: $scaled has no C_UNIT of $scale"
-    }
-    read_spef -corner $corner $scaled
-}
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
 # Ports without a buffer
 # The scan stitch ties some scan inputs straight to their first flop, and the
 # last flop of a chain straight to its scan output, after the flow has
@@ -126,6 +93,40 @@ foreach port [$block getBTerms] {
     incr port_buffers
 }
 puts "eco.tcl: $port_buffers ports buffered"
+
+# ------------------------------------------------------------------------------
+# Parasitics of the routed layout
+# ------------------------------------------------------------------------------
+
+# Sign-off reads the kit's nominal extraction with its capacitance unit at
+# 1.12 pF for the slow corner and 0.88 pF for the fast one, so each corner
+# here reads such a copy of extract.tcl's SPEF. On R8's final layout with
+# sign-off's own SPEF this timer gave sign-off's slack to the picosecond.
+# Every net first gets a placement estimate, which the SPEF then replaces:
+# the nets that the repairs create or change are estimated again from
+# placement, where with the SPEF alone they had no wire at all and the
+# repairs judged them 0.5 ns too fast (R8 in the run records). The estimate
+# comes after incremental global routing has started and after the port
+# buffers, which are made in the database directly: otherwise repair_design
+# stops with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(RESULTS_DIR)/5_3_fillcell_${corner}.spef
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF" $scaled}]} {
+        error "eco.tcl: $scaled has no C_UNIT of $scale"
+    }
+    read_spef -corner $corner $scaled
+}
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 
 # Antenna diodes added after this repair load their nets further, so slew
 # keeps half its limit in reserve; the SRAM output pins, whose nets are
