@@ -30,6 +30,7 @@ R6     43e3629 (frozen)    clock tree   +0.02       0.00       +0.05      n/a   
 R6     43e3629 (frozen)    global rte   +0.039      0.00       +0.05      0           n/a    n/a           2.7
 R6     43e3629 (frozen)    sign-off     -0.313      -2.387     -0.027     n/a         open   3.69 (60%)    2.7, first ECO, 343 open nets
 R7     43e3629 (frozen)    sign-off     -0.255      -2.058     -0.032     n/a         n/a    3.69 (60%)    2.8, second ECO, 239 open nets
+R8     43e3629 (frozen)    sign-off     -0.303      -3.853     -0.035     n/a         0      3.69 (60%)    2.10, third ECO, no open net           
 =====  ==================  ===========  ==========  =========  =========  ==========  =====  ============  =======================================
 
 2. Records
