@@ -23,14 +23,16 @@ R3     16 entries          placement    -0.22       -3.48      n/a        n/a   
 R3     16 entries          clock tree   -0.71       -21.44     +0.10      n/a         n/a    3.86 (59%)    2.3, stock tree
 R3     16 entries          global rte   n/a         n/a        n/a        0           n/a    n/a           2.3, no overflow
 R4     832073b, 8 entries  placement    -0.079      -0.227     n/a        n/a         n/a    3.34 (54%)    2.4, placement at 8 entries      
-R5     43e3629 (frozen)    placement    +0.03       0.00       n/a        n/a         n/a    n/a           2.6, stock tree (trial d)
-R5     43e3629 (frozen)    global rte   +0.004      0.00       +0.05      0           n/a    n/a           2.6
-R5     43e3629 (frozen)    sign-off     -0.197      -1.261     -0.078     n/a         n/a    3.60 (58%)    2.6, routed, no ECO
-R6     43e3629 (frozen)    clock tree   +0.02       0.00       +0.05      n/a         n/a    n/a           2.7, designed tree (trial r)
-R6     43e3629 (frozen)    global rte   +0.039      0.00       +0.05      0           n/a    n/a           2.7
-R6     43e3629 (frozen)    sign-off     -0.313      -2.387     -0.027     n/a         open   3.69 (60%)    2.7, first ECO, 343 open nets
-R7     43e3629 (frozen)    sign-off     -0.255      -2.058     -0.032     n/a         n/a    3.69 (60%)    2.8, second ECO, 239 open nets
-R8     43e3629 (frozen)    sign-off     -0.303      -3.853     -0.035     n/a         0      3.69 (60%)    2.10, third ECO, no open net           
+R5     43e3629             placement    +0.03       0.00       n/a        n/a         n/a    n/a           2.6, stock tree (trial d)
+R5     43e3629             global rte   +0.004      0.00       +0.05      0           n/a    n/a           2.6
+R5     43e3629             sign-off     -0.197      -1.261     -0.078     n/a         n/a    3.60 (58%)    2.6, routed, no ECO
+R6     43e3629             clock tree   +0.02       0.00       +0.05      n/a         n/a    n/a           2.7, designed tree (trial r)
+R6     43e3629             global rte   +0.039      0.00       +0.05      0           n/a    n/a           2.7
+R6     43e3629             sign-off     -0.313      -2.387     -0.027     n/a         open   3.69 (60%)    2.7, first ECO, 343 open nets
+R7     43e3629             sign-off     -0.255      -2.058     -0.032     n/a         n/a    3.69 (60%)    2.8, second ECO, 239 open nets
+R8     43e3629             sign-off     -0.303      -3.853     -0.035     n/a         0      3.69 (60%)    2.10, third ECO, no open net
+R9     15fcae2 (frozen)    global rte   +0.023      0.00       +0.045     0           n/a    n/a           2.12, clean checkout
+R9     15fcae2 (frozen)    sign-off     +0.240      0.00       +0.012     n/a         0      3.69 (60%)    2.12, SIGNOFF PASS
 =====  ==================  ===========  ==========  =========  =========  ==========  =====  ============  =======================================
 
 2. Records
@@ -409,6 +411,68 @@ synthesis had merged with an equal one, nor those downstream of them. The
 cause inside the check was not found. The RTL was changed so that it holds
 none of these duplicates (specification, section 13.7); on the new RTL the
 check passed on the database after the clock tree.
+
+2.12 R9: the clean-checkout run
+-------------------------------
+
+R9 is ``make signoff FLOW_CORES=8`` in a fresh clone of 15fcae2 (the RTL of
+section 13.7 of the specification) with an empty build folder and an empty
+HOME. The stages ran in the times below (8 threads); the ECO stage ran three
+times, and the clone was brought to the commit named each time before
+``make signoff`` was started again, which redid only the ECO stage and what
+follows (the stages' inputs are hashed by content).
+
+=======================  ==========  ===========================================================
+Stage                    Time        Result
+=======================  ==========  ===========================================================
+synthesis                1 min 36 s  156,158 cells, 79,082 without buffers, 21,258 flops
+floorplan                1 min       5,021.76 x 1,258.74 um, scan flops swapped, 12 chains
+placement                16 min      chains stitched by location, core chains 2,534 to 2,535 flops
+clock tree               4 min       +0.06 ns setup, +0.05 ns hold (flow's estimate)
+global route             27 min      no overflow; +0.023 ns setup, +0.045 ns hold after repair
+detailed route           77 min      no violation; three antenna rounds
+ECO, first (15fcae2)     stopped     EST-0104 in repair_design
+ECO, second (241bce3)    stopped     EST-0104 in repair_design
+ECO, third (cfe3b98)     67 min      see below
+finishing and GDS        8 min
+=======================  ==========  ===========================================================
+
+On the routed layout before the ECO stage the flow's timer, with the
+scaled extraction, read -0.65 ns of setup and -0.09 ns of hold. The worst
+setup paths are the scan enable's ``set_max_delay`` paths to the clock
+gates' SCE pins, which the flow SDC keeps and sign-off's modes hold
+constant. The stage buffered 25 ports, inserted 224 buffers and resized 94
+cells for slew, capacitance and fanout, resized 10 cells and inserted 4
+buffers for setup and 322 hold buffers, and split 8 clock buffers at the
+fanout limit: 1,137 new or resized cells. Its own timer then read +0.22 ns
+of setup and +0.08 ns of hold. Detailed routing ended with no violation;
+antenna repair inserted 88, then 7 diodes, and found none in the third
+round.
+
+The full sign-off run (``signoff run --record``, from ``make signoff
+SIGNOFF_ARGS=--record``; 33 minutes) ended in SIGNOFF PASS: 29 checks
+passed, among them lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl (21,258 of 21,258 registers), structure, crossings, placement,
+macros, grid, routing, antenna, power, ir, the main DRC decks, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions and
+goals; frozen, rebuilt, levels, faults and record had nothing to judge
+(record wrote ``runs/signoff.csv``).
+
+.. code-block:: text
+
+   slack   setup func slow +0.240 ns, shift slow +1.781 ns; hold func and shift fast +0.012 ns, slow +0.098 ns
+   clocks  core port registers' spread 0.246 ns (at most 0.5); lane clocks 0.054 to 0.056 ns
+   ir      0.119% (1.43 mV) on VDD, 0.082% on VSS, at the chip-grid feed points
+   power   192.7 mW, workload run, typical corner, glitch power left out
+   drc     590 rules of the main decks, no marker; extra decks and density not run
+   area    123,913 cells placed, 2.492 mm2 of cells, 59.7% of the core
+
+The project's checks then ran on the same layout with sign-off's
+parasitics. The clock tree check missed its skew limit at the slow corner
+(registers and SRAM clock pins 2.043 to 2.682 ns, 0.639 ns against 0.6);
+insertion (2.682 ns) and the fast corner (0.937 to 1.234 ns) passed. The
+lane timing table passed at both corners (setup margin 1.368 ns or more,
+hold margin 1.086 ns or more, spread 0.094 ns or less).
 
 3. Function runs
 ================
