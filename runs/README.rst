@@ -286,7 +286,7 @@ three of the extra rule decks had finished with no marker, and the
 front-end deck and the other extra decks had not.
 
 2.8 R7: second ECO
------------------
+------------------
 
 R7 runs the ECO stage again on R6's routed layout (before R6's ECO), with
 four changes that R6's sign-off called for. Every pin of a changed cell is
@@ -562,15 +562,29 @@ was not applicable there, since the clone has no locked limits beside it.
 ``make handoff`` wrote every view from R7's database (GDS, LEF, Liberty at
 the slow and fast corners each in a session of its own, the scan-inserted
 netlist, SPEF, the SDC of both modes and the lane pin table). Those views
-carry R7's open nets and are not fit for integration.
+carried R7's open nets. In R9, ``make signoff`` wrote them again from R9's
+layout, and the chip-grid feed points (``signoff/power_sources.toml``)
+again: the points are the same as before, only the die width in the
+header changed. ``make signoff`` exits with an error in R9, because the
+clock tree check missed its skew limit; every other step passed.
+
+A clean clone of 241bce3, with an empty HOME, ran ``.ci/run`` in 16 min
+48 s and passed: design, bench, coverage and mutants on the changed RTL,
+the flow through global placement, ``signoff run --early`` (sdc,
+constrained and exceptions) and the floorplan and scan check.
 
 The project checks on the final layouts gave the figures below.
 
 =================================  ======================================================  ==========
 Check                              Result                                                  Layout
 =================================  ======================================================  ==========
-Scan shift, 12 chains              21,258 flops, no mismatch, pass                         R6, R7
-Four-state, RTL and netlist        5 outputs known in all 500 cycles, pass                 synthesis
+Scan shift, 12 chains              21,258 flops, no mismatch, pass                         R6, R7, R9
+Four-state, RTL and netlist        5 outputs known in all 500 cycles, pass                 synthesis, R9
+Core clock tree, slow corner       2.043 to 2.682 ns, skew 0.639 ns, skew FAIL (sign-off)  R9
+Core clock tree, fast corner       0.937 to 1.234 ns, skew 0.297 ns, pass (sign-off RC)    R9
+Lane capture margin                setup 1.368 ns or more, hold 1.086 ns or more, pass     R9
+Lane data path spread              0.094 ns at most, pass                                  R9
+Core clock tree, slow corner       2.664 ns insertion, skew 0.566 ns, pass (sign-off RC)   R8
 Core clock tree, slow corner       2.061 to 2.575 ns, skew 0.513 ns, pass (nominal RC)      R6 before ECO
 Core clock tree, fast corner       1.002 to 1.327 ns, skew 0.325 ns, pass (nominal RC)      R6 before ECO
 Core clock tree, slow corner       2.329 to 2.845 ns, insertion FAIL (sign-off RC)         R5

@@ -57,8 +57,8 @@ figure names the run that made it.
 | Power, typical corner | (estimate) | 192.7 mW from the bench's activity, glitch power left out | sign-off R9 |
 | DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R9 |
 | LVS, routing, antennas | clean | pass, no open net | sign-off R9 |
-| Scan shift through all 12 chains | every chain flushes | @@SCAN@@ | `make scan-shift`, R9 |
-| Control outputs after reset (four-state) | never unknown | @@FOUR@@ | `make four-state`, R9 |
+| Scan shift through all 12 chains | every chain flushes | 12 chains, 21,258 flops, no mismatch and no unknown bit | `make scan-shift`, R9 |
+| Control outputs after reset (four-state) | never unknown | known in all 500 cycles, RTL and synthesized netlist | `make four-state`, R9 |
 
 ## Tools
 
