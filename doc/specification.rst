@@ -559,7 +559,9 @@ Metal4 and Metal5. The SRAM clock pins are taken off the net before the
 tree is built. Each then gets a leaf-sized buffer, fed by the net that
 feeds its nearest register leaf, so it sees the registers' insertion delay.
 The ECO stage splits any tree node that drives more than eight loads. The
-measured insertion and skew are given in the run records (R7).
+measured insertion and skew are given in the run records (R9): on that
+layout the tree meets the insertion limit (2.682 ns) and misses the skew
+limit at the slow corner (0.639 ns).
 
 13. Sizes and margins
 =====================

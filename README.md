@@ -124,6 +124,10 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
   not finished in 97 minutes on R6. The GDS has no metal fill, and the
   density rules were not run.
 - Hold at the fast corner has 12 ps to spare.
+- The SRAM abstracts carry no antenna values, so nets into and out of the
+  SRAMs are not held to the antenna rule by the flow or by sign-off's
+  antenna check. No diode was placed beside the SRAM pins for that, and the
+  kit's antenna deck, or a stricter copy of it, was not run on the GDS.
 - Five mutants survive (`runs/README.rst`, section 3), three of them only
   slow the merge unit, which no run measures closely enough to fail.
 - The power figure rests on the typical corner and the bench's activity
