@@ -568,6 +568,15 @@ again: the points are the same as before, only the die width in the
 header changed. ``make signoff`` exits with an error in R9, because the
 clock tree check missed its skew limit; every other step passed.
 
+A stricter copy of the kit's antenna deck, in which a diode that only a
+higher metal reaches does not count, was run by hand with KLayout on R9's
+GDS (37 minutes, one thread). It marked one gate at (2629.1, 195 to 197) um,
+at the pin edge of a south-row SRAM, with 8 markers of rule Ant.b on Metal4
+to TopMetal2. The SRAM abstracts carry no antenna values, so neither the
+flow nor sign-off's antenna check holds those nets to the rule. It was not
+repaired. A clean clone of 1483bef, with an empty HOME, ran ``.ci/run`` in
+10 min 41 s and passed the same steps as below.
+
 A clean clone of 241bce3, with an empty HOME, ran ``.ci/run`` in 16 min
 48 s and passed: design, bench, coverage and mutants on the changed RTL,
 the flow through global placement, ``signoff run --early`` (sdc,

@@ -126,8 +126,12 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 - Hold at the fast corner has 12 ps to spare.
 - The SRAM abstracts carry no antenna values, so nets into and out of the
   SRAMs are not held to the antenna rule by the flow or by sign-off's
-  antenna check. No diode was placed beside the SRAM pins for that, and the
-  kit's antenna deck, or a stricter copy of it, was not run on the GDS.
+  antenna check, and no diode was placed beside the SRAM pins for that. A
+  stricter copy of the kit's antenna deck (diodes reached only through a
+  higher metal not counted), run by hand on R9's GDS in 37 minutes, marked
+  one gate at (2629.1, 195 to 197) um, at the pin edge of a south-row SRAM,
+  with 8 markers of rule Ant.b on Metal4 to TopMetal2 (ratio figure 0.18).
+  It was not repaired. The kit's own antenna deck was not run.
 - Five mutants survive (`runs/README.rst`, section 3), three of them only
   slow the merge unit, which no run measures closely enough to fail.
 - The power figure rests on the typical corner and the bench's activity
