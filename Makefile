@@ -61,21 +61,24 @@ ci-flow:
 
 # The chip-grid feed points are written from the final layout first, and the
 # run stops if they cannot be, because sign-off's IR drop reads them. The
-# kit's antenna deck reads only the GDS and runs beside the sign-off command,
-# which comes before the other checks, since the timing checks and the views
-# read its extracted parasitics. Every project check runs even when one
-# before it fails, and the target fails if any did.
+# kit's antenna deck and its stricter copy read only the GDS and run beside
+# the sign-off command, which comes before the other checks, since the timing
+# checks and the views read its extracted parasitics. Every project check
+# runs even when one before it fails, and the target fails if any did.
 PROJECT_CHECKS = timing-checks scan-shift four-state handoff scan-chains-check
 
 signoff: final
 	$(MAKE) --no-print-directory power-sources
-	mkdir -p build/antenna
+	mkdir -p build/antenna build/antenna_strict
 	status=0; \
 	$(MAKE) --no-print-directory antenna-check > build/antenna/antenna_check.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory antenna-strict-check > build/antenna_strict/antenna_check.log 2>&1 & strict=$$!; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/rigel_acq || status=1; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
 	wait $$antenna || status=1; \
+	wait $$strict || status=1; \
 	tail -n 20 build/antenna/antenna_check.log; \
+	tail -n 20 build/antenna_strict/antenna_check.log; \
 	exit $$status
 
 clean:

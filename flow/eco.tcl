@@ -6,6 +6,9 @@
 # layout, the SRAM input hold paths, a few long setup paths and some SRAM
 # output nets came out worse, so they are repaired here on the layout's own
 # extraction and routed again incrementally. Only new and resized cells move.
+# The core clock tree is balanced first on the same extraction, by resizing
+# its buffers (core_clock_eco.tcl), so that the repairs see its final
+# arrivals.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
@@ -130,6 +133,16 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ------------------------------------------------------------------------------
+# Core clock balance
+# ------------------------------------------------------------------------------
+
+# The core tree is balanced on this extraction before the repairs, so that
+# they see the final clock arrivals (core_clock_eco.tcl)
+source [file join [file dirname [info script]] core_clock_eco.tcl]
+report_worst_slack -max
+report_worst_slack -min
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -225,7 +225,7 @@ handoff-commit-views:
 # Checks of the views
 # ------------------------------------------------------------------------------
 
-.PHONY: scan-chains-check antenna-check
+.PHONY: scan-chains-check antenna-check antenna-strict-check
 
 # The chain description against the scan shift run of the same database
 scan-chains-check:
@@ -243,6 +243,16 @@ ANTENNA_WORK ?= $(RIGEL_ROOT)/build/antenna
 antenna-check:
 	$(PYTHON) $(RIGEL_ROOT)/scripts/antenna_check.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) \
 		--out $(ANTENNA_WORK) --threads 4
+
+# The stricter copy of the kit's deck, written at run time by the same script:
+# the kit's deck passes a gate whose net reaches a diode only through a higher
+# metal, which is how an SRAM pin net's gate can escape it. A marker up to a
+# tenth over its limit may stand.
+ANTENNA_STRICT_WORK ?= $(RIGEL_ROOT)/build/antenna_strict
+
+antenna-strict-check:
+	$(PYTHON) $(RIGEL_ROOT)/scripts/antenna_check.py --strict --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) \
+		--out $(ANTENNA_STRICT_WORK)
 
 # ------------------------------------------------------------------------------
 # Feed points for the IR-drop analysis
