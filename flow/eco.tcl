@@ -119,7 +119,6 @@ puts "eco.tcl: $port_buffers ports buffered"
 # comes after incremental global routing has started and after the port
 # buffers, which are made in the database directly: otherwise repair_design
 # stops with EST-0104 (inconsistent parasitics state).
-estimate_parasitics -placement
 set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
 foreach {corner scale} {slow 1.12 fast 0.88} {
     set scaled $::env(RESULTS_DIR)/5_3_fillcell_${corner}.spef
@@ -127,8 +126,14 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     if {[catch {exec grep -c "^\\*C_UNIT $scale PF" $scaled}]} {
         error "eco.tcl: $scaled has no C_UNIT of $scale"
     }
-    read_spef -corner $corner $scaled
 }
+proc rigel_read_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell_${corner}.spef
+    }
+}
+rigel_read_parasitics
 
 report_worst_slack -max
 report_worst_slack -min
@@ -141,6 +146,12 @@ report_tns
 # The core tree is balanced on this extraction before the repairs, so that
 # they see the final clock arrivals (core_clock_eco.tcl)
 source [file join [file dirname [info script]] core_clock_eco.tcl]
+
+# Each resize leaves its nets marked for a new estimate, which repair_design
+# refuses (EST-0104). The nets and pins are unchanged, so the estimate and the
+# extraction are read again, which gives every net its extracted parasitics
+# as before (on R10's layout the arrivals read the same to the femtosecond).
+rigel_read_parasitics
 report_worst_slack -max
 report_worst_slack -min
 
