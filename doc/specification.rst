@@ -689,6 +689,23 @@ chain of ``sg13g2_buf_2`` in front of it. The tree builder builds the lane
 trees only. No tree node drives more than eight loads, and the flow stops
 if one does, since the tree is not edited after timing repair.
 
+The placement estimate does not give the routed tree's balance: R10's tree,
+balanced within 60 ps by the estimate, spread over 0.828 ns once routed
+(run records, record 2.15). The ECO stage therefore balances the tree again
+on the extraction of the routed layout at the slow corner, before its
+repairs, by resizing tree buffers only. A resized buffer keeps its nets, so
+every net keeps its extracted parasitics and each step is timed exactly;
+an added buffer would leave its nets to a placement estimate. First, each
+buffer above a sink later than the 99th percentile of all sinks tries every
+size, deepest first: a leaf under a clock gate takes a smaller size, which
+unloads the gate, and a pad buffer a larger one. Then, level by level from
+the root, each buffer whose latest sink is more than 60 ps before the
+latest sink of the tree takes the smallest size that keeps its latest sink
+at or before that sink and the slew at its loads within 0.7 ns. The
+resized buffers' nets are routed again with the ECO's other changes, so
+the table's cells are those before this step. No buffer is added or moved
+by it.
+
 The tree builder's own H-tree put a buffer at each branch point it kept.
 R9's register tree was 14 buffers deep, with nodes of 16 loads where four
 unbuffered levels met, which the ECO stage then split. Held to eight loads

@@ -23,7 +23,8 @@
 # 2. Early branches. The target is the latest sink after step 1. Level by
 #    level from the root, each buffer whose latest sink is earlier than the
 #    target takes the smallest size that keeps its latest sink at or before
-#    the target and the slew at its loads within the limit.
+#    the target, the slew at its loads within 0.7 ns and the slew at the
+#    sinks under it within 0.20 ns (sign-off's 150 ps at the typical corner).
 #
 # The routed nets of every resized buffer are routed again by eco.tcl, which
 # moves their arrivals by a few tens of ps; make clock-tree-check measures the
@@ -34,6 +35,12 @@ set db    [ord::get_db]
 
 set rigel_clock_sizes      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set rigel_clock_slew_limit 0.70   ;# ns at the slow corner, at every load of a resized buffer
+# Sign-off holds the slew at register clock pins to 150 ps at the typical
+# corner. On T11's layout the slow corner's slew at those pins was 1.46 to
+# 1.67 times the typical one, and no pin at or below 0.20 ns at the slow
+# corner was over 140 ps at the typical one. A resize may raise no sink's
+# slew under the buffer above 0.20 ns, or above the worst it had before.
+set rigel_sink_slew_limit  0.20   ;# ns at the slow corner, at the sinks under a resized buffer
 set rigel_clock_band       0.06   ;# ns, a branch this close to the target is left alone
 set rigel_clock_corner     slow
 
@@ -145,13 +152,36 @@ proc rigel_load_slew {name} {
     return $worst
 }
 
+# Worst slew at a list of sink pins
+proc rigel_sink_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
+    return $worst
+}
+
+# Whether a buffer's present size keeps the slew limits: at its own loads,
+# and at the sinks under it against the worst they had before the resize
+proc rigel_slew_ok {name sink_slew_before} {
+    global rigel_subtree rigel_clock_slew_limit rigel_sink_slew_limit
+    if {[rigel_load_slew $name] > $rigel_clock_slew_limit} {
+        return 0
+    }
+    set limit [expr {max($rigel_sink_slew_limit, $sink_slew_before)}]
+    return [expr {[rigel_sink_slew $rigel_subtree($name)] <= $limit + 1e-6}]
+}
+
 proc rigel_report {label} {
     set values [rigel_all_arrivals]
     set count  [llength $values]
-    puts [format "core_clock_eco.tcl: %s: %d sinks, %.3f to %.3f ns, skew %.3f ns, 1%% and 99%% at %.3f and %.3f ns" \
+    puts [format "core_clock_eco.tcl: %s: %d sinks, %.3f to %.3f ns, skew %.3f ns, 1%% and 99%% at %.3f and %.3f ns, worst sink slew %.3f ns" \
         $label $count [lindex $values 0] [lindex $values end] \
         [expr {[lindex $values end] - [lindex $values 0]}] \
-        [lindex $values [expr {$count / 100}]] [lindex $values [expr {$count - 1 - $count / 100}]]]
+        [lindex $values [expr {$count / 100}]] [lindex $values [expr {$count - 1 - $count / 100}]] \
+        [rigel_sink_slew [all_registers -clock [get_clocks core_clk] -clock_pins]]]
     return $values
 }
 
@@ -179,6 +209,7 @@ foreach name [lreverse $rigel_nodes] {
     }
     set parent $rigel_parent($name)
     set scope [expr {$parent eq "ROOT" ? $name : $parent}]
+    set sink_slew  [rigel_sink_slew $rigel_subtree($scope)]
     set best_size  $master
     set best_scope [rigel_latest $rigel_subtree($scope)]
     set best_own   [rigel_latest $rigel_subtree($name)]
@@ -187,7 +218,8 @@ foreach name [lreverse $rigel_nodes] {
             continue
         }
         replace_cell $name $size
-        if {[rigel_load_slew $name] > $rigel_clock_slew_limit} {
+        if {![rigel_slew_ok $name $sink_slew] ||
+            [rigel_sink_slew $rigel_subtree($scope)] > max($rigel_sink_slew_limit, $sink_slew) + 1e-6} {
             continue
         }
         set trial_scope [rigel_latest $rigel_subtree($scope)]
@@ -234,10 +266,11 @@ for {set level 1} {$level <= $max_depth} {incr level} {
         # Smaller sizes in turn, while the latest sink stays at or before the
         # target and the slew within its limit
         set kept $master
+        set sink_slew [rigel_sink_slew $rigel_subtree($name)]
         for {set smaller [expr {$index - 1}]} {$smaller >= 0} {incr smaller -1} {
             set size [lindex $rigel_clock_sizes $smaller]
             replace_cell $name $size
-            if {[rigel_latest $rigel_subtree($name)] > $target || [rigel_load_slew $name] > $rigel_clock_slew_limit} {
+            if {[rigel_latest $rigel_subtree($name)] > $target || ![rigel_slew_ok $name $sink_slew]} {
                 replace_cell $name $kept
                 break
             }
