@@ -252,8 +252,11 @@ R9) and its scripts are listed as P1 to P8 at the end of the table.
      - medium
      - The core tree is built with eight loads a node and the SRAM clock
        pins among its sinks. The flow stops on a node over eight loads and
-       the ECO stage no longer edits the tree.
-     - post_cts.tcl fanout check, make clock-tree-check
+       the ECO stage adds no tree buffer; before its repairs it balances
+       the tree on the routed layout's extraction by resizing tree buffers
+       only (specification, section 12.2).
+     - post_cts.tcl fanout check, make clock-tree-check, sign-off's clock
+       slew check
    * - P5
      - The SRAM abstracts carry no antenna data, so the SRAM pin nets are
        held to the antenna rule by no check. A stricter copy of the kit's
@@ -262,6 +265,7 @@ R9) and its scripts are listed as P1 to P8 at the end of the table.
      - A diode on every SRAM pin net, placed before global routing and
        again after the ECO repair where it split such a net.
      - make antenna-check (the kit's own antenna deck on the final GDS)
+       and make antenna-strict-check (its stricter copy, which marked R9)
    * - P6
      - The README quotes 3.9977 samples per cycle for R9, measured on an
        earlier RTL.

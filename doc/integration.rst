@@ -31,10 +31,9 @@ chip
 =====================  ==========================================
 
 Every figure below names the run that gave it. The clock, timing and IR
-figures of this revision come from run R10 (run records, section 2.15), the
-layout with core_clk at the middle of the south edge. Where a figure is
-still R9's (run records, section 2.12), it says so. All are replaced by
-those of the release run.
+figures of this revision come from run R11 (run records, section 2.17),
+the release run. Where a figure is still R9's (run records, section 2.12),
+it says so.
 
 2. Pins
 =======
@@ -100,21 +99,21 @@ laneN_clk   west   the middle of lane N's pin group     20 ns, DDR, duty     40 
 ==========  =====  ===================================  ===================  ==========
 
 The insertion delay of the core tree, from the pin to every register and
-SRAM clock pin, was measured by ``make clock-tree-check`` on R10 with
+SRAM clock pin, was measured by ``make clock-tree-check`` on R11 with
 sign-off's extracted parasitics. The results are given in the table.
 
 ======  ==========  ============  ==========  =====================================
 Corner  Earliest    Latest        Skew        Against the limits
 ======  ==========  ============  ==========  =====================================
-slow    1.609 ns    2.437 ns      0.828 ns    insertion passes (2.7 ns), skew fails
-                                              (0.6 ns)
-fast    0.792 ns    1.063 ns      0.271 ns    passes
+slow    1.895 ns    2.409 ns      0.514 ns    passes (2.7 ns and 0.6 ns)
+fast    0.849 ns    1.072 ns      0.223 ns    passes
 ======  ==========  ============  ==========  =====================================
 
-Sign-off's clocks check on R10 gave a mean core insertion of 1.818 ns at
-the slow corner and 0.860 ns at the fast corner. The lane trees are local
-to the west edge, with a mean insertion of 0.909 to 0.961 ns at the slow
-corner and 0.399 to 0.417 ns at the fast corner over the four lanes.
+Sign-off's clocks check on R11 gave a mean core insertion of 2.108 ns at
+the slow corner and 0.928 ns at the fast corner, and a clock-pin slew of
+141.7 ps at most at the typical corner (limit 150 ps). The lane trees are
+local to the west edge, with a mean insertion of 0.909 to 0.961 ns at the
+slow corner and 0.399 to 0.417 ns at the fast corner over the four lanes.
 
 The timing models (section 7) include the insertion delay of the block's
 own trees, so the chip times the block from its clock pins.
@@ -253,9 +252,9 @@ after the lane flops capture and the core-to-lane paths have no hold risk.
 Sign-off's hold figures in ``shift`` assume that the tester clock reaches
 the five pins at the same time. The chip must balance the tester clock to
 the five pins, because skew between them adds directly to the lane-to-core
-hold. The worst hold slack in ``shift`` over all paths was +0.041 ns at the
-fast corner on R10, which the chip's tester clock skew to the five pins
-must stay below.
+hold. The worst hold slack in ``shift`` over all paths was +0.033 ns at
+the fast corner on R11, which the chip's tester clock skew to the five
+pins must stay below.
 
 6. Power grid
 =============
@@ -290,7 +289,7 @@ straps, and drop onto each strap of their own net with TopVia2 where they
 cross it. The block's IR-drop analysis assumes that each net is fed in this
 way every 150 um along every strap, with the VDD and VSS lines alternating
 75 um apart and centred on the strap length. At that pitch sign-off gave a
-static drop of 0.089% (1.07 mV) on VDD and 0.069% (0.83 mV) on VSS on R10, at the
+static drop of 0.083% (1.00 mV) on VDD and 0.065% (0.78 mV) on VSS on R11, at the
 typical corner (1.20 V) and the testbench's activity, against the
 specification's 3% per rail. The figure rests on the typical corner only,
 so it is an estimate.
@@ -413,11 +412,19 @@ layers (datatype 0). The flow's GDS carries its pins on the pin datatype
 (2) with labels on datatype 25, and every pin shape of R9 lies inside drawn
 metal of the same layer, so the pins add no metal that the deck misses.
 
-On R10's GDS the deck wrote no marker in any of its 31 rule sections, in
-45 minutes beside the sign-off run (R9's GDS: no marker, 40 and 44 minutes
-in two runs, 11.1 GB of peak memory). The deck takes a diode as protecting
-a gate even where only a higher metal joins them. On R9 a stricter copy of
-the deck marked a gate at the pin edge of a south-row SRAM (run records,
-section 4), which the kit's deck does not mark. R10 puts a diode on every
-SRAM pin net by design (specification, section 12.1). The stricter copy
-was not run on R10.
+The deck takes a diode as protecting a gate even where only a higher
+metal joins them. ``make antenna-strict-check`` therefore also runs a
+stricter copy of the deck, which the same script writes from the kit's deck
+at run time into ``build/antenna_strict/``: it counts a diode only where it
+sits on the net as each ratio is taken. It fails on a marker more than a
+tenth over its rule's limit, on a marker whose ratio or limit it cannot
+read, and on a missing report, report section or crash. On R9 that copy
+marked a gate at the pin edge of a south-row SRAM (run records, section 4),
+which the kit's deck does not mark. R10 and R11 put a diode on every SRAM
+pin net by design (specification, section 12.1).
+
+On R10's GDS the kit's deck wrote no marker in any of its 31 rule sections
+in 45 minutes, and the stricter copy none in 46 minutes, run by hand
+(run records, section 4). On R11's GDS, run by ``make signoff`` beside the
+sign-off run: the kit's deck wrote no marker in its 31 rule sections in 3,423 s, and the stricter copy none in 3,393 s. The chip's own antenna check must still cover
+the nets that cross the block's edge.

@@ -12,12 +12,12 @@ views are built from the routed database of the release run by
 ``make signoff HANDOFF_RUN_NAME=NAME``, and its manifest names that run and
 the commit it was built from.
 
-Release 1.0 is not made yet. The figures in these notes are those of run
-R10 (run records, section 2.15), the layout with core_clk at the middle of
-the south edge, and each names it. They are replaced by the release run's
-figures when that run is made. R10 is not signed off: sign-off itself ended
-in SIGNOFF PASS, but the project's clock tree check failed at the slow
-corner, so ``make signoff`` exited with an error.
+Release 1.0 is run R11 (run records, section 2.17) at commit a22e9fa: one
+uninterrupted ``make signoff`` in a fresh clone with an empty build folder
+and an empty HOME, which ended in SIGNOFF PASS with every project check
+passed, and ``signoff run --release`` on the same layout, which ended in
+SIGNOFF PASS. The commit that records it changes no input of any flow
+stage. The figures in these notes are R11's, and each names it.
 
 2. Contents
 ===========
@@ -47,31 +47,33 @@ Documents                       specification, interface specification, integrat
 3. Results
 ==========
 
-The results of R10 against the specification's targets are given in the
-table.
+The results of R11 against the specification's targets are given in the
+table (run records, section 2.17).
 
 ==========================================  ======================  ==========================================
-Target                                      Limit                   R10
+Target                                      Limit                   R11
 ==========================================  ======================  ==========================================
-Setup, both modes, slow corner              met                     +0.133 ns func, +1.794 ns shift
-Hold, both modes, all corners               met                     +0.041 ns at the fast corner
-Capture hold, lane to core, both corners    met                     +0.130 ns slow, +0.041 ns fast
-Core clock insertion, slow corner           at most 2.7 ns          2.437 ns
-Core clock skew, slow corner                at most 0.6 ns          0.828 ns, missed
-Core clock skew, fast corner                at most 0.6 ns          0.271 ns
+Setup, both modes, slow corner              met                     +0.010 ns func, +1.794 ns shift
+Hold, both modes, all corners               met                     +0.033 ns at the fast corner
+Capture hold, lane to core, both corners    met                     +0.170 ns slow, +0.033 ns fast
+Core clock insertion, slow corner           at most 2.7 ns          2.409 ns
+Core clock skew, slow corner                at most 0.6 ns          0.514 ns
+Core clock skew, fast corner                at most 0.6 ns          0.223 ns
+Clock-pin slew, typical corner              at most 150 ps          met (sign-off's clocks check)
 core_clk position                           within 80 um of middle  x = 2,510.88 um, at the middle
 Lane capture margin, both corners           inside the window       setup 1.137 ns, hold 1.092 ns or more
 Lane data path spread                       at most 1.0 ns          0.423 ns
-Static IR drop, each rail                   at most 3%              0.089% on VDD (typical corner, estimate)
+Static IR drop, each rail                   at most 3%              0.083% on VDD (typical corner, estimate)
 Throughput, capacity run                    at least 3.96           3.9977 samples per core cycle
 Notice latency, uncontended                 at most 18 core cycles  18 from the pins, 8 from the packer input
 Short and wide gates at capacity            no lost block           11 to 163 blocks lost, missed
 DRC, the kit's main decks                   clean                   no marker
-Kit's antenna deck on the GDS               no marker               no marker in 31 rule sections
+Kit's antenna deck on the GDS               no marker               no marker in 31 rule sections (3,423 s)
+Stricter copy of the antenna deck           within a tenth over     no marker in 31 rule sections (3,393 s)
 LVS, routing, sign-off antenna check        clean                   pass
 Scan shift, all chains                      every chain flushes     12 chains, 21,258 flops, pass
 Scan chain description                      matches the layout      12 chains, pass
-Power, typical corner                       none                    150.2 mW (estimate, no glitch power)
+Power, typical corner                       none                    132.9 mW (estimate, no glitch power)
 ==========================================  ======================  ==========================================
 
 4. Known limitations
@@ -80,10 +82,9 @@ Power, typical corner                       none                    150.2 mW (es
 The limitations below stand in this release. Each is also listed in
 ``signoff/pending`` while it is open.
 
-* The core clock skew at the slow corner is 0.828 ns on R10, against the
-  specification's 0.6 ns, over the registers and SRAM clock pins. The west
-  subtree of the tree's top level arrives 0.30 ns before the east one on
-  the routed layout.
+* The core clock skew at the slow corner is 0.514 ns on R11, within
+  the specification's 0.6 ns but short of the 0.50 ns aimed at for the
+  spread between runs (run records, section 2.16).
 * Five capacity runs with short or wide gates lose blocks on the frozen RTL
   (``make bench-misses``), loads that section 13.4 of the specification
   counts as sustained.
@@ -91,12 +92,11 @@ The limitations below stand in this release. Each is also listed in
   rule decks were not run on the block and must be run on the chip.
 * The SRAM abstracts carry no antenna values, so the nets at the SRAM pins
   are not held to the antenna rule by sign-off's antenna check. Every such
-  net carries a diode, and the kit's own antenna deck runs on the GDS as
-  the stand-in. The stricter copy of the deck that marked R9 was not run
-  on R10.
-* Hold at the fast corner has 41 ps to spare on R10, which the chip's skew
-  of the tester clock between the five pins in the test modes must not use
-  up.
+  net carries a diode, and the kit's own antenna deck and its stricter copy
+  run on the GDS as the stand-ins.
+* Hold at the fast corner has 33 ps to spare on R11, which the
+  chip's skew of the tester clock between the five pins in the test modes
+  must not use up.
 * One mutant (the front end's pair phase) survives the testbench and is
   argued equivalent (run records, section 3).
 * The power and IR-drop figures rest on the typical corner and the
@@ -109,9 +109,14 @@ The limitations below stand in this release. Each is also listed in
 ============================
 
 ``make signoff`` writes the chip-grid feed points from the final layout,
-runs the sign-off command with the kit's antenna deck on the final GDS
-beside it (``make antenna-check``), and then the project's checks: the
-core clock tree, lane timing and capture hold checks, the scan shift and
-four-state simulations, the hand-off views with their manifest, and the
-scan chain description against the scan shift simulation. The results of
-each on R10 are given in the run records (section 2.15 and section 4).
+runs the sign-off command with the kit's antenna deck and its stricter copy
+on the final GDS beside it (``make antenna-check``, ``make
+antenna-strict-check``), and then the project's checks: the core clock
+tree, lane timing and capture hold checks, the scan shift and four-state
+simulations, the hand-off views with their manifest, and the scan chain
+description against the scan shift simulation. The results of each on R11
+are given in the run records (section 2.17 and section 4). ``signoff run --release`` on R11's layout, run after ``make signoff`` in
+the same clone with an output folder of its own, ended in SIGNOFF PASS in
+37 minutes: 29 checks passed, the record check among them (20 figures
+within 2% of ``runs/signoff.csv``), and lock, frozen, rebuilt, levels and
+faults had nothing to judge.

@@ -76,7 +76,7 @@ created on their own ports with one period and waveform and without clock
 groups, so the paths between lane and core are timed as synchronous paths.
 The crossing exceptions must not apply there. A lane clock reaches its
 flops through a short local tree (about 0.9 ns at the slow corner), while
-the core tree has 1.6 to 2.4 ns of insertion there (R10; 0.8 to 1.1 ns at
+the core tree has 1.9 to 2.4 ns of insertion there (R11; 0.8 to 1.1 ns at
 the fast corner), so the lane flops are clocked up to 1.5 ns before the
 core flops. A short lane
 to core path (a FIFO word into the front end's pair register, a Gray write
@@ -643,15 +643,21 @@ global routing: in front of each SRAM input pin just outside the halo, and
 next to each gate that an SRAM output drives. The SRAM abstracts carry no
 antenna values, so neither the router nor sign-off's antenna check holds
 these nets to the rule. The ECO stage adds a diode where its repair splits
-such a net. Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 35.5 and
+such a net. The kit's own antenna deck and a stricter copy of it, which
+counts a diode only where it sits on the net as the ratio is taken, run on
+the final GDS as the project's checks of these nets (``make antenna-check``
+and ``make antenna-strict-check``; a marker of the stricter copy up to a
+tenth over its limit may stand). Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 35.5 and
 17.9 fF each, typical models at 1.2 V, an estimate from the cells'
 schematic) are placed before detailed routing where the placement estimate
 of the static drop is highest, up to 1,000 pF. The clock network draws
 about 0.64 nC a cycle (88 mW of R9's 193 mW typical power estimate), half of
 it on each edge. At a 5% droop the decap supplies 60 pC, about a fifth of
 one edge's charge, close to where it is drawn. With the shallower tree of
-R10 the clock network's estimate fell to 46.7 mW (0.34 nC a cycle), so the
-same decap holds about a third of an edge's charge. Fill cells go in
+R10 the clock network's estimate fell to 46.7 mW (0.34 nC a cycle), and with
+R11's balance, which resized many tree buffers down, to 30.1 mW
+(0.22 nC a cycle), so the same decap holds about half of an edge's
+charge. Fill cells go in
 after routing and hold no decap, since decap cells placed as fill broke
 M1.b next to routed wires.
 
@@ -704,7 +710,12 @@ latest sink of the tree takes the smallest size that keeps its latest sink
 at or before that sink and the slew at its loads within 0.7 ns. The
 resized buffers' nets are routed again with the ECO's other changes, so
 the table's cells are those before this step. No buffer is added or moved
-by it.
+by it. Signoff holds the clock-pin slew to 150 ps at the typical corner,
+so the sinks under a resized buffer are held to 0.20 ns at the slow corner
+(run records, record 2.16). On R11 the tree spans 1.895 to 2.409 ns at
+the slow corner (skew 0.514 ns) and 0.849 to 1.072 ns at the fast corner
+(0.223 ns), with 141.7 ps of clock-pin slew at most at the typical
+corner.
 
 The tree builder's own H-tree put a buffer at each branch point it kept.
 R9's register tree was 14 buffers deep, with nodes of 16 loads where four
@@ -860,11 +871,14 @@ Pending-notice bit set                              5
 Notice in the output register, host_out_valid high  6
 ==================================================  =====
 
-The planned latency is 6 cycles, 12 below the limit. A notice does not wait
-for the page's writes, which the pending-write list covers. When a fire ends
-16 pages within a few cycles, merge takes one block a cycle and the notices
-leave one a cycle, lowest index first, so the last notice follows the first
-by about 16 cycles. That case has contention and is outside the limit. The
+The planned latency is 6 cycles, 12 below the limit. The testbench measures
+8 cycles on the frozen RTL (``packer_notice_latency_cycles``, section
+15.2), so the RTL takes two stages that the table does not list; which two
+was not traced here. The measured figure is 10 below the limit. A notice
+does not wait for the page's writes, which the pending-write list covers.
+When a fire ends 16 pages within a few cycles, merge takes one block a
+cycle and the notices leave one a cycle, lowest index first, so the last
+notice follows the first by about 16 cycles. That case has contention and is outside the limit. The
 interface specification (section 2.4) gives the fixed delay from the lane
 pins to the packer input, so the latency can be measured at the pins.
 
