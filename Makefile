@@ -65,7 +65,7 @@ ci-flow:
 # the sign-off command, which comes before the other checks, since the timing
 # checks and the views read its extracted parasitics. Every project check
 # runs even when one before it fails, and the target fails if any did.
-PROJECT_CHECKS = timing-checks scan-shift four-state handoff scan-chains-check
+PROJECT_CHECKS = timing-checks scan-shift four-state handoff scan-chains-check sram-pin-antenna-check
 
 signoff: final
 	$(MAKE) --no-print-directory power-sources

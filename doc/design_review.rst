@@ -258,13 +258,17 @@ R9) and its scripts are listed as P1 to P8 at the end of the table.
      - post_cts.tcl fanout check, make clock-tree-check, sign-off's clock
        slew check
    * - P5
-     - The SRAM abstracts carry no antenna data, so the SRAM pin nets are
-       held to the antenna rule by no check. A stricter copy of the kit's
-       deck marked a gate at (2629.1, 196) um on R9.
+     - The SRAM pin nets were taken to be held to the antenna rule by no
+       check, on the premise that the SRAM abstracts carry no antenna
+       data. A stricter copy of the kit's deck marked a gate at
+       (2629.1, 196) um on R9. The premise was wrong: the kit's abstract
+       gives each of the 284 inputs a gate area of 0.20085 um2, which the
+       final database carries (run records, 2.18).
      - medium
      - A diode on every SRAM pin net, placed before global routing and
        again after the ECO repair where it split such a net.
-     - make antenna-check (the kit's own antenna deck on the final GDS)
+     - sign-off's antenna check, which reads the SRAM pins' gate areas;
+       make antenna-check (the kit's own antenna deck on the final GDS)
        and make antenna-strict-check (its stricter copy, which marked R9)
    * - P6
      - The README quotes 3.9977 samples per cycle for R9, measured on an

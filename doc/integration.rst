@@ -385,10 +385,9 @@ density               Metal1 to TopMetal2 over the block and run the kit's
 DRC                   block sign-off ran the kit's main rule decks only. The
                       extra rule decks must be run on the chip's GDS, with the
                       block in it.
-Antennas              the kit's antenna deck must be run on the chip's GDS. The
-                      SRAM abstracts carry no antenna values, so nets at the
-                      SRAM pins and nets that cross the block's edge are held
-                      to the rule there only (section 9).
+Antennas              the kit's antenna deck must be run on the chip's GDS.
+                      Nets that cross the block's edge are held to the rule
+                      there only (section 9).
 Lane wiring           the pad bank's order (section 2.2) and the 1.8 ns window
                       at the block pins (section 3)
 Clocks                core_clk at the middle of the south edge (section 2.3),
@@ -404,7 +403,10 @@ Resets                each reset asserted for at least the length in the
 ================
 
 Sign-off and the flow hold every net to the antenna rules of the technology
-LEF. ``make antenna-check`` also runs the kit's own KLayout antenna deck,
+LEF, with the gate and diffusion areas that the cell and SRAM abstracts
+state. The kit's SRAM abstract gives each of its 284 inputs a gate area of
+0.20085 um2, and the final database carries them (run records, 2.18), so
+sign-off's antenna check holds the SRAM pin nets to the rule as well. ``make antenna-check`` also runs the kit's own KLayout antenna deck,
 unmodified, through the kit's ``run_drc.py --antenna_only`` on the final
 GDS, writes its report to ``build/antenna/`` and fails on any marker, on a
 missing report or report section, or on a crash. The deck reads the drawn

@@ -90,10 +90,6 @@ The limitations below stand in this release. Each is also listed in
   counts as sustained.
 * The GDS has no metal fill. The density rules and the kit's extra DRC
   rule decks were not run on the block and must be run on the chip.
-* The SRAM abstracts carry no antenna values, so the nets at the SRAM pins
-  are not held to the antenna rule by sign-off's antenna check. Every such
-  net carries a diode, and the kit's own antenna deck and its stricter copy
-  run on the GDS as the stand-ins.
 * Hold at the fast corner has 33 ps to spare on R11, which the
   chip's skew of the tester clock between the five pins in the test modes
   must not use up.

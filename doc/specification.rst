@@ -640,12 +640,13 @@ pitch. Signals route on Metal2 to Metal5.
 
 Every SRAM pin net carries an ``sg13g2_antennanp`` diode, placed before
 global routing: in front of each SRAM input pin just outside the halo, and
-next to each gate that an SRAM output drives. The SRAM abstracts carry no
-antenna values, so neither the router nor sign-off's antenna check holds
-these nets to the rule. The ECO stage adds a diode where its repair splits
+next to each gate that an SRAM output drives. The kit's SRAM abstract
+gives each input pin a gate area of 0.20085 um2, which the router's antenna
+repair and sign-off's antenna check read, so the diodes are placed by
+design beside that check rather than in place of it. The ECO stage adds a diode where its repair splits
 such a net. The kit's own antenna deck and a stricter copy of it, which
 counts a diode only where it sits on the net as the ratio is taken, run on
-the final GDS as the project's checks of these nets (``make antenna-check``
+the final GDS as the project's further checks of these nets (``make antenna-check``
 and ``make antenna-strict-check``; a marker of the stricter copy up to a
 tenth over its limit may stand). Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 35.5 and
 17.9 fF each, typical models at 1.2 V, an estimate from the cells'

@@ -2,10 +2,12 @@
 # sram_antenna.tcl : antenna diodes on the SRAM pin nets
 # ==============================================================================
 
-# The SRAM abstract carries no antenna values, so neither the router's nor
-# sign-off's antenna check holds the nets across its edge to the rule. Every
-# net on an SRAM input pin gets a diode just outside the halo in front of the
-# pin, and every gate that an SRAM output drives gets a diode next to it.
+# The kit's SRAM abstract gives each input pin a gate area, which the
+# router's antenna repair and sign-off's antenna check read; the nets across
+# the SRAM's edge are protected by design all the same, and not left to
+# repair. Every net on an SRAM input pin gets a diode just outside the halo
+# in front of the pin, and every gate that an SRAM output drives gets a
+# diode next to it.
 # A net that already has a diode at that end keeps it, so the script can run
 # again after a repair that split such a net.
 set block [ord::get_db_block]

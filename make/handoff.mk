@@ -225,7 +225,7 @@ handoff-commit-views:
 # Checks of the views
 # ------------------------------------------------------------------------------
 
-.PHONY: scan-chains-check antenna-check antenna-strict-check
+.PHONY: scan-chains-check antenna-check antenna-strict-check sram-pin-antenna-check
 
 # The chain description against the scan shift run of the same database
 scan-chains-check:
@@ -233,9 +233,9 @@ scan-chains-check:
 		--chains $(HANDOFF_VIEWS)/rigel_acq_scan_chains.csv --order $(HANDOFF_VIEWS)/rigel_acq_scan_order.csv \
 		--scan-work $(SCAN_WORK) --odb $(HANDOFF_ODB)
 
-# The kit's own antenna deck, unmodified, on the final GDS. The flow and
-# sign-off hold nets to the technology LEF's antenna rules only, which the
-# SRAM abstracts leave out.
+# The kit's own antenna deck, unmodified, on the final GDS, beside sign-off's
+# antenna check, which judges the routed database by the technology LEF's
+# rules and the areas that the cell and SRAM abstracts state.
 ANTENNA_GDS  ?= $(HANDOFF_GDS)
 ANTENNA_TOP  ?= rigel_acq
 ANTENNA_WORK ?= $(RIGEL_ROOT)/build/antenna
@@ -243,6 +243,14 @@ ANTENNA_WORK ?= $(RIGEL_ROOT)/build/antenna
 antenna-check:
 	$(PYTHON) $(RIGEL_ROOT)/scripts/antenna_check.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) \
 		--out $(ANTENNA_WORK) --threads 4
+
+# The antenna areas of every macro pin in the final database, which the
+# flow's and sign-off's antenna checks read for the nets across the SRAM edge
+SRAM_ANTENNA_ODB ?= $(HANDOFF_ODB)
+
+sram-pin-antenna-check:
+	$(call handoff_need,$(SRAM_ANTENNA_ODB),database)
+	openroad -python -exit $(RIGEL_ROOT)/scripts/sram_pin_antenna.py --odb $(abspath $(SRAM_ANTENNA_ODB))
 
 # The stricter copy of the kit's deck, written at run time by the same script:
 # the kit's deck passes a gate whose net reaches a diode only through a higher

@@ -69,10 +69,11 @@ figure names the run that made it.
 | Scan chain description against the layout | matches the scan shift run | 12 chains, 21,258 flops, order as simulated | `make scan-chains-check`, R11 |
 | Kit's antenna deck on the final GDS | no marker | no marker in 31 rule sections (3,423 s) | `make antenna-check`, R11 |
 | Stricter copy of the antenna deck | no marker over a tenth above its limit | no marker in 31 rule sections (3,393 s) | `make antenna-strict-check`, R11 |
+| Antenna areas of the SRAM pins in the final database | on every pin | 284 of 284 inputs, 64 of 64 outputs, 8 SRAMs | `make sram-pin-antenna-check`, R11 database (record 2.18) |
 | Static IR drop, chip-grid feed points | at most 3% per rail | 0.083% (1.00 mV) worst | sign-off R11 |
 | Power, typical corner | (estimate) | 132.9 mW from the bench's activity (clock network 30.1 mW), glitch power left out | sign-off R11 |
 | DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R11 |
-| LVS, routing, antennas | clean | pass, no open net | sign-off R11 |
+| LVS, routing, antennas | clean | pass, no open net; the antenna check judges the SRAM pin nets with the SRAM's gate areas (0 violations) | sign-off R11 |
 
 ## Tools
 
@@ -101,7 +102,7 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 | `make signoff` | the whole flow, the chip-grid feed points from the final layout, a full `signoff run` with the kit's antenna deck and its stricter copy beside it, then the project's checks below and the hand-off views; `FLOW_CORES=8` sets the flow's threads (4 by default), `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, `HANDOFF_RUN_NAME` names the run in the views' manifest |
 | `make timing-checks` | core clock insertion, skew and latency histogram, lane capture margin table and lane path spread, and capture-mode hold, on sign-off's parasitics |
 | `make scan-shift`, `make four-state` | the scan shift simulation (every chain flushed, then a capture cycle under the scan enable protocol) and the four-state reset simulation |
-| `make scan-chains-check`, `make antenna-check`, `make antenna-strict-check` | the scan chain table against the scan shift run; the kit's own antenna deck, unmodified, on the final GDS; the stricter copy of that deck, written at run time, which counts a diode only on its own net |
+| `make scan-chains-check`, `make antenna-check`, `make antenna-strict-check`, `make sram-pin-antenna-check` | the scan chain table against the scan shift run; the kit's own antenna deck, unmodified, on the final GDS; the stricter copy of that deck, written at run time, which counts a diode only on its own net; the antenna areas of every macro pin in the final database, which the flow's and sign-off's antenna checks read |
 | `make bench-misses` | the capacity runs with short and wide gates that the frozen RTL fails (listed misses) |
 | `make handoff` | from the final layout and sign-off's parasitics: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist, SDC for each sign-off mode, pin, budget and scan chain tables and a manifest, in `build/handoff/views`; `make handoff-commit-views` copies the small ones to `doc/handoff` |
 | `make floorplan-check`, `make layout-picture` | the floorplan and scan check, and the layout picture |
@@ -144,13 +145,16 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
   the bank write data registers, set the setup slack, which is thin on
   R11: +0.010 ns at sign-off, where the ECO stage's own timer read
   +0.18 ns after its repairs. The gap was not traced.
-- The SRAM abstracts carry no antenna values, so sign-off's antenna check
-  does not see the SRAM pin nets; signoff 1.6d was tried again and reads
-  antenna values from the LEFs only, as before. Every such net carries a
-  diode, and `make signoff` runs the kit's own antenna deck and its
-  stricter copy on the final GDS as the stand-ins (`make antenna-check`,
-  `make antenna-strict-check`; results in the table and in
-  `runs/README.rst`, section 4).
+- The SRAM pin antenna item is closed. The earlier pending row said that
+  the SRAM abstracts carry no antenna values and that sign-off's antenna
+  check cannot see the SRAM pin nets. That was wrong: the kit's abstract of
+  RM_IHPSG13_1P_512x64_c2_bm_bist states a gate area of 0.20085 um2 on
+  each of its 284 inputs and a diffusion area on its 64 outputs, and R11's
+  final database carries these gate areas for all 284 inputs (run records,
+  2.18). Sign-off's antenna check reads the database and so holds the SRAM
+  pin nets to the rule. Every such net still carries a diode, and
+  `make signoff` still runs the kit's own antenna deck and its stricter
+  copy on the final GDS as project checks (results in the table).
 - Capture-mode hold is timed by the project's `make capture-hold`, because
   the sign-off command does not accept a third mode with the locked limits.
   `shift`, which sign-off does time, leaves scan_en free and covers the
