@@ -31,8 +31,9 @@ chip
 =====================  ==========================================
 
 Every figure below names the run that gave it. The clock, timing and IR
-figures of this revision come from run R11 (run records, section 2.17),
-the release run. Where a figure is still R9's (run records, section 2.12),
+figures of this revision come from run R12 (run records, section 2.19),
+the release run, which repeats the layout and figures of R11 (section
+2.17). Where a figure is still R9's (run records, section 2.12),
 it says so.
 
 2. Pins
@@ -99,7 +100,7 @@ laneN_clk   west   the middle of lane N's pin group     20 ns, DDR, duty     40 
 ==========  =====  ===================================  ===================  ==========
 
 The insertion delay of the core tree, from the pin to every register and
-SRAM clock pin, was measured by ``make clock-tree-check`` on R11 with
+SRAM clock pin, was measured by ``make clock-tree-check`` on R12 with
 sign-off's extracted parasitics. The results are given in the table.
 
 ======  ==========  ============  ==========  =====================================
@@ -109,7 +110,7 @@ slow    1.895 ns    2.409 ns      0.514 ns    passes (2.7 ns and 0.6 ns)
 fast    0.849 ns    1.072 ns      0.223 ns    passes
 ======  ==========  ============  ==========  =====================================
 
-Sign-off's clocks check on R11 gave a mean core insertion of 2.108 ns at
+Sign-off's clocks check on R12 gave a mean core insertion of 2.108 ns at
 the slow corner and 0.928 ns at the fast corner, and a clock-pin slew of
 141.7 ps at most at the typical corner (limit 150 ps). The lane trees are
 local to the west edge, with a mean insertion of 0.909 to 0.961 ns at the
@@ -253,7 +254,7 @@ Sign-off's hold figures in ``shift`` assume that the tester clock reaches
 the five pins at the same time. The chip must balance the tester clock to
 the five pins, because skew between them adds directly to the lane-to-core
 hold. The worst hold slack in ``shift`` over all paths was +0.033 ns at
-the fast corner on R11, which the chip's tester clock skew to the five
+the fast corner on R12, which the chip's tester clock skew to the five
 pins must stay below.
 
 6. Power grid
@@ -289,7 +290,7 @@ straps, and drop onto each strap of their own net with TopVia2 where they
 cross it. The block's IR-drop analysis assumes that each net is fed in this
 way every 150 um along every strap, with the VDD and VSS lines alternating
 75 um apart and centred on the strap length. At that pitch sign-off gave a
-static drop of 0.083% (1.00 mV) on VDD and 0.065% (0.78 mV) on VSS on R11, at the
+static drop of 0.083% (1.00 mV) on VDD and 0.065% (0.78 mV) on VSS on R12, at the
 typical corner (1.20 V) and the testbench's activity, against the
 specification's 3% per rail. The figure rests on the typical corner only,
 so it is an estimate.
@@ -422,11 +423,13 @@ sits on the net as each ratio is taken. It fails on a marker more than a
 tenth over its rule's limit, on a marker whose ratio or limit it cannot
 read, and on a missing report, report section or crash. On R9 that copy
 marked a gate at the pin edge of a south-row SRAM (run records, section 4),
-which the kit's deck does not mark. R10 and R11 put a diode on every SRAM
+which the kit's deck does not mark. R10, R11 and R12 put a diode on every SRAM
 pin net by design (specification, section 12.1).
 
 On R10's GDS the kit's deck wrote no marker in any of its 31 rule sections
 in 45 minutes, and the stricter copy none in 46 minutes, run by hand
 (run records, section 4). On R11's GDS, run by ``make signoff`` beside the
-sign-off run: the kit's deck wrote no marker in its 31 rule sections in 3,423 s, and the stricter copy none in 3,393 s. The chip's own antenna check must still cover
+sign-off run, the kit's deck wrote no marker in its 31 rule sections in
+3,423 s, and the stricter copy none in 3,393 s; on R12's GDS the same
+decks wrote no marker in 3,815 s and 3,801 s. The chip's own antenna check must still cover
 the nets that cross the block's edge.

@@ -12,12 +12,16 @@ views are built from the routed database of the release run by
 ``make signoff HANDOFF_RUN_NAME=NAME``, and its manifest names that run and
 the commit it was built from.
 
-Release 1.0 is run R11 (run records, section 2.17) at commit a22e9fa: one
+Release 1.0 is run R12 (run records, section 2.19) at commit a26e143: one
 uninterrupted ``make signoff`` in a fresh clone with an empty build folder
 and an empty HOME, which ended in SIGNOFF PASS with every project check
 passed, and ``signoff run --release`` on the same layout, which ended in
 SIGNOFF PASS. The commit that records it changes no input of any flow
-stage. The figures in these notes are R11's, and each names it.
+stage. The figures in these notes are R12's, and each names it; R12
+repeats the layout and figures of R11 at a22e9fa (section 2.17), the
+earlier release run. The commits between them changed documents, the
+committed small views, the hand-off manifest's script, the project's
+checks and a comment in ``flow/sram_antenna.tcl``, and no flow result.
 
 2. Contents
 ===========
@@ -47,11 +51,11 @@ Documents                       specification, interface specification, integrat
 3. Results
 ==========
 
-The results of R11 against the specification's targets are given in the
-table (run records, section 2.17).
+The results of R12 against the specification's targets are given in the
+table (run records, section 2.19).
 
 ==========================================  ======================  ==========================================
-Target                                      Limit                   R11
+Target                                      Limit                   R12
 ==========================================  ======================  ==========================================
 Setup, both modes, slow corner              met                     +0.010 ns func, +1.794 ns shift
 Hold, both modes, all corners               met                     +0.033 ns at the fast corner
@@ -68,9 +72,10 @@ Throughput, capacity run                    at least 3.96           3.9977 sampl
 Notice latency, uncontended                 at most 18 core cycles  18 from the pins, 8 from the packer input
 Short and wide gates at capacity            no lost block           11 to 163 blocks lost, missed
 DRC, the kit's main decks                   clean                   no marker
-Kit's antenna deck on the GDS               no marker               no marker in 31 rule sections (3,423 s)
-Stricter copy of the antenna deck           within a tenth over     no marker in 31 rule sections (3,393 s)
+Kit's antenna deck on the GDS               no marker               no marker in 31 rule sections (3,815 s)
+Stricter copy of the antenna deck           within a tenth over     no marker in 31 rule sections (3,801 s)
 LVS, routing, sign-off antenna check        clean                   pass
+SRAM pin antenna areas in the database      on every pin            284 of 284 inputs, 64 of 64 outputs
 Scan shift, all chains                      every chain flushes     12 chains, 21,258 flops, pass
 Scan chain description                      matches the layout      12 chains, pass
 Power, typical corner                       none                    132.9 mW (estimate, no glitch power)
@@ -82,7 +87,7 @@ Power, typical corner                       none                    132.9 mW (es
 The limitations below stand in this release. Each is also listed in
 ``signoff/pending`` while it is open.
 
-* The core clock skew at the slow corner is 0.514 ns on R11, within
+* The core clock skew at the slow corner is 0.514 ns on R12, within
   the specification's 0.6 ns but short of the 0.50 ns aimed at for the
   spread between runs (run records, section 2.16).
 * Five capacity runs with short or wide gates lose blocks on the frozen RTL
@@ -90,7 +95,11 @@ The limitations below stand in this release. Each is also listed in
   counts as sustained.
 * The GDS has no metal fill. The density rules and the kit's extra DRC
   rule decks were not run on the block and must be run on the chip.
-* Hold at the fast corner has 33 ps to spare on R11, which the
+* The setup slack at the slow corner in ``func`` is +0.010 ns on R12,
+  on the bank controller's paths to the bank write data registers; the
+  ECO stage's own timer read +0.18 ns there after its repairs, and the
+  gap was not traced (run records, section 2.17).
+* Hold at the fast corner has 33 ps to spare on R12, which the
   chip's skew of the tester clock between the five pins in the test modes
   must not use up.
 * One mutant (the front end's pair phase) survives the testbench and is
@@ -109,10 +118,14 @@ runs the sign-off command with the kit's antenna deck and its stricter copy
 on the final GDS beside it (``make antenna-check``, ``make
 antenna-strict-check``), and then the project's checks: the core clock
 tree, lane timing and capture hold checks, the scan shift and four-state
-simulations, the hand-off views with their manifest, and the scan chain
-description against the scan shift simulation. The results of each on R11
-are given in the run records (section 2.17 and section 4). ``signoff run --release`` on R11's layout, run after ``make signoff`` in
-the same clone with an output folder of its own, ended in SIGNOFF PASS in
-37 minutes: 29 checks passed, the record check among them (20 figures
-within 2% of ``runs/signoff.csv``), and lock, frozen, rebuilt, levels and
-faults had nothing to judge.
+simulations, the hand-off views with their manifest, the scan chain
+description against the scan shift simulation, and the antenna areas of
+the SRAM pins in the final database. The results of each on R12 are given
+in the run records (section 2.19). ``signoff run --release`` on R12's
+layout, started in the same clone with an output folder of its own once
+the sign-off verdict of ``make signoff`` was out, was ended by the
+kernel's out-of-memory killer beside the antenna decks and project checks.
+Run again alone after ``make signoff`` had ended, with an output folder of
+its own, it ended in SIGNOFF PASS in 34 minutes: 29 checks passed, the
+record check among them (20 figures within 2% of ``runs/signoff.csv``),
+and lock, frozen, rebuilt, levels and faults had nothing to judge.

@@ -76,7 +76,7 @@ created on their own ports with one period and waveform and without clock
 groups, so the paths between lane and core are timed as synchronous paths.
 The crossing exceptions must not apply there. A lane clock reaches its
 flops through a short local tree (about 0.9 ns at the slow corner), while
-the core tree has 1.9 to 2.4 ns of insertion there (R11; 0.8 to 1.1 ns at
+the core tree has 1.9 to 2.4 ns of insertion there (R11 and R12; 0.8 to 1.1 ns at
 the fast corner), so the lane flops are clocked up to 1.5 ns before the
 core flops. A short lane
 to core path (a FIFO word into the front end's pair register, a Gray write
@@ -713,7 +713,7 @@ resized buffers' nets are routed again with the ECO's other changes, so
 the table's cells are those before this step. No buffer is added or moved
 by it. Signoff holds the clock-pin slew to 150 ps at the typical corner,
 so the sinks under a resized buffer are held to 0.20 ns at the slow corner
-(run records, record 2.16). On R11 the tree spans 1.895 to 2.409 ns at
+(run records, record 2.16). On R11 and R12 the tree spans 1.895 to 2.409 ns at
 the slow corner (skew 0.514 ns) and 0.849 to 1.072 ns at the fast corner
 (0.223 ns), with 141.7 ps of clock-pin slew at most at the typical
 corner.

@@ -11,69 +11,75 @@ block is implemented flat in IHP SG13G2 with a 115 MHz core clock.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of run R11 (`runs/README.rst`, record
-2.17) with only its clock nets drawn: the lane pins on the west edge, one
+The picture is the routed layout of run R12 (`runs/README.rst`, record
+2.19) with only its clock nets drawn: the lane pins on the west edge, one
 SRAM column west of the channel and three east of it, core_clk entering at
 the middle of the south edge (x = 2,510.88 um), and the logic band between
 the SRAM rows. `doc/placement_units.png` shows R10's placement, which R11
-repeats, coloured by unit.
+and R12 repeat, coloured by unit.
 
 ## Status
 
-Run R11 (`runs/README.rst`, record 2.17) is one uninterrupted `make signoff
-FLOW_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of a22e9fa with an
+Run R12 (`runs/README.rst`, record 2.19) is one uninterrupted `make signoff
+FLOW_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of a26e143 with an
 empty build folder and an empty HOME: the whole flow, the chip-grid feed
 points, the sign-off run with both antenna decks beside it, the project's
 checks and the hand-off views. Sign-off ended in **SIGNOFF PASS** (28
 checks passed; lock, frozen, rebuilt, levels, faults and record had
 nothing to judge), and every project check passed: the clock tree check at
 both corners, the lane table, capture hold, scan shift, four-state, the
-hand-off views, the scan chain description, the kit's antenna deck and its
-stricter copy. `make signoff` exited 0. The commit that records it changes
-no input of any flow stage; it brings this README, the run records, the
-other documents, `runs/signoff.csv`, `doc/handoff`, the routed picture and
-the pending list, whose rows cover no item that R11's sign-off run failed.
-The setup slack at the slow corner is thin (+0.010 ns). The RTL is frozen
-(specification, section 13.7), and the block is one flat level.
+hand-off views, the scan chain description, the antenna areas of the SRAM
+pins, the kit's antenna deck and its stricter copy. `make signoff` exited
+0. Its layout repeats R11's (record 2.17): every figure that `--record`
+writes to `runs/signoff.csv` came out as R11's, to the digits written. The
+commit that records it changes no input of any flow stage; it brings this
+README, the run records, the other documents, `doc/handoff`, the routed
+picture and the pending list, whose rows cover no item that R12's sign-off
+run failed. The setup slack at the slow corner is thin (+0.010 ns). The
+RTL is frozen (specification, section 13.7), and the block is one flat
+level.
 
-Release 1.0 is made from R11 at a22e9fa (`doc/release_notes.rst`):
-`signoff run --release` on R11's layout ended in **SIGNOFF PASS** (29
+Release 1.0 is made from R12 at a26e143 (`doc/release_notes.rst`):
+`signoff run --release` on R12's layout ended in **SIGNOFF PASS** (29
 checks passed, the record check among them; lock, frozen, rebuilt, levels
-and faults had nothing to judge). CI passed on a clean clone of a22e9fa.
+and faults had nothing to judge). Its first start, beside the antenna
+decks and project checks of `make signoff`, was ended by the kernel's
+out-of-memory killer and was run again alone (record 2.19).
+CI passed on a clean clone of a26e143 with an empty HOME (860 s).
 
 The table compares the specification's targets with what was measured. Each
 figure names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, capacity run | at least 3.96 samples per core cycle | 3.9977 | sign-off R11 (goals) |
-| Lost samples, every in-spec run | 0 | 0 in every run | sign-off R11 (goals) |
-| Notice latency, uncontended | at most 18 core cycles | 18 from the pins, 8 from the packer input | sign-off R11 (goals, figures) |
-| Bench runs passing | 19 of 19 | 19 of 19, and all on the synthesized and final netlists | sign-off R11 (bench, gatesim) |
+| Throughput, capacity run | at least 3.96 samples per core cycle | 3.9977 | sign-off R12 (goals) |
+| Lost samples, every in-spec run | 0 | 0 in every run | sign-off R12 (goals) |
+| Notice latency, uncontended | at most 18 core cycles | 18 from the pins, 8 from the packer input | sign-off R12 (goals, figures) |
+| Bench runs passing | 19 of 19 | 19 of 19, and all on the synthesized and final netlists | sign-off R12 (bench, gatesim) |
 | Short and wide gates at capacity (section 13.4) | no lost block | 11 to 163 blocks lost in five runs (**miss**, listed) | `make bench-misses` (RTL frozen since) |
-| Line and branch coverage | at least 90% | 99.9% and 98.8% | sign-off R11 |
-| Mutants caught, all modules and control logic | 85% and 70% | 30 of 30 (100%) and 19 of 20 (95%) | sign-off R11 |
-| RTL against the final netlist | equal | 21,259 of 21,259 registers, 69 outputs, clocks, resets and 2,272 macro inputs proved equal | sign-off R11 (rtl) |
-| Cells after synthesis | about 79,000 (plan) | 79,047 without buffers and ties (156,158 with), 21,258 flops, at 8 reorder-buffer entries | sign-off R11 (size) |
-| Outline | 52%, 4:1, frozen | 5,021.76 x 1,258.74 um (6,321,090 um2); 56.5% after routing, decap aside | sign-off R11 |
-| core_clk entry | middle of the south edge | x = 2,510.88 um, 0.0 um from the middle | `make floorplan-check`, R10 placement (repeated by R11) |
-| Setup, every corner, both modes | met | +0.010 ns at the slow corner in func mode, +1.794 ns in shift mode | sign-off R11 |
-| Hold, every corner, both modes | met | +0.033 ns at the fast corner (both modes), +0.170 ns at the slow corner | sign-off R11 |
-| Core clock insertion and skew, slow corner | at most 2.7 ns and 0.6 ns | insertion 2.409 ns, skew 0.514 ns over registers and SRAM clock pins; fast corner 1.072 ns and 0.223 ns | `make clock-tree-check`, R11 |
-| Clock-pin slew, typical corner | at most 150 ps (sign-off) | 141.7 ps | sign-off R11 (clocks) |
-| Lane capture window, both corners | inside 1.8 ns either side of each edge | setup margin 1.137 ns or more, hold margin 1.092 ns or more, every lane and edge | `make lane-timing`, R11 |
-| Lane data path spread | at most 1.0 ns | 0.423 ns at most (lane 0, slow corner) | `make lane-timing`, R11 |
-| Capture hold, lane to core, both corners | met | +0.170 ns slow, +0.033 ns fast, no endpoint below 0 | `make capture-hold`, R11 |
-| Scan shift through all 12 chains | every chain flushes | 12 chains, 21,258 flops, no mismatch; scan_en protocol held in the capture step | `make scan-shift`, R11 |
-| Control outputs after reset (four-state) | never unknown | known, RTL and synthesized netlist | `make four-state`, R11 |
-| Scan chain description against the layout | matches the scan shift run | 12 chains, 21,258 flops, order as simulated | `make scan-chains-check`, R11 |
-| Kit's antenna deck on the final GDS | no marker | no marker in 31 rule sections (3,423 s) | `make antenna-check`, R11 |
-| Stricter copy of the antenna deck | no marker over a tenth above its limit | no marker in 31 rule sections (3,393 s) | `make antenna-strict-check`, R11 |
-| Antenna areas of the SRAM pins in the final database | on every pin | 284 of 284 inputs, 64 of 64 outputs, 8 SRAMs | `make sram-pin-antenna-check`, R11 database (record 2.18) |
-| Static IR drop, chip-grid feed points | at most 3% per rail | 0.083% (1.00 mV) worst | sign-off R11 |
-| Power, typical corner | (estimate) | 132.9 mW from the bench's activity (clock network 30.1 mW), glitch power left out | sign-off R11 |
-| DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R11 |
-| LVS, routing, antennas | clean | pass, no open net; the antenna check judges the SRAM pin nets with the SRAM's gate areas (0 violations) | sign-off R11 |
+| Line and branch coverage | at least 90% | 99.9% and 98.8% | sign-off R12 |
+| Mutants caught, all modules and control logic | 85% and 70% | 30 of 30 (100%) and 19 of 20 (95%) | sign-off R12 |
+| RTL against the final netlist | equal | 21,259 of 21,259 registers, 69 outputs, clocks, resets and 2,272 macro inputs proved equal | sign-off R12 (rtl) |
+| Cells after synthesis | about 79,000 (plan) | 79,047 without buffers and ties (156,158 with), 21,258 flops, at 8 reorder-buffer entries | sign-off R12 (size) |
+| Outline | 52%, 4:1, frozen | 5,021.76 x 1,258.74 um (6,321,090 um2); 56.5% after routing, decap aside | sign-off R12 |
+| core_clk entry | middle of the south edge | x = 2,510.88 um, 0.0 um from the middle | `make floorplan-check`, R10 placement (repeated by R11 and R12) |
+| Setup, every corner, both modes | met | +0.010 ns at the slow corner in func mode, +1.794 ns in shift mode | sign-off R12 |
+| Hold, every corner, both modes | met | +0.033 ns at the fast corner (both modes), +0.170 ns at the slow corner | sign-off R12 |
+| Core clock insertion and skew, slow corner | at most 2.7 ns and 0.6 ns | insertion 2.409 ns, skew 0.514 ns over registers and SRAM clock pins; fast corner 1.072 ns and 0.223 ns | `make clock-tree-check`, R12 |
+| Clock-pin slew, typical corner | at most 150 ps (sign-off) | 141.7 ps | sign-off R12 (clocks) |
+| Lane capture window, both corners | inside 1.8 ns either side of each edge | setup margin 1.137 ns or more, hold margin 1.092 ns or more, every lane and edge | `make lane-timing`, R12 |
+| Lane data path spread | at most 1.0 ns | 0.423 ns at most (lane 0, slow corner) | `make lane-timing`, R12 |
+| Capture hold, lane to core, both corners | met | +0.170 ns slow, +0.033 ns fast, no endpoint below 0 | `make capture-hold`, R12 |
+| Scan shift through all 12 chains | every chain flushes | 12 chains, 21,258 flops, no mismatch; scan_en protocol held in the capture step | `make scan-shift`, R12 |
+| Control outputs after reset (four-state) | never unknown | known, RTL and synthesized netlist | `make four-state`, R12 |
+| Scan chain description against the layout | matches the scan shift run | 12 chains, 21,258 flops, order as simulated | `make scan-chains-check`, R12 |
+| Kit's antenna deck on the final GDS | no marker | no marker in 31 rule sections (3,815 s) | `make antenna-check`, R12 |
+| Stricter copy of the antenna deck | no marker over a tenth above its limit | no marker in 31 rule sections (3,801 s) | `make antenna-strict-check`, R12 |
+| Antenna areas of the SRAM pins in the final database | on every pin | 284 of 284 inputs, 64 of 64 outputs, 8 SRAMs | `make sram-pin-antenna-check`, R12 |
+| Static IR drop, chip-grid feed points | at most 3% per rail | 0.083% (1.00 mV) worst | sign-off R12 |
+| Power, typical corner | (estimate) | 132.9 mW from the bench's activity (clock network 30.1 mW), glitch power left out | sign-off R12 |
+| DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R12 |
+| LVS, routing, antennas | clean | pass, no open net; the antenna check judges the SRAM pin nets with the SRAM's gate areas (0 violations) | sign-off R12 |
 
 ## Tools
 
@@ -133,7 +139,7 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
   the specification counts as sustained, lose blocks on the frozen RTL
   (`make bench-misses`). They are not in sign-off's bench list, which would
   then fail and leave the mutants unscored. The RTL was not changed.
-- The core clock tree meets its limits (R11: skew 0.514 ns against
+- The core clock tree meets its limits (R12, as R11: skew 0.514 ns against
   0.6 ns at the slow corner) but not the aim of 0.50 ns that would leave
   room for another run's spread: the ECO stage's rerouting adds about 30 ps
   to what its balance leaves, and the balance itself stops at 0.486 ns,
@@ -143,15 +149,15 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
 - The bank controller is placed by the placer near the east end of the band,
   not at the channel (specification, section 12.1). Its longest paths, to
   the bank write data registers, set the setup slack, which is thin on
-  R11: +0.010 ns at sign-off, where the ECO stage's own timer read
+  R12 as on R11: +0.010 ns at sign-off, where the ECO stage's own timer read
   +0.18 ns after its repairs. The gap was not traced.
 - The SRAM pin antenna item is closed. The earlier pending row said that
   the SRAM abstracts carry no antenna values and that sign-off's antenna
   check cannot see the SRAM pin nets. That was wrong: the kit's abstract of
   RM_IHPSG13_1P_512x64_c2_bm_bist states a gate area of 0.20085 um2 on
-  each of its 284 inputs and a diffusion area on its 64 outputs, and R11's
-  final database carries these gate areas for all 284 inputs (run records,
-  2.18). Sign-off's antenna check reads the database and so holds the SRAM
+  each of its 284 inputs and a diffusion area on its 64 outputs, and the final
+  databases of R11 and R12 carry these gate areas for all 284 inputs (run
+  records, 2.18 and 2.19). Sign-off's antenna check reads the database and so holds the SRAM
   pin nets to the rule. Every such net still carries a diode, and
   `make signoff` still runs the kit's own antenna deck and its stricter
   copy on the final GDS as project checks (results in the table).
