@@ -120,3 +120,38 @@ bench-misses: $(BENCH_MISSES_BINARY)
 	done; \
 	echo "bench-misses: $$failed of $(words $(BENCH_MISSES_RUNS)) runs failed, logs in $(BENCH_MISSES_WORK)"; \
 	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# Cycle trace of the block and request pipeline
+# ------------------------------------------------------------------------------
+
+# One testbench run with tb/rigel_acq_trace_tb.sv around the testbench, which
+# writes the block queues, merge slots, request ports and reorder buffer of
+# every core cycle to TRACE_WORK/TRACE_RUN.csv, summarised by
+# scripts/trace_summary.py. It reads inside the design, so it is no sign-off
+# run.
+TRACE_RUN    ?= short_gates_tight_12
+TRACE_WORK   ?= $(RIGEL_ROOT)/build/trace
+TRACE_BINARY  = $(TRACE_WORK)/obj/trace
+TRACE_SOURCES = $(filter-out $(RIGEL_ROOT)/tb/rigel_acq_tb.sv,$(BENCH_MISSES_SOURCES)) \
+                $(RIGEL_ROOT)/tb/rigel_acq_tb.sv $(RIGEL_ROOT)/tb/rigel_acq_trace_tb.sv
+
+.PHONY: bench-trace
+
+$(TRACE_WORK)/sources.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(TRACE_SOURCES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(TRACE_BINARY): $(TRACE_WORK)/sources.sha
+	rm -rf $(TRACE_WORK)/obj
+	$(subst --top-module $(BENCH_MISSES_TOP) --Mdir $(BENCH_MISSES_WORK)/obj -o bench,--top-module rigel_acq_trace_tb --Mdir $(TRACE_WORK)/obj -o trace,$(BENCH_MISSES_VERILATOR)) \
+		$(TRACE_SOURCES) > $(TRACE_WORK)/build.log 2>&1 || \
+		{ tail -20 $(TRACE_WORK)/build.log; echo "bench-trace: build failed, see $(TRACE_WORK)/build.log"; exit 1; }
+	test -x $@
+
+bench-trace: $(TRACE_BINARY)
+	timeout $(BENCH_MISSES_TIMEOUT) $(TRACE_BINARY) +verilator+seed+1 +test=$(TRACE_RUN) \
+		+period_ns=$(BENCH_MISSES_PERIOD) +trace=$(TRACE_WORK)/$(TRACE_RUN).csv > $(TRACE_WORK)/$(TRACE_RUN).log 2>&1 || true
+	grep -E '^BENCH (PASS|FAIL)$$' $(TRACE_WORK)/$(TRACE_RUN).log | tail -1
+	$(PYTHON) $(RIGEL_ROOT)/scripts/trace_summary.py $(TRACE_WORK)/$(TRACE_RUN).csv $(TRACE_SUMMARY_ARGS)
