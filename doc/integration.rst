@@ -398,6 +398,11 @@ Test ports            ``test_mode`` and ``scan_en`` static in each phase, the
                       reset ports deasserted in shift and capture
 Resets                each reset asserted for at least the length in the
                       specification (section 3.4)
+Transmit sequencer    from revision 2.0, frames of consecutive fires at least
+                      12 sample groups apart at every lane, and a gate's own
+                      length apart where it is longer (interface
+                      specification, section 5). A frame that comes sooner is
+                      dropped and counted in ``dropped_frames``.
 ====================  ===========================================================
 
 9. Antenna check

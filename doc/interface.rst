@@ -282,8 +282,10 @@ table.
 ======  ===============  ==================================================================
 Bits    Counter          Counts
 ======  ===============  ==================================================================
-15:0    dropped_frames   lane frames that found no transmit index announced since the
-                         last capture start or core reset, one per lane
+15:0    dropped_frames   lane frames dropped because they found no transmit index
+                         announced since the last capture start or core reset, or came
+                         too soon after the lane's previous frame (section 5), one per
+                         lane
 31:16   no_baseline      lane frames, dropped ones included, at which a channel of the
                          lane had no complete baseline window, one per lane
 47:32   abandoned_pages  pages abandoned after merge took their first block, one per page
@@ -309,6 +311,20 @@ For each fire, ``tx_valid`` must come at least 32 core cycles after the
 previous fire's frames reach the lane pins and before the next fire's
 frames reach them. A frame that finds no index announced since the last
 capture start or core reset is dropped and counted in ``dropped_frames``.
+
+The frames of consecutive fires must reach each lane at least 12 sample
+groups apart, so a frame comes no sooner than the lane's raw sample index
+12 of the previous frame (48 core cycles at capacity, 55.2 at 50 MHz).
+This is the least frame spacing for every gate length and decimation. A
+longer gate needs its own length as well, since a frame inside an open
+gate abandons it (section 7). A frame that comes sooner is dropped in the
+same way as a frame without an index. It opens no gate, restarts the
+baseline windows and counts one in ``dropped_frames`` for the lane. Like
+any frame, it abandons a gate of the lane that is still open, so only a
+fire whose gates have all closed keeps its pages and notices. The
+spacing counts from the lane's previous frame, dropped or not, and across
+a capture start. After a reset of the core or of the lane the first frame
+is never too soon.
 
 6. Reset behaviour at the ports
 ===============================
@@ -398,6 +414,11 @@ must accept either outcome.
      - The open page is abandoned, with no notice, its valid bit cleared
        and a count in ``abandoned_pages``. The frame opens new gates if an
        index is valid.
+   * - Frame on a lane less than 12 sample groups after the lane's previous
+       frame
+     - Dropped and counted in ``dropped_frames``, as a frame without an
+       index. A gate still open is abandoned. Lanes decide on their own
+       spacing, so lanes whose frames straddle the limit may disagree.
    * - ``tx_valid`` within 32 cycles of the previous fire's frames, or after
        the next fire's frames
      - Outside the interface rule. Each lane uses the index valid at its own

@@ -15,9 +15,10 @@ with its reciprocal page on the way in. A host port configures the engine,
 announces finished pages and reads them back.
 
 The block is implemented flat as one level in IHP SG13G2, with eight
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. Its size is planned at about
-79,000 cells after synthesis, buffers excluded, and is set by the
-reorder-buffer depth (section 10).
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. Its size is about 87,500 cells
+after synthesis, buffers excluded, set by the reorder-buffer depth
+(section 10) and the block queues and merge slots that sustain the
+throughput (section 13.4).
 The ports, packets and message formats are given in the interface
 specification. The findings of the design review and their fixes are
 listed in the design review.
@@ -217,7 +218,7 @@ lane_fifo   4       laneN_clk,      8 entries of 26 bits, Gray pointers, two-flo
 chan_fe     4       core_clk        one raw sample per cycle for four time-shared channels, raw counter,
                                     gate, two half-band stages, baseline mean and subtraction
 packer      4       core_clk        8-sample block assembly per channel at full precision, zero padding
-                                    of a short last block, a 4-entry block queue
+                                    of a short last block, an 8-entry block queue
 merge       1       core_clk        page lookup, 136-bit page-valid map, merge reads, unpack, rounded
                                     average, normalizer, 16 exponent registers of 112 bits, notices,
                                     pending-write list
@@ -379,14 +380,17 @@ Normalization chooses one exponent per block and rounds each sample to an
 
 A stored sample stands for m x 2^e.
 
-Each lane has a block queue of four entries. A completed block that finds
-the queue full waits in its channel's assembly register. A last block or an
-abandon marker waits there until the queue has room, so it is not lost,
-because no further sample of its page needs the register. A non-last block
-is lost when the queue is full and the assembly register is still occupied
-as the block completes. ``lost_blocks`` then counts one, the page keeps the
-old content of that block's word and is still announced. Within the
-traffic limits of section 13.4 no block is lost.
+Each lane has a block queue of eight entries. A completed block that finds
+the queue full waits in its channel's assembly register, and a queue that
+is full while a block waits asks merge to serve its lane first. The block
+is lost if its channel's next sample arrives before the queue takes it,
+which at capacity is four core cycles after the block completes.
+``lost_blocks`` then counts one. The page keeps the old content of that
+block's word and is still announced, unless the lost block is its last
+one. A page that loses its last block gets no notice and stays open in
+merge until the next capture start or a reset of its lane, so a later pass
+of the page waits at the pick until then. Within the frame rule of the interface specification
+(section 5) and the traffic limits of section 13.4 no block is lost.
 
 8. Merge
 ========
@@ -460,9 +464,31 @@ clear the set. Merge never waits for the host.
 
 From the pick of its last block until its final write (mantissa and both
 exponent words) has entered the reorder buffer, a page is on the
-pending-write list, which holds up to 16 pages. host_port holds a page read
-of a listed page until the page leaves the list. Merge does not take a last
-block while the list is full.
+pending-write list. The list is the set of merge slots that hold a last
+block, together with the normaliser, the write stage, the exponent buffer
+and the request register while they hold a last block or its exponent
+words, so it never fills. host_port holds a page read of a listed page
+until the page leaves the list.
+
+8.4.1 Write-back
+~~~~~~~~~~~~~~~~
+
+Merge holds up to 16 taken blocks in merge slots, from the pick until the
+normaliser takes them, and keeps at most 15 merge reads outstanding. The
+write stage enters one mantissa word a cycle on merge port 0. When a last
+block leaves it, the page's exponent words (word 28, and word 29 for a wide
+pass or a direct page) are copied into a one-page exponent buffer, from
+which they enter on the ports that the mantissa word and the reads leave
+free. Port 0 carries the mantissa word, or else an exponent word, or else a
+read. Port 1 carries the second exponent word when port 0 carries the
+first, or else a read when one is offered, or else an exponent word. Reads
+go ahead of exponent words because a merge slot is freed only once its
+reads have returned. A last block leaves the write stage only when the
+exponent buffer can take its words, so it waits while both words of the
+page before are still in the buffer, or one of them is and a read is
+offered. Exponent words can therefore enter after mantissa words of later
+blocks. The hold rules of sections 8.1 and 8.3 keep every later read of the
+page behind them.
 
 8.5 Abandoned pages
 -------------------
@@ -844,8 +870,40 @@ entries and 1 merge read a cycle, a fire therefore needs at least
 15.5 nb + 31 or 15.5 nb + 16 core cycles of entry-port time on average.
 Its gate lasts 4 D L core cycles at capacity, which covers that time for
 L = 8 and L of 12 or more at D = 1, 4 or more at D = 2 and 2 or more at
-D = 4. Shorter gates need frames spaced further apart than the gate
-(section 16).
+D = 4. Gates of 1 to 7 and 9 to 11 samples at D = 1, 1 to 3 at D = 2 and
+1 at D = 4 cost what a gate of one or two blocks costs in less time, so
+their frames must be spaced as those gates are. The interface rule asks
+for frames at least 12 sample groups apart for every gate (interface
+specification, section 5), which gives 48 cycles for the 31.5 or 47 that
+such a fire needs. A frame that comes sooner is dropped and counted, and
+the fire before it loses nothing.
+
+With frames spaced by the gate, the periods of the table come together at
+the end of a page, and two loads set the merge unit's structure.
+
+* Gates of 9 to 16 samples at D = 1 with frames 12 groups apart. A fire of
+  transmitter 15 needs 94 entries and 45 merge reads in 48 cycles, 98% of
+  the entry ports and 94% of the read port, and a fire of one block a page
+  comes no closer. No period in between takes up a shortfall, so both
+  ports must carry a request in nearly every cycle. The write stage
+  therefore enters one mantissa word a cycle and puts the page's exponent
+  words on ports left free (section 8.4.1), the read sender passes a
+  direct block in the cycle that it reaches it, and 16 merge slots with up
+  to 15 outstanding reads keep the reads ahead of the write stage.
+* Gates of 8 k + 1 samples with frames spaced by the gate. The last two
+  blocks of every channel complete one sample group apart, so 32 blocks
+  arrive within about ten cycles while merge takes one a cycle, and a
+  channel's next sample comes four to eight cycles after its last block.
+  Each lane's queue must hold the last two blocks of its four channels,
+  which sets the queue at eight entries. For 129-sample gates, blocks 15
+  and 16 and the next page's block 0 then need 155 entries and 75 reads
+  in 44 to 48 cycles. The excess is carried into the next two block
+  periods, which leave 33 entries and 17 reads each, and waits in the
+  queues and merge slots meanwhile.
+
+Release 1.0, whose write stage took a cycle for each block and one more
+for each page and whose queues had four entries, lost blocks at both
+loads (run records, section 2.20).
 
 The testbench prints ``samples_per_cycle``, the samples accepted by the
 front ends per core cycle in the run's steady window, and ``lost_samples``,
@@ -948,6 +1006,17 @@ Die area               6,321,090 um2
 Core                   5,002.56 x 1,236.06 um at (9.60, 11.34) um
 =====================  ==========================================
 
+Revision 2.0 changes the RTL of the packer, the merge unit, the channel
+front end and the top (sections 7, 8.4 and 13.4, and the frame rule of the
+interface specification, section 5), because release 1.0 lost blocks at
+loads that section 13.4 counts as sustained. Its synthesis gives 175,785
+cells, or 87,548 without buffers, of which 23,914 are flops, 2,656 more
+than at release 1.0. That is over a tenth of the registers, so the change
+is made in the RTL and the whole flow, not as an ECO on the routed layout
+(run records, section 2.21). The RTL is frozen again at revision 2.0. The
+outline stays as in the table, and the starting utilisation rises to 55.7%
+against the 52% at which the outline was sized.
+
 
 14. Model-checking results
 ==========================
@@ -957,10 +1026,11 @@ checked with two rumur models before their RTL was written. Both models
 advance one core cycle per rule, with every input of that cycle chosen
 freely. ``make model`` runs them with a limit of 300 s a run. Each rule
 that a model found necessary is also run with the earlier rule in its
-place, and that run must fail with the recorded counterexample. The models,
-their traces and the run script are described in model/murphi/README.rst
-(Murphi models of the bank controller ordering), whose section 4 numbers
-the counterexamples 4.1 to 4.7. The design review lists them as M1 to M7.
+place, and that run must fail with the recorded counterexample. The
+models, their traces and the run script are described in
+model/murphi/README.rst (Murphi models of the bank controller ordering),
+whose section 4 numbers the counterexamples 4.1 to 4.8. The design review
+lists them as M1 to M8.
 
 14.1 Models
 -----------
@@ -976,44 +1046,60 @@ The merge pipeline model (``merge_pipeline.m``) holds one page of two
 blocks, written directly by one channel and merged by another on a second
 lane. Each lane has a one-entry block queue and its assembly register.
 The model contains the pick, the merge decision, the exponent reads and
-register, two merge slots, write-back, the valid bit, the notice set, the
-pending-write list with host_port's registered query, the page's bank with
-a 4-entry reorder buffer, and abandon by a frame, a lane reset and a capture
-start. Data is replaced by the identity of the pass that wrote it. The
-model checks that a valid page holds one pass, that a merged block is
-unpacked with its own pass's exponent, that a read after a notice sees the
-final page, that no pass of an earlier capture completes after a capture
-start, the ownership of read returns, and that the pipeline always drains.
+register, two merge slots, write-back, the one-page exponent buffer, the
+valid bit, the notice set, the pending-write list with host_port's
+registered query, the page's bank with a 4-entry reorder buffer, and
+abandon by a frame, a lane reset and a capture start. The head slot stands
+for the normaliser and the write stage, and it leaves when its mantissa
+word enters. A last block's exponent words then wait in the exponent
+buffer and enter in any later cycle with free ports, which covers the port
+rule of section 8.4.1. A page is listed while a slot holds its last block
+or the exponent buffer holds its words. Data is replaced by the identity
+of the pass that wrote it. The model checks that a valid page holds one
+pass, that a merged block is unpacked with its own pass's exponent, that a
+read after a notice sees the final page, that no pass of an earlier
+capture completes after a capture start, the ownership of read returns,
+and that the pipeline can drain from every state.
 
 14.2 Results
 ------------
 
 The runs were made with rumur 2025.02.02 and gcc 12.4.0 on 4 threads, and
-the whole script took 4 min 36 s. Their results are given in the table.
-Each variant restores one earlier rule and must fail with its case. The
-state counts of failing variants vary slightly between runs, because the
-search is multi-threaded.
+``make model`` took 6 min 50 s in all. Their results are given in the
+table. Each variant restores one earlier rule and must fail with its case.
+The state counts of failing variants vary between runs, because the search
+is multi-threaded.
 
-============================  ========================  ==========  =========  ======
-Run                           Rule changed              Outcome     States     Time
-============================  ========================  ==========  =========  ======
-requests                      none                      pass        1,884,640  122 s
-requests_yield_any            yield to any request      case 4.1    421        0 s
-requests_yield_other_address  yield to another address  case 4.2    2,769      0 s
-requests_compare_sees_issue   compare sees the issue    case 4.3    65         0 s
-merge_pipeline                none                      pass        90,212     60 s
-merge_no_hold                 no block-0 hold           case 4.4    47,598     6 s
-merge_hold_listed             hold while listed only    case 4.4    22,188     3 s
-merge_hold_open               hold while open only      case 4.5    185,218    34 s
-merge_no_host_hold            no page-read hold         case 4.6    541        0 s
-merge_no_flush                no capture-start flush    case 4.7    537        0 s
-============================  ========================  ==========  =========  ======
+============================  ==========================  ==========  =========  ======
+Run                           Rule changed                Outcome     States     Time
+============================  ==========================  ==========  =========  ======
+requests                      none                        pass        1,884,640  123 s
+requests_yield_any            yield to any request        case 4.1    500        0 s
+requests_yield_other_address  yield to another address    case 4.2    2,661      0 s
+requests_compare_sees_issue   compare sees the issue      case 4.3    66         0 s
+merge_pipeline                none                        pass        90,396     81 s
+merge_no_hold                 no block-0 hold             case 4.4    75,536     12 s
+merge_hold_listed             hold while listed only      case 4.4    31,985     4 s
+merge_hold_open               hold while open only        case 4.5    213,833    42 s
+merge_hold_slots_only         list without the exponent   case 4.8    335,327    88 s
+                              buffer at the pick
+merge_no_host_hold            no page-read hold           case 4.6    671        0 s
+merge_no_flush                no capture-start flush      case 4.7    591        0 s
+============================  ==========================  ==========  =========  ======
 
-Of the merge model's 60 s, about 17 s are the search and the rest is the
+Of the merge model's 81 s, about 20 s are the search and the rest is the
 liveness proof. The merge model also passed once with two queue entries per
-lane (381,668 states, 304 s) and once with three merge slots (212,970
-states, 166 s). These runs are not part of ``make model``, since the first
+lane (380,612 states, 464 s) and once with three merge slots (211,446
+states, 216 s). These runs are not part of ``make model``, since the first
 exceeds the limit.
+
+In case 4.8 a direct pass's last block leaves its slot when its mantissa
+word enters, and its exponent words wait in the exponent buffer. With the
+hold at the pick counting only the slots, the next pass's block 0 is taken
+and merged. Its reads of words 28 and 29 enter ahead of the waiting writes
+and return the exponents of the capture before, so block 0 is unpacked with
+the wrong exponent. The shortest trace of case 4.5 now has the same form,
+with a direct first pass on the same channel.
 
 14.3 Rules decided
 ------------------
@@ -1032,6 +1118,9 @@ same cycle
 Block 0 of a page waits at the pick while the page is on    found, 4.4 4.5  8.1
 the pending-write list or open on another channel, and
 the pick serves the other lanes meanwhile
+The pending-write list holds a page while its exponent      found, 4.8      8.4
+words wait in the exponent buffer, as well as while a
+slot holds its last block
 Capture start flushes the block queues and assembly         found, 4.7      8.6
 registers, and merge closes its open pages without valid
 bit or notice
@@ -1041,13 +1130,18 @@ Host reads issue in age order across all banks              choice          10
 Entries of one cycle are aged merge port 0, merge port 1,   choice          10
 then the host read
 Merge writes blocks back in pick order                      choice          8.2
+A last block leaves the write stage only when the           choice          8.4.1
+exponent buffer can take its words
 Words 28 and 29 are read once the channel's older blocks    choice          8.3
 have left the normaliser, and loaded as they return
 ==========================================================  ==============  ============
 
 Case 4.6 confirmed that a page read must be held while its page is on the
 pending-write list (section 8.4), and that the registered query of the list
-is safe.
+is safe. In the RTL the exponent-read hazard of section 8.3 also stops the
+trace of case 4.8, because both of its passes are on one channel. It does
+not stop a direct pass by the row receiver followed by the column
+receiver's merge, so the hold at the pick must see the exponent buffer.
 
 14.4 What the models leave out
 ------------------------------
@@ -1065,20 +1159,31 @@ only the bank load of section 13.4 (at most 12 accesses per bank in a
 32-cycle block period) bounds that wait.
 
 The merge model has one page, two channels on separate lanes, one of the
-four queue entries, two merge slots and a free pick in place of the round
-robin. Its reorder buffer serves one bank without the traffic of other
-pages. The host page read is reduced to the final-data check. The
-arithmetic, the merged flag, other pages on the notice set and the
-pending-write list, and core reset are left out. Environment timing is
-free, so cases 4.4 and 4.5 appear without the timing that the specification
-allows. Case 4.4 needs the row pass's last block to wait in its queue
-longer than the column receiver takes to fill its first block (about 37
-core cycles at D = 1), which only entry-port backpressure can cause. With
-one page the model does not show the wait of block 0's exponent reads for
-the channel's previous page, which matters because a channel's next pass is
-on another page. The model reads both exponent words for every merged pass.
-The pass that leaves word 29 alone (section 8.3) is not modelled. It is
-covered by the short_blocks and capacity runs only.
+eight queue entries, two of the 16 merge slots and a free pick in place of
+the round robin and its priority for a lane that would lose a block. The
+head slot stands for the normaliser and the write stage, and it is held
+until its mantissa word enters, while the RTL frees it when the normaliser
+takes the block. A request enters the reorder buffer in the cycle it is
+sent, so the request register is not a stage of its own. The reorder buffer
+serves one bank without the traffic of other pages. The host page read is
+reduced to the final-data check. The arithmetic, the merged flag, other
+pages on the notice set and the pending-write list, and core reset are left
+out. With one page, every block taken after a last block starts a later
+pass, which the hold keeps at the pick until the exponent words have
+entered. The passing model therefore never has exponent words entering
+after a later block's write. Only the failing variants of cases 4.5 and 4.8
+reach that order. Environment timing is free, so cases 4.4, 4.5 and 4.8
+appear without the timing that the specification allows. Case 4.4 needs
+the row pass's last block to wait in its queue longer than the column
+receiver takes to fill its first block (about 37 core cycles at D = 1),
+which only entry-port backpressure can cause, and case 4.8 needs
+backpressure to hold the direct pass's exponent words in the buffer for as
+long. With one page the model does not show the wait of block 0's exponent
+reads for the channel's previous page, which matters because a channel's
+next pass is on another page. The model reads both exponent words for every
+merged pass and writes both for every last block. The pass that leaves
+word 29 alone (section 8.3) is not modelled. It is covered by the
+short_blocks and capacity runs only.
 
 15. Testbench
 =============
@@ -1259,8 +1364,6 @@ records, section 3), so no run catches it.
 16. Open points
 ===============
 
-The following points are not decided yet:
-
-* The minimum frame spacing for short gates at capacity (section 13.4) is
-  not set. The transmit rule alone allows fires about 40 core cycles apart,
-  which gates of 1 to 7 and 9 to 11 samples at D = 1 cannot sustain.
+No point is open. The least frame spacing that section 13.4 left open in
+release 1.0 is set by the interface rule of 12 sample groups (interface
+specification, section 5).

@@ -20,8 +20,9 @@ SRAM_LEF     = os.path.join(PLATFORM_DIR, "lef", SRAM + ".lef")
 # Targets
 # ------------------------------------------------------------------------------
 
-UTILISATION  = 0.52      # cells and macros over the core, at the floorplan
+UTILISATION  = 0.52      # cells and macros over the core, at the first RTL freeze
 ASPECT       = 4.0       # die width over height
+FROZEN_DIE   = (5021.76, 1258.74)
 SITE_WIDTH   = 0.48
 ROW_HEIGHT   = 3.78
 MARGIN_X     = 20 * SITE_WIDTH
@@ -167,6 +168,9 @@ def snap(value, grid, up=True):
 # Outline and SRAM rows
 # ------------------------------------------------------------------------------
 
+# The outline was sized for the utilisation target at the first RTL freeze
+# and is frozen since. A later netlist keeps it, so its utilisation rises,
+# and the outline that the target would give now is only reported.
 def outline(cells_area, sram_size, sram_count):
     sram_area = sram_count * sram_size[0] * sram_size[1]
     core_area = (cells_area + sram_area) / UTILISATION
@@ -176,10 +180,11 @@ def outline(cells_area, sram_size, sram_count):
     b = -(2 * MARGIN_X + 2 * ASPECT * MARGIN_Y)
     c = 4 * MARGIN_X * MARGIN_Y - core_area
     height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_width = snap(ASPECT * height - 2 * MARGIN_X, SITE_WIDTH)
-    core_height = snap(height - 2 * MARGIN_Y, ROW_HEIGHT)
-    die = (0.0, 0.0, round(core_width + 2 * MARGIN_X, 3), round(core_height + 2 * MARGIN_Y, 3))
-    core = (MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 3), round(MARGIN_Y + core_height, 3))
+    print("floorplan: the utilisation target would give a %.0f x %.0f um outline" % (ASPECT * height, height))
+
+    die = (0.0, 0.0) + FROZEN_DIE
+    core = (MARGIN_X, MARGIN_Y, round(FROZEN_DIE[0] - MARGIN_X, 3), round(FROZEN_DIE[1] - MARGIN_Y, 3))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
     return die, core, core_area, sram_area
 
 

@@ -47,6 +47,7 @@ module chan_fe #(
 );
 
     localparam logic [1:0] LANE_INDEX = 2'(LANE);
+    localparam int         FRAME_SPACING = 12;
 
     // ========================================================================
     // Pair register
@@ -126,6 +127,13 @@ module chan_fe #(
 
     assign sample_frame_group = sample_frame | ((sample_slot != 2'd0) & group_at_frame);
 
+    // A frame less than FRAME_SPACING sample groups after the lane's previous
+    // frame breaks the transmit rule. It is dropped like a frame that finds
+    // no transmit index, so the fire before it keeps its bandwidth.
+    logic sample_early;
+
+    assign sample_early = sample_frame & (group_next < 17'(FRAME_SPACING));
+
     // The group count starts saturated, so no sample looks like a frame group
     // before the first frame
     always_ff @(posedge clk or negedge rst_n) begin
@@ -194,6 +202,7 @@ module chan_fe #(
     logic [1:0]  stage1_slot;
     logic [16:0] stage1_index;
     logic        stage1_frame;
+    logic        stage1_early;
     logic        stage1_frame_group;
     logic [12:0] stage1_near;
     logic [12:0] stage1_far;
@@ -212,6 +221,7 @@ module chan_fe #(
         stage1_slot        <= sample_slot;
         stage1_index       <= sample_index;
         stage1_frame       <= sample_frame;
+        stage1_early       <= sample_early;
         stage1_frame_group <= sample_frame_group;
         stage1_near        <= {tap1_minus2[11], tap1_minus2} + {tap1_minus4[11], tap1_minus4};
         stage1_far         <= {sample_value[11], sample_value} + {tap1_minus6[11], tap1_minus6};
@@ -227,6 +237,7 @@ module chan_fe #(
     logic [15:0] fire_start;
     logic [7:0]  fire_len;
     logic        fire_ok;
+    logic        frame_indexed;
     logic [3:0]  fire_transmitter;
     logic [3:0]  receiver;
     logic        receiver_below;
@@ -243,18 +254,19 @@ module chan_fe #(
             dropped_frame <= 1'b0;
         end else begin
             if (stage1_valid & stage1_frame) begin
-                fire_valid <= tx_valid_flag & ~capture_start;
+                fire_valid <= frame_indexed & ~capture_start;
                 fire_index <= tx_latest;
                 fire_start <= tx_gate_start;
                 fire_len   <= tx_gate_len;
             end else if (capture_start) begin
                 fire_valid <= 1'b0;
             end
-            dropped_frame <= stage1_valid & stage1_frame & ~tx_valid_flag;
+            dropped_frame <= stage1_valid & stage1_frame & ~frame_indexed;
         end
     end
 
-    assign fire_ok = stage1_frame ? tx_valid_flag : fire_valid;
+    assign frame_indexed = tx_valid_flag & ~stage1_early;
+    assign fire_ok = stage1_frame ? frame_indexed : fire_valid;
     assign fire_transmitter = stage1_frame ? tx_latest : fire_index;
     assign receiver = {LANE_INDEX, stage1_slot};
     assign receiver_below = receiver < fire_transmitter;

@@ -21,6 +21,7 @@ module merge (
     input  logic [3:0]        blk_candidate,
     input  logic [3:0]        blk_wide,
     input  logic [3:0][103:0] blk_samples,
+    input  logic [3:0]        blk_urgent,
 
     // Bank controller requests and read return
     output logic              m0_valid,
@@ -49,9 +50,9 @@ module merge (
     output logic              abandoned_page
 );
 
-    localparam int SLOTS      = 12;
+    localparam int SLOTS      = 16;
     localparam int SLOT_BITS  = 4;
-    localparam int READ_LIMIT = 8;
+    localparam int READ_LIMIT = 15;
     localparam int PAGES      = 136;
     localparam int CHANNELS   = 16;
 
@@ -86,11 +87,18 @@ module merge (
     // while the pages still open from before it are closed.
     assign lane_request = blk_valid & ~lane_clear & ~lane_blocked & {4{~capture_start & ~capture_start_q}};
 
-    // Round robin, starting after the lane taken last
+    // Round robin, starting after the lane taken last. A lane that would
+    // lose a block goes ahead of the others.
+    logic [3:0] urgent_request;
+    logic [3:0] grant_request;
+
+    assign urgent_request = lane_request & blk_urgent;
+    assign grant_request  = |urgent_request ? urgent_request : lane_request;
+
     always_comb begin
         grant_lane = last_lane_q;
         for (int step = 4; step >= 1; step--) begin
-            if (lane_request[2'(int'(last_lane_q) + step)]) begin
+            if (grant_request[2'(int'(last_lane_q) + step)]) begin
                 grant_lane = 2'(int'(last_lane_q) + step);
             end
         end
@@ -303,6 +311,22 @@ module merge (
     // registered, so a new head of a lane's queue waits one cycle, and the
     // block in the pick register is compared directly.
     logic [3:0] page_hit;
+    logic [3:0] stage_listed;
+    logic [7:0] stage_page    [4];
+    logic [3:0] stage_channel [4];
+
+    // A last block that has left its slot stays on the pending-write list
+    // in the normaliser, the write stage, the exponent buffer and the
+    // request register, until its exponent words are accepted
+    assign stage_listed     = {m0_valid & request_final_q, exponent_pending, write_valid_q & write_last_q, normalise_valid_q & normalise_last_q};
+    assign stage_page[0]    = normalise_page_q;
+    assign stage_page[1]    = write_page_q;
+    assign stage_page[2]    = exponent_page_q;
+    assign stage_page[3]    = request_final_page_q;
+    assign stage_channel[0] = normalise_channel_q;
+    assign stage_channel[1] = write_channel_q;
+    assign stage_channel[2] = exponent_channel_q;
+    assign stage_channel[3] = request_final_channel_q;
     logic [3:0] page_blocked_q;
     logic [3:0] head_new_q;
     logic [3:0] own_channel [4];
@@ -316,6 +340,9 @@ module merge (
             page_hit[l] = pick_hit[l];
             for (int k = 0; k < SLOTS; k++) begin
                 page_hit[l] = page_hit[l] | (slot_pend_q[k] & (slot_page_q[k] == blk_page[l]));
+            end
+            for (int t = 0; t < 4; t++) begin
+                page_hit[l] = page_hit[l] | (stage_listed[t] & (stage_page[t] == blk_page[l]));
             end
             for (int c = 0; c < CHANNELS; c++) begin
                 page_hit[l] = page_hit[l] | (channel_open_q[c] & (channel_page_q[c] == blk_page[l]) & (4'(c) != own_channel[l]));
@@ -375,23 +402,63 @@ module merge (
     logic [3:0] write_channel_q;
     logic [2:0] write_bank_q;
 
-    // Slot fields at the send pointer, selected by its one-hot copy
+    // A direct block at the pointer sends nothing, so the slot after it is
+    // served in the same cycle
+    logic [SLOTS-1:0]     after_select;
+    logic                 pointer_live;
+    logic                 pointer_merged;
+    logic [3:0]           pointer_channel;
+    logic                 after_live;
+    logic                 after_merged;
+    logic                 after_wide;
+    logic [3:0]           after_channel;
+    logic [7:0]           after_page;
+    logic [4:0]           after_index;
+    logic                 pointer_wide;
+    logic [7:0]           pointer_page;
+    logic [4:0]           pointer_index;
+    logic                 send_skip;
+    logic [SLOT_BITS-1:0] send_slot;
+
+    assign after_select = {send_select_q[SLOTS-2:0], send_select_q[SLOTS-1]};
+
     always_comb begin
-        send_live    = 1'b0;
-        send_merged  = 1'b0;
-        send_wide    = 1'b0;
-        send_channel = '0;
-        send_page    = '0;
-        send_index   = '0;
+        pointer_live    = 1'b0;
+        pointer_merged  = 1'b0;
+        pointer_wide    = 1'b0;
+        pointer_channel = '0;
+        pointer_page    = '0;
+        pointer_index   = '0;
+        after_live      = 1'b0;
+        after_merged    = 1'b0;
+        after_wide      = 1'b0;
+        after_channel   = '0;
+        after_page      = '0;
+        after_index     = '0;
         for (int k = 0; k < SLOTS; k++) begin
-            send_live    = send_live | (send_select_q[k] & slot_occupied_q[k] & ~slot_passed_q[k]);
-            send_merged  = send_merged | (send_select_q[k] & slot_merged_q[k]);
-            send_wide    = send_wide | (send_select_q[k] & slot_wide_q[k]);
-            send_channel = send_channel | (slot_channel_q[k] & {4{send_select_q[k]}});
-            send_page    = send_page | (slot_page_q[k] & {8{send_select_q[k]}});
-            send_index   = send_index | (slot_index_q[k] & {5{send_select_q[k]}});
+            pointer_live    = pointer_live | (send_select_q[k] & slot_occupied_q[k] & ~slot_passed_q[k]);
+            pointer_merged  = pointer_merged | (send_select_q[k] & slot_merged_q[k]);
+            pointer_wide    = pointer_wide | (send_select_q[k] & slot_wide_q[k]);
+            pointer_channel = pointer_channel | (slot_channel_q[k] & {4{send_select_q[k]}});
+            pointer_page    = pointer_page | (slot_page_q[k] & {8{send_select_q[k]}});
+            pointer_index   = pointer_index | (slot_index_q[k] & {5{send_select_q[k]}});
+            after_live      = after_live | (after_select[k] & slot_occupied_q[k] & ~slot_passed_q[k]);
+            after_merged    = after_merged | (after_select[k] & slot_merged_q[k]);
+            after_wide      = after_wide | (after_select[k] & slot_wide_q[k]);
+            after_channel   = after_channel | (slot_channel_q[k] & {4{after_select[k]}});
+            after_page      = after_page | (slot_page_q[k] & {8{after_select[k]}});
+            after_index     = after_index | (slot_index_q[k] & {5{after_select[k]}});
         end
     end
+
+    assign send_skip    = pointer_live & ~pointer_merged & after_live;
+    assign send_live    = send_skip ? after_live : pointer_live;
+    assign send_merged  = send_skip ? after_merged : pointer_merged;
+    assign send_wide    = send_skip ? after_wide : pointer_wide;
+    assign send_channel = send_skip ? after_channel : pointer_channel;
+    assign send_page    = send_skip ? after_page : pointer_page;
+    assign send_index   = send_skip ? after_index : pointer_index;
+    assign send_slot    = send_skip ? next_slot(send_ptr_q) : send_ptr_q;
 
     assign send_base  = page_base(send_page[7:3]);
     assign send_first = send_index == 5'd0;
@@ -429,6 +496,14 @@ module merge (
         if (write_valid_q && write_channel_q == send_channel) begin
             send_hazard = 1'b1;
         end
+        for (int t = 2; t < 4; t++) begin
+            if (stage_listed[t] && stage_channel[t] == send_channel) begin
+                send_hazard = 1'b1;
+            end
+        end
+        if (send_skip && pointer_channel == send_channel) begin
+            send_hazard = 1'b1;
+        end
     end
 
     assign exponent_wait = send_merged & send_first & (send_count_q == 2'd0) & send_hazard;
@@ -463,53 +538,75 @@ module merge (
 
     assign offer0_addr = read_address(send_base, send_index, send_position);
     assign offer1_addr = read_address(send_base, send_index, next_position);
-    assign offer0_tag  = {send_position != 2'd2, send_ptr_q};
-    assign offer1_tag  = {next_position != 2'd2, send_ptr_q};
+    assign offer0_tag  = {send_position != 2'd2, send_slot};
+    assign offer1_tag  = {next_position != 2'd2, send_slot};
 
     // ------------------------------------------------------------------------
     // Request ports
     // ------------------------------------------------------------------------
 
     logic                 request_free;
-    logic                 request_pair_q;
-    logic [SLOT_BITS-1:0] request_pair_slot_q;
-    logic                 pair_accepted;
+    logic                 request_final_q;
+    logic [7:0]           request_final_page_q;
+    logic [3:0]           request_final_channel_q;
     logic [3:0]           outstanding_q;
     logic [1:0]           read_ports;
     logic [1:0]           read_budget;
     logic [1:0]           reads_sent;
 
-    logic                 write_pair_q;
     logic                 write_last_q;
     logic                 write_merged_q;
     logic                 write_wide_q;
     logic [8:0]           write_base_q;
     logic [4:0]           write_index_q;
-    logic [SLOT_BITS-1:0] write_slot_q;
+    logic [7:0]           write_page_q;
     logic [63:0]          write_mantissa_q;
-    logic                 write_pair_now;
-    logic                 write_double_now;
-    logic                 write_single_now;
-    logic                 write_word_now;
     logic                 write_leave;
     logic                 write_free;
     logic [111:0]         write_exponents;
 
-    assign request_free   = ~m0_valid | m_ready;
-    assign pair_accepted  = m0_valid & m_ready & request_pair_q;
-    assign write_pair_now   = write_valid_q & write_pair_q;
-    assign write_word_now   = write_valid_q & ~write_pair_q;
-    assign write_double_now = write_pair_now & write_wide_q;
-    assign write_single_now = write_word_now | (write_pair_now & ~write_wide_q);
+    // Exponent words of the last page that left the write stage
+    logic                 exponent_low_q;
+    logic                 exponent_high_q;
+    logic [2:0]           exponent_bank_q;
+    logic [8:0]           exponent_base_q;
+    logic [7:0]           exponent_page_q;
+    logic [3:0]           exponent_channel_q;
+    logic [111:0]         exponent_words_q;
+    logic                 exponent_pending;
+    logic                 exponent_both;
+    logic                 mantissa_now;
+    logic [1:0]           exponent_sent;
+    logic                 exponent_done;
+    logic                 exponent_capture;
+    logic [63:0]          exponent_low_word;
+    logic [63:0]          exponent_high_word;
+
+    assign request_free       = ~m0_valid | m_ready;
+    assign exponent_pending   = exponent_low_q | exponent_high_q;
+    assign exponent_both      = exponent_low_q & exponent_high_q;
+    assign exponent_low_word  = exponent_words_q[63:0];
+    assign exponent_high_word = {16'd0, exponent_words_q[111:64]};
+
+    // The write stage sends one mantissa word a cycle on port 0. The
+    // exponent words of the page before it take the ports left free, after
+    // the reads, which keep the merge slots moving. A last block leaves only
+    // when the buffer can take its own words, and it waits while a word of
+    // the page before still competes with reads.
+    logic reads_offered;
+    logic read_first;
+
+    assign reads_offered    = (offer_count != 2'd0) & (read_budget != 2'd0);
+    assign mantissa_now     = write_valid_q & ~(write_last_q & (exponent_both | (exponent_pending & reads_offered)));
+    assign read_first       = mantissa_now & reads_offered & ~write_last_q;
+    assign exponent_sent    = mantissa_now ? ((read_first | ~exponent_pending) ? 2'd0 : 2'd1) : 2'(exponent_low_q) + 2'(exponent_high_q);
+    assign exponent_done    = exponent_sent == 2'(exponent_low_q) + 2'(exponent_high_q);
+    assign exponent_capture = request_free & mantissa_now & write_last_q;
+    assign write_leave      = request_free & mantissa_now;
+    assign write_free       = ~write_valid_q | write_leave;
 
     always_comb begin
-        if (write_double_now) begin
-            read_ports = 2'd0;
-        end else if (write_single_now) begin
-            read_ports = 2'd1;
-        end else begin
-            read_ports = 2'd2;
-        end
+        read_ports = 2'd2 - 2'(mantissa_now) - exponent_sent;
 
         if (outstanding_q >= 4'(READ_LIMIT)) begin
             read_budget = 2'd0;
@@ -531,70 +628,123 @@ module merge (
         end
     end
 
-    assign send_done   = send_live & (send_remaining == reads_sent) & ~exponent_wait;
-    assign write_leave = request_free & write_valid_q & (write_pair_q | ~write_last_q);
-    assign write_free  = ~write_valid_q | write_leave;
+    assign send_done = send_live & (send_remaining == reads_sent) & ~exponent_wait;
+
+    // Exponent buffer
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            exponent_low_q  <= 1'b0;
+            exponent_high_q <= 1'b0;
+            exponent_bank_q <= '0;
+            exponent_base_q <= '0;
+            exponent_page_q <= '0;
+            exponent_channel_q <= '0;
+        end else if (exponent_capture) begin
+            exponent_low_q  <= 1'b1;
+            exponent_high_q <= write_wide_q;
+            exponent_bank_q <= write_bank_q;
+            exponent_base_q <= write_base_q;
+            exponent_page_q <= write_page_q;
+            exponent_channel_q <= write_channel_q;
+        end else if (request_free) begin
+            if (exponent_sent == 2'd2) begin
+                exponent_low_q  <= 1'b0;
+                exponent_high_q <= 1'b0;
+            end else if (exponent_sent == 2'd1 && exponent_low_q) begin
+                exponent_low_q <= 1'b0;
+            end else if (exponent_sent == 2'd1) begin
+                exponent_high_q <= 1'b0;
+            end
+        end
+    end
+
+    logic exponent_clock;
+
+    clk_gate exponent_gate (
+        .clk      (clk),
+        .enable   (exponent_capture),
+        .scan_en  (scan_en),
+        .gated_clk(exponent_clock)
+    );
+
+    always_ff @(posedge exponent_clock) begin
+        exponent_words_q <= write_exponents;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            m0_valid            <= 1'b0;
-            m0_write            <= 1'b0;
-            m0_bank             <= '0;
-            m0_addr             <= '0;
-            m0_tag              <= '0;
-            m1_valid            <= 1'b0;
-            m1_write            <= 1'b0;
-            m1_bank             <= '0;
-            m1_addr             <= '0;
-            m1_tag              <= '0;
-            request_pair_q      <= 1'b0;
-            request_pair_slot_q <= '0;
-            outstanding_q       <= '0;
-            send_ptr_q          <= '0;
-            send_select_q       <= SLOTS'(1);
-            send_count_q        <= '0;
+            m0_valid             <= 1'b0;
+            m0_write             <= 1'b0;
+            m0_bank              <= '0;
+            m0_addr              <= '0;
+            m0_tag               <= '0;
+            m1_valid             <= 1'b0;
+            m1_write             <= 1'b0;
+            m1_bank              <= '0;
+            m1_addr              <= '0;
+            m1_tag               <= '0;
+            request_final_q      <= 1'b0;
+            request_final_page_q <= '0;
+            request_final_channel_q <= '0;
+            outstanding_q        <= '0;
+            send_ptr_q           <= '0;
+            send_select_q        <= SLOTS'(1);
+            send_count_q         <= '0;
         end else begin
             outstanding_q <= outstanding_q + 4'(reads_sent) - 4'(mr_valid);
 
-            if (send_done) begin
-                send_ptr_q    <= next_slot(send_ptr_q);
-                send_select_q <= {send_select_q[SLOTS-2:0], send_select_q[SLOTS-1]};
+            if (send_done && send_skip) begin
+                send_ptr_q    <= next_slot(next_slot(send_ptr_q));
+                send_select_q <= {after_select[SLOTS-2:0], after_select[SLOTS-1]};
                 send_count_q  <= '0;
+            end else if (send_done || send_skip) begin
+                send_ptr_q    <= next_slot(send_ptr_q);
+                send_select_q <= after_select;
+                send_count_q  <= send_done ? 2'd0 : reads_sent;
             end else begin
                 send_count_q <= send_count_q + reads_sent;
             end
 
             if (request_free) begin
-                request_pair_q      <= write_pair_now;
-                request_pair_slot_q <= write_slot_q;
-                if (write_double_now) begin
+                request_final_q      <= exponent_pending & exponent_done;
+                request_final_page_q <= exponent_page_q;
+                request_final_channel_q <= exponent_channel_q;
+
+                // Port 0
+                if (mantissa_now) begin
                     m0_valid <= 1'b1;
                     m0_write <= 1'b1;
                     m0_bank  <= write_bank_q;
-                    m0_addr  <= write_base_q + 9'd28;
+                    m0_addr  <= write_base_q + {4'd0, write_index_q};
                     m0_tag   <= '0;
-                    m1_valid <= 1'b1;
-                    m1_write <= 1'b1;
-                    m1_bank  <= write_bank_q;
-                    m1_addr  <= write_base_q + 9'd29;
-                    m1_tag   <= '0;
-                end else if (write_single_now) begin
+                end else if (exponent_pending) begin
                     m0_valid <= 1'b1;
                     m0_write <= 1'b1;
-                    m0_bank  <= write_bank_q;
-                    m0_addr  <= write_base_q + (write_pair_q ? 9'd28 : {4'd0, write_index_q});
+                    m0_bank  <= exponent_bank_q;
+                    m0_addr  <= exponent_base_q + (exponent_low_q ? 9'd28 : 9'd29);
                     m0_tag   <= '0;
-                    m1_valid <= reads_sent != 2'd0;
-                    m1_write <= 1'b0;
-                    m1_bank  <= send_page[2:0];
-                    m1_addr  <= offer0_addr;
-                    m1_tag   <= offer0_tag;
                 end else begin
                     m0_valid <= reads_sent != 2'd0;
                     m0_write <= 1'b0;
                     m0_bank  <= send_page[2:0];
                     m0_addr  <= offer0_addr;
                     m0_tag   <= offer0_tag;
+                end
+
+                // Port 1
+                if ((mantissa_now && exponent_pending && !read_first) || (!mantissa_now && exponent_both)) begin
+                    m1_valid <= 1'b1;
+                    m1_write <= 1'b1;
+                    m1_bank  <= exponent_bank_q;
+                    m1_addr  <= exponent_base_q + ((mantissa_now && exponent_low_q) ? 9'd28 : 9'd29);
+                    m1_tag   <= '0;
+                end else if (mantissa_now || exponent_pending) begin
+                    m1_valid <= reads_sent != 2'd0;
+                    m1_write <= 1'b0;
+                    m1_bank  <= send_page[2:0];
+                    m1_addr  <= offer0_addr;
+                    m1_tag   <= offer0_tag;
+                end else begin
                     m1_valid <= reads_sent == 2'd2;
                     m1_write <= 1'b0;
                     m1_bank  <= send_page[2:0];
@@ -615,12 +765,17 @@ module merge (
     );
 
     always_ff @(posedge request_clock) begin
-        if (write_pair_now) begin
-            m0_wdata <= write_exponents[63:0];
-            m1_wdata <= {16'd0, write_exponents[111:64]};
-        end else begin
+        if (mantissa_now) begin
             m0_wdata <= write_mantissa_q;
-            m1_wdata <= '0;
+        end else if (exponent_low_q) begin
+            m0_wdata <= exponent_low_word;
+        end else begin
+            m0_wdata <= exponent_high_word;
+        end
+        if (mantissa_now && exponent_low_q) begin
+            m1_wdata <= exponent_low_word;
+        end else begin
+            m1_wdata <= exponent_high_word;
         end
     end
 
@@ -715,7 +870,6 @@ module merge (
     logic                 normalise_last_q;
     logic                 normalise_merged_q;
     logic                 normalise_wide_q;
-    logic [SLOT_BITS-1:0] normalise_slot_q;
     logic [63:0]          normalise_mantissas;
     logic [3:0]           normalise_exponent;
 
@@ -765,7 +919,6 @@ module merge (
             normalise_merged_q  <= 1'b0;
             normalise_wide_q    <= 1'b0;
             normalise_page_q    <= '0;
-            normalise_slot_q    <= '0;
         end else begin
             if (pop) begin
                 head_q              <= next_slot(head_q);
@@ -778,7 +931,6 @@ module merge (
                 normalise_merged_q  <= head_merged;
                 normalise_wide_q    <= head_wide | ~head_merged;
                 normalise_page_q    <= head_page;
-                normalise_slot_q    <= head_q;
             end else if (normalise_advance) begin
                 normalise_valid_q <= 1'b0;
             end
@@ -813,11 +965,10 @@ module merge (
         end
     end
 
-    // Write stage: the mantissa word, then the exponent words after a last block
+    // Write stage: one mantissa word a cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_valid_q   <= 1'b0;
-            write_pair_q    <= 1'b0;
             write_channel_q <= '0;
             write_bank_q    <= '0;
             write_base_q    <= '0;
@@ -825,11 +976,10 @@ module merge (
             write_last_q    <= 1'b0;
             write_merged_q  <= 1'b0;
             write_wide_q    <= 1'b0;
-            write_slot_q    <= '0;
+            write_page_q    <= '0;
         end else begin
             if (normalise_advance) begin
                 write_valid_q   <= 1'b1;
-                write_pair_q    <= 1'b0;
                 write_channel_q <= normalise_channel_q;
                 write_bank_q    <= normalise_page_q[2:0];
                 write_base_q    <= page_base(normalise_page_q[7:3]);
@@ -837,11 +987,9 @@ module merge (
                 write_last_q    <= normalise_last_q;
                 write_merged_q  <= normalise_merged_q;
                 write_wide_q    <= normalise_wide_q;
-                write_slot_q    <= normalise_slot_q;
+                write_page_q    <= normalise_page_q;
             end else if (write_leave) begin
                 write_valid_q <= 1'b0;
-            end else if (request_free && write_word_now && write_last_q) begin
-                write_pair_q <= 1'b1;
             end
         end
     end
@@ -964,7 +1112,7 @@ module merge (
                     slot_index_q[k]    <= pick_index_q;
                     slot_page_q[k]     <= pick_page_q;
                 end else begin
-                    if (send_done && send_select_q[k]) begin
+                    if ((send_skip && send_select_q[k]) || (send_done && (send_skip ? after_select[k] : send_select_q[k]))) begin
                         slot_passed_q[k] <= 1'b1;
                     end
                     if (exponent_load && return_slot == SLOT_BITS'(k)) begin
@@ -976,7 +1124,7 @@ module merge (
                     if (pop && head_select_q[k]) begin
                         slot_occupied_q[k] <= 1'b0;
                     end
-                    if (pair_accepted && request_pair_slot_q == SLOT_BITS'(k)) begin
+                    if (pop && head_select_q[k]) begin
                         slot_pend_q[k] <= 1'b0;
                     end
                 end
@@ -1016,6 +1164,11 @@ module merge (
         pend_query_busy = 1'b0;
         for (int k = 0; k < SLOTS; k++) begin
             if (slot_pend_q[k] && slot_page_q[k] == pend_query_page) begin
+                pend_query_busy = 1'b1;
+            end
+        end
+        for (int t = 0; t < 4; t++) begin
+            if (stage_listed[t] && stage_page[t] == pend_query_page) begin
                 pend_query_busy = 1'b1;
             end
         end

@@ -32,12 +32,13 @@ module packer (
     output logic         blk_candidate,
     output logic         blk_wide,
     output logic [103:0] blk_samples,
+    output logic         blk_urgent,
 
     // Status increment
     output logic         lost_block
 );
 
-    localparam int QUEUE_DEPTH = 4;
+    localparam int QUEUE_DEPTH = 8;
     localparam int ENTRY_WIDTH = 123;
 
     // Capture start empties the lane like a lane reset
@@ -265,18 +266,18 @@ module packer (
 
     logic [QUEUE_DEPTH-1:0]                  entry_clock;
     logic [QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] entry;
-    logic [1:0]                              write_pointer;
-    logic [1:0]                              read_pointer;
-    logic [2:0]                              queue_count;
+    logic [2:0]                              write_pointer;
+    logic [2:0]                              read_pointer;
+    logic [3:0]                              queue_count;
     logic                                    queue_pop;
 
-    assign queue_full = queue_count == 3'(QUEUE_DEPTH);
+    assign queue_full = queue_count == 4'(QUEUE_DEPTH);
     assign queue_pop = blk_valid & blk_ready;
 
     for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
         clk_gate u_entry_gate (
             .clk       (clk),
-            .enable    (move_grant & (write_pointer == 2'(index))),
+            .enable    (move_grant & (write_pointer == 3'(index))),
             .scan_en   (scan_en),
             .gated_clk (entry_clock[index])
         );
@@ -292,25 +293,29 @@ module packer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 2'd0;
-            read_pointer  <= 2'd0;
-            queue_count   <= 3'd0;
+            write_pointer <= 3'd0;
+            read_pointer  <= 3'd0;
+            queue_count   <= 4'd0;
         end else if (flush) begin
-            write_pointer <= 2'd0;
-            read_pointer  <= 2'd0;
-            queue_count   <= 3'd0;
+            write_pointer <= 3'd0;
+            read_pointer  <= 3'd0;
+            queue_count   <= 4'd0;
         end else begin
             if (move_grant) begin
-                write_pointer <= write_pointer + 2'd1;
+                write_pointer <= write_pointer + 3'd1;
             end
             if (queue_pop) begin
-                read_pointer <= read_pointer + 2'd1;
+                read_pointer <= read_pointer + 3'd1;
             end
-            queue_count <= queue_count + 3'(move_grant) - 3'(queue_pop);
+            queue_count <= queue_count + 4'(move_grant) - 4'(queue_pop);
         end
     end
 
-    assign blk_valid = queue_count != 3'd0;
+    assign blk_valid = queue_count != 4'd0;
+
+    // A full queue with a completed block or marker still waiting, which is
+    // lost when its channel's next sample arrives
+    assign blk_urgent = queue_full & |move_request;
     assign {blk_channel, blk_index, blk_last, blk_abandon, blk_page, blk_candidate, blk_wide, blk_samples} = entry[read_pointer];
 
 endmodule

@@ -109,6 +109,7 @@ module rigel_acq (
     logic [3:0]         blk_candidate;
     logic [3:0]         blk_wide;
     logic [3:0][103:0]  blk_samples;
+    logic [3:0]         blk_urgent;
 
     // Each front end selects its output by the decimation setting that its
     // stage 4 read three core cycles before. The delay is the same for every
@@ -252,6 +253,7 @@ module rigel_acq (
             .blk_candidate (blk_candidate[lane]),
             .blk_wide      (blk_wide[lane]),
             .blk_samples   (blk_samples[lane]),
+            .blk_urgent    (blk_urgent[lane]),
             .lost_block    (lost_block[lane])
         );
     end
@@ -324,6 +326,7 @@ module rigel_acq (
         .blk_candidate   (blk_candidate),
         .blk_wide        (blk_wide),
         .blk_samples     (blk_samples),
+        .blk_urgent      (blk_urgent),
         .m0_valid        (m0_valid),
         .m0_write        (m0_write),
         .m0_bank         (m0_bank),

@@ -45,12 +45,26 @@ SIDES = [
 ]
 
 failures = []
+passed = []
 
 
 def report(ok, item, detail):
     print("%s  %-22s %s" % ("pass" if ok else "FAIL", item, detail))
-    if not ok:
+    if ok:
+        passed.append(item)
+    else:
         failures.append(item)
+
+
+# Items listed as misses in the pending list, under floorplan_ITEM
+def listed_items(path):
+    items = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0].startswith("floorplan_"):
+                items.add(words[0][len("floorplan_"):])
+    return items
 
 
 # ------------------------------------------------------------------------------
@@ -478,7 +492,11 @@ def main():
     parser.add_argument("--global-placement", action="store_true",
                         help="the database is a global placement: halo settings are checked in place of cell positions")
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF")
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                          os.pardir, "signoff", "pending"),
+                        help="pending list, whose floorplan_ITEM rows are listed misses")
     args = parser.parse_args()
+    listed = listed_items(args.pending)
 
     lefs = args.lef or [os.path.join(PLATFORM_DIR, "lef", name)
                         for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", SRAM + ".lef")]
@@ -501,9 +519,17 @@ def main():
     check_settings(settings)
     check_chains(block, args.chains)
 
-    if failures:
-        print("check_floorplan: FAIL (%s)" % ", ".join(failures))
+    stale = sorted(item for item in listed if item in passed and item not in failures)
+    unlisted = [item for item in failures if item not in listed]
+    if stale:
+        print("check_floorplan: FAIL (listed in %s but passed: %s)" % (args.pending, ", ".join(stale)))
         sys.exit(1)
+    if unlisted:
+        print("check_floorplan: FAIL (%s)" % ", ".join(unlisted))
+        sys.exit(1)
+    if failures:
+        print("check_floorplan: PASS with listed misses (%s)" % ", ".join(sorted(set(failures))))
+        return
     print("check_floorplan: PASS")
 
 

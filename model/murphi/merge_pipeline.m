@@ -6,7 +6,8 @@
 -- and words 2 and 3 stand for words 28 and 29 with the exponents of blocks 0
 -- and 1. Channel 0 is the receiver that writes the page directly in its row's
 -- fire, channel 1 the receiver that merges into it in the column's fire. Each
--- channel has its own lane.
+-- channel has its own lane. The head slot stands for the normaliser and the
+-- write stage, and leaves when its mantissa word enters.
 const
   BLOCKS    : 2;
   WORDS     : 4;
@@ -23,6 +24,10 @@ const
   -- 2: while the page is open on another channel
   -- 3: while either holds
   HOLD_RULE : 3;
+
+  -- The hold counts a page whose exponent words wait in the exponent buffer
+  -- as listed
+  HOLD_SEES_BUFFER : true;
 
   -- Capture start flushes the block queues and closes open pages
   CAPTURE_FLUSH : true;
@@ -82,8 +87,6 @@ type
     returned : 0 .. 3;
     old      : array [Word] of PassId;
     started  : boolean;
-    writes   : 0 .. 3;
-    written  : 0 .. 3;
   end;
 
   Request : record
@@ -108,7 +111,10 @@ var
   slot_count  : 0 .. SLOTS;
   valid       : boolean;
   notice      : boolean;
-  listed      : 0 .. 3;
+
+  -- exponent buffer: words still to enter, nibbles in word order
+  buffer_words : 0 .. BLOCKS;
+  buffer_data  : array [Block] of PassId;
 
   -- reorder buffer and bank
   rob         : array [Position] of Request;
@@ -156,15 +162,6 @@ begin
   end;
 end;
 
-function WriteWord(s: SlotIndex; n: 0 .. 2): Word;
-begin
-  switch n
-  case 0: return slot[s].index;
-  case 1: return ExponentWord(0);
-  else    return ExponentWord(1);
-  end;
-end;
-
 function OpenElsewhere(c: ChannelId): boolean;
 begin
   for other: ChannelId do
@@ -173,6 +170,23 @@ begin
     end;
   end;
   return false;
+end;
+
+-- A page is listed while a slot holds its last block or the exponent buffer
+-- holds its words. The request register is not separate in the model.
+function ListedInSlot(): boolean;
+begin
+  for n: SlotIndex do
+    if n < slot_count & slot[SlotAt(n)].index = BLOCKS - 1 then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function Listed(): boolean;
+begin
+  return ListedInSlot() | buffer_words > 0;
 end;
 
 function BufferHasWrite(): boolean;
@@ -210,7 +224,7 @@ begin
       return false;
     end;
   end;
-  return slot_count = 0 & fill = 0 & !notice & listed = 0;
+  return slot_count = 0 & fill = 0 & !notice & buffer_words = 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -239,6 +253,11 @@ begin
       if !isundefined(channel[c].exponent[b]) & channel[c].exponent[b] = id then
         return true;
       end;
+    end;
+  end;
+  for b: Block do
+    if !isundefined(buffer_data[b]) & buffer_data[b] = id then
+      return true;
     end;
   end;
   for n: SlotIndex do
@@ -375,68 +394,13 @@ begin
   fill := fill + 1;
 end;
 
--- The write-back of the oldest slot goes ahead of reads, which enter in slot
--- order. The final exponent write takes the page off the pending-write list.
-procedure EnterMergeRequest(var used: 0 .. 2);
-var
-  s : SlotIndex;
-  c : ChannelId;
-  w : Word;
-begin
-  -- write-back of the head slot
-  if slot_count > 0 then
-    s := slot_head;
-    if slot[s].started & slot[s].written < slot[s].writes then
-      w := WriteWord(s, slot[s].written);
-      c := slot[s].channel;
-      Append(MERGE_WRITE, w);
-      undefine rob[fill - 1].slot;
-      if slot[s].written = 0 then
-        rob[fill - 1].data := slot[s].pass;
-      else
-        rob[fill - 1].data := channel[c].exponent[w - BLOCKS];
-      end;
-      slot[s].written := slot[s].written + 1;
-      if slot[s].written = 3 then
-        assert "final write of a page not on the pending-write list" listed > 0;
-        listed := listed - 1;
-      end;
-      used := used + 1;
-      return;
-    end;
-  end;
-
-  -- reads in slot order
-  for n: SlotIndex do
-    if n < slot_count then
-      s := SlotAt(n);
-      if slot[s].entered < slot[s].reads then
-        Append(MERGE_READ, ReadWord(s, slot[s].entered));
-        undefine rob[fill - 1].data;
-        rob[fill - 1].slot := s;
-        slot[s].entered := slot[s].entered + 1;
-        used := used + 1;
-        return;
-      end;
-    end;
-  end;
-end;
-
 procedure RetireHead();
 var
-  s    : SlotIndex;
   c    : ChannelId;
   more : boolean;
 begin
-  if slot_count = 0 then
-    return;
-  end;
-  s := slot_head;
-  if !slot[s].started | slot[s].written < slot[s].writes then
-    return;
-  end;
-  c := slot[s].channel;
-  undefine slot[s];
+  c := slot[slot_head].channel;
+  undefine slot[slot_head];
   slot_head := (slot_head + 1) % SLOTS;
   slot_count := slot_count - 1;
 
@@ -452,19 +416,92 @@ begin
   end;
 end;
 
--- The merge unit takes both ports when two entries are free.
-procedure Enter(free_at_start: 0 .. DEPTH);
+procedure EnterExponents(var used: 0 .. 2);
 var
-  used   : 0 .. 2;
-  before : 0 .. 2;
+  b : Block;
 begin
+  while used < 2 & buffer_words > 0 do
+    b := BLOCKS - buffer_words;
+    Append(MERGE_WRITE, ExponentWord(b));
+    undefine rob[fill - 1].slot;
+    rob[fill - 1].data := buffer_data[b];
+    undefine buffer_data[b];
+    buffer_words := buffer_words - 1;
+    used := used + 1;
+  end;
+end;
+
+-- A last block leaves only when the buffer can take its exponent words. A
+-- word of the pass before can still enter on port 1 in the same cycle.
+function MantissaReady(take: boolean): boolean;
+begin
+  if slot_count = 0 then
+    return false;
+  end;
+  if !slot[slot_head].started then
+    return false;
+  end;
+  return slot[slot_head].index != BLOCKS - 1 | buffer_words = 0
+         | (take & buffer_words = 1);
+end;
+
+-- Port 0 takes the head slot's mantissa word. When take is set, the buffer's
+-- exponent words go on the ports left, and reads in slot order fill the
+-- rest. The merge unit enters only when two entries are free.
+procedure Enter(free_at_start: 0 .. DEPTH; take: boolean);
+var
+  used     : 0 .. 2;
+  mantissa : boolean;
+  last     : boolean;
+  c        : ChannelId;
+  s        : SlotIndex;
+begin
+  if free_at_start < 2 then
+    return;
+  end;
   used := 0;
-  if free_at_start >= 2 then
-    before := 1;
-    while used < 2 & before != used do
-      before := used;
-      EnterMergeRequest(used);
-      RetireHead();
+
+  -- mantissa word of the head slot
+  mantissa := MantissaReady(take);
+  last := false;
+  if mantissa then
+    s := slot_head;
+    c := slot[s].channel;
+    last := slot[s].index = BLOCKS - 1;
+    Append(MERGE_WRITE, slot[s].index);
+    undefine rob[fill - 1].slot;
+    rob[fill - 1].data := slot[s].pass;
+    used := 1;
+  end;
+
+  -- exponent words of the pass before
+  if take then
+    EnterExponents(used);
+  end;
+
+  -- exponent words of a last block into the buffer
+  if last then
+    assert "exponent buffer overwritten" buffer_words = 0;
+    for b: Block do
+      buffer_data[b] := channel[c].exponent[b];
+    end;
+    buffer_words := BLOCKS;
+  end;
+  if mantissa then
+    RetireHead();
+  end;
+
+  -- reads in slot order
+  for n: SlotIndex do
+    if n < slot_count then
+      s := SlotAt(n);
+      while used < 2 & slot[s].entered < slot[s].reads do
+        Append(MERGE_READ, ReadWord(s, slot[s].entered));
+        undefine rob[fill - 1].data;
+        rob[fill - 1].slot := s;
+        slot[s].entered := slot[s].entered + 1;
+        used := used + 1;
+      end;
     end;
   end;
 end;
@@ -495,8 +532,6 @@ begin
     if slot[s].merged then
       assert "exponent words of the old page come from different passes"
         slot[s].old[ExponentWord(0)] = slot[s].old[ExponentWord(1)];
-      assert "merge into a page of an earlier capture"
-        !stale[slot[s].old[ExponentWord(0)]] | stale[slot[s].pass];
       for k: Block do
         channel[c].exponent[k] := slot[s].old[ExponentWord(k)];
       end;
@@ -507,12 +542,14 @@ begin
   if slot[s].merged then
     assert "block unpacked with an exponent of another pass"
       slot[s].old[b] = channel[c].exponent[b];
+    if b = 0 then
+      assert "merge into a page of an earlier capture"
+        !stale[slot[s].old[ExponentWord(0)]] | stale[slot[s].pass];
+    end;
   end;
   channel[c].exponent[b] := slot[s].pass;
 
   slot[s].started := true;
-  slot[s].writes := (b = BLOCKS - 1) ? 3 : 1;
-  slot[s].written := 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -521,17 +558,19 @@ end;
 
 function Held(c: ChannelId): boolean;
 var
-  head : QueueEntry;
+  head   : QueueEntry;
+  listed : boolean;
 begin
   head := lane[c].queue[0];
   if head.marker | head.index != 0 then
     return false;
   end;
+  listed := HOLD_SEES_BUFFER ? Listed() : ListedInSlot();
   switch HOLD_RULE
   case 0: return false;
-  case 1: return listed > 0;
+  case 1: return listed;
   case 2: return OpenElsewhere(c);
-  else    return listed > 0 | OpenElsewhere(c);
+  else    return listed | OpenElsewhere(c);
   end;
 end;
 
@@ -617,8 +656,6 @@ begin
   slot[s].entered := 0;
   slot[s].returned := 0;
   slot[s].started := false;
-  slot[s].writes := 0;
-  slot[s].written := 0;
   slot_count := slot_count + 1;
 
   -- last block: notice, pending-write list, valid bit of a direct page
@@ -626,7 +663,6 @@ begin
     assert "a pass of an earlier capture completes after capture start"
       !stale[channel[c].pass];
     notice := true;
-    listed := listed + 1;
     last_done := channel[c].pass;
     quiet := true;
     if !channel[c].merged then
@@ -797,7 +833,8 @@ ruleset first: PassId do
     slot_count := 0;
     valid := false;
     notice := false;
-    listed := 0;
+    buffer_words := 0;
+    undefine buffer_data;
 
     undefine rob;
     fill := 0;
@@ -827,11 +864,12 @@ end;
 -- One core cycle
 -- ----------------------------------------------------------------------------
 
-ruleset pick: PickLane; send: boolean; event: Event;
+ruleset pick: PickLane; send: boolean; take: boolean; event: Event;
         produce0: boolean; produce1: boolean do
   rule "cycle"
     (pick = -1 | Pickable(pick))
     & (!send | notice)
+    & (!take | (buffer_words > 0 & fill + 2 <= DEPTH))
     & EventAllowed(event)
     & (!produce0 | CanProduce(0))
     & (!produce1 | CanProduce(1))
@@ -843,7 +881,7 @@ ruleset pick: PickLane; send: boolean; event: Event;
 
     DeliverReturns();
     Issue();
-    Enter(free_at_start);
+    Enter(free_at_start, take);
     WriteBack();
 
     -- A notice can leave after the page's next pass has begun, and a read
@@ -877,7 +915,7 @@ ruleset pick: PickLane; send: boolean; event: Event;
       MoveHeld(c);
     end;
 
-    busy := listed > 0;
+    busy := Listed();
     if !final_read then
       undefine noticed;
     end;
@@ -905,7 +943,8 @@ invariant "a page read after the notice sees the final page"
   !(final_read & (!busy | !HOST_HOLD)) | forall w: Word do LatestWrite(w) = noticed end;
 
 invariant "a valid page holds one pass"
-  !(valid & !channel[0].open & !channel[1].open & slot_count = 0 & !BufferHasWrite())
+  !(valid & !channel[0].open & !channel[1].open & slot_count = 0 & buffer_words = 0
+    & !BufferHasWrite())
   | forall w: Word do memory[w] = memory[0] end;
 
 liveness "pipeline drains once inputs stop"
@@ -923,4 +962,10 @@ cover "host read of the final page may start"
 cover "block 0 held at the pick"
   exists c: ChannelId do
     lane[c].fill > 0 & !lane[c].queue[0].marker & Held(c)
+  end;
+
+cover "block 0 held by the exponent buffer alone"
+  buffer_words > 0 & !ListedInSlot()
+  & exists c: ChannelId do
+    lane[c].fill > 0 & !lane[c].queue[0].marker & Held(c) & !OpenElsewhere(c)
   end;

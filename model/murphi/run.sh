@@ -122,6 +122,10 @@ variant merge_hold_open "$merge" 's/^  HOLD_RULE : 3;/  HOLD_RULE : 2;/' &&
   check merge_hold_open "$build/merge_hold_open.m" \
     'block unpacked with an exponent of another pass'
 
+variant merge_hold_slots_only "$merge" 's/^  HOLD_SEES_BUFFER : true;/  HOLD_SEES_BUFFER : false;/' &&
+  check merge_hold_slots_only "$build/merge_hold_slots_only.m" \
+    'block unpacked with an exponent of another pass'
+
 variant merge_no_host_hold "$merge" 's/^  HOST_HOLD : true;/  HOST_HOLD : false;/' &&
   check merge_no_host_hold "$build/merge_no_host_hold.m" \
     'invariant "a page read after the notice sees the final page" failed'
