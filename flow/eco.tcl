@@ -12,10 +12,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
-set ::clock_tree_built 1
-source $::env(RIGEL_SDC)
-set_propagated_clock [all_clocks]
-
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -23,9 +19,9 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # Masters before the repair, so that unchanged cells can be held in place
-array set master_before {}
+array set ::master_before {}
 foreach inst [$block getInsts] {
-    set master_before([$inst getName]) [[$inst getMaster] getName]
+    set ::master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
 # Fill cells out, decap cells kept: both are spacers to remove_fillers, and
@@ -135,6 +131,16 @@ proc rigel_read_parasitics {} {
 }
 rigel_read_parasitics
 
+# The port delays count from the register nearest the tree's mean arrival,
+# so the SDC is read once the extraction is in, and the extraction again
+# after it, since the SDC's queries leave reduced net models behind. Read
+# before the extraction, the port budgets on R12's layout came out up to
+# 19 ps off sign-off's (run records, section 2.22).
+set ::clock_tree_built 1
+source $::env(RIGEL_SDC)
+set_propagated_clock [all_clocks]
+rigel_read_parasitics
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -173,112 +179,7 @@ report_worst_slack -min
 # SRAM pin nets that the repair split get their diode again
 source [file join [file dirname [info script]] sram_antenna.tcl]
 
-# New and resized cells are legalised around the others
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-puts "eco.tcl: [llength $changed] new or resized cells"
-
-# Every net on a changed cell is routed again. A resized cell that did not
-# move leaves its nets unmarked for incremental global routing, so each pin
-# is taken off its net and put back, which marks the net.
-set touched 0
-foreach inst $changed {
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        $pin disconnect
-        $pin connect $net
-        incr touched
-    }
-}
-puts "eco.tcl: $touched pins of changed cells, their nets routed again"
-
-# The router reaches the off-grid SRAM pins with short diagonal jogs, which it
-# cannot read back (DRT-1010). Every net on an SRAM pin is therefore routed
-# again as well. Taking a pin off its net and putting it back marks the net
-# for incremental global routing.
-set sram_nets 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        $pin disconnect
-        $pin connect $net
-        incr sram_nets
-    }
-}
-puts "eco.tcl: $sram_nets SRAM pin nets to be routed again"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# ------------------------------------------------------------------------------
-# Detailed routing, antennas and fill
-# ------------------------------------------------------------------------------
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-
-# Antenna repair inserts diodes and takes the wires off the nets it changes
-# and off the nets of cells that the diodes push aside. Those nets are routed
-# again after each round; checking the antennas first would pass them unrouted.
-set antenna_rounds 0
-while {$antenna_rounds < 3 && [repair_antennas]} {
-    detailed_route {*}$route_args
-    incr antenna_rounds
-}
-puts "eco.tcl: $antenna_rounds rounds of antenna repair"
-
-# Nets left without wires
-proc rigel_unrouted {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-        if {$pins >= 2 && [$net getWire] eq "NULL"} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-set missing [rigel_unrouted $block]
-if {[llength $missing] > 0} {
-    error "eco.tcl: [llength $missing] nets still without wires, first [[lindex $missing 0] getName]"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# New and resized cells are legalised, and their nets and the SRAM pin nets
+# routed again (eco_reroute.tcl)
+set ::env(ECO_OUTPUT) 5_4_eco
+source [file join [file dirname [info script]] eco_reroute.tcl]

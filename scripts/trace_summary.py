@@ -9,7 +9,7 @@ import sys
 
 COLUMNS = ["cycle", "time_ns", "queue0", "queue1", "queue2", "queue3", "complete", "last_waiting",
            "lost", "lost_channel", "slot_space", "slots_busy", "slots_pending", "m_ready", "m0", "m1",
-           "m0_write", "read_return", "write_stage", "write_pair", "blocked", "merge_reads_waiting",
+           "m0_write", "read_return", "write_stage", "exponent_words", "blocked", "merge_reads_waiting",
            "merge_read_issue"]
 
 
@@ -49,10 +49,10 @@ def summary(path, window, queue_depth):
     cycles = len(before)
     accepted = [int(r["m_ready"]) & int(r["m0"]) for r in before]
     entries = sum(a * (1 + int(r["m1"])) for a, r in zip(accepted, before))
-    print("  %d cycles before: %.2f entries a cycle, write stage busy %d, of which %d exponent cycles, "
+    print("  %d cycles before: %.2f entries a cycle, write stage busy %d, exponent words waiting %d, "
           "no slot space %d, merge reads issued %d, merge read waiting %d"
           % (cycles, entries / cycles, sum(r["write_stage"] == "1" for r in before),
-             sum(r["write_pair"] == "1" for r in before), sum(r["slot_space"] == "0" for r in before),
+             sum(r["exponent_words"] == "1" for r in before), sum(r["slot_space"] == "0" for r in before),
              sum(int(r["merge_read_issue"]) for r in before),
              sum(int(r["merge_reads_waiting"]) > 0 for r in before)))
 

@@ -18,7 +18,7 @@ module rigel_acq_trace_tb;
       $fwrite(trace_file, "cycle,time_ns,queue0,queue1,queue2,queue3,complete,last_waiting,lost,move,ready,");
       $fwrite(trace_file, "request,blocked,slot_space,slots_busy,slots_occupied,slots_pending,");
       $fwrite(trace_file, "send_live,exponent_wait,offer,reads_sent,read_ports,read_budget,outstanding,");
-      $fwrite(trace_file, "request_free,m_ready,m0,m1,m0_write,m1_write,read_return,normalise,normalise_conflict,write_stage,write_pair,");
+      $fwrite(trace_file, "request_free,m_ready,m0,m1,m0_write,m1_write,read_return,normalise,normalise_conflict,write_stage,exponent_words,");
       $fwrite(trace_file, "entries,issues,host_valid,host_ready,pick_block,pick_index,pick_last,pick_merged,lost_channel,merge_reads_waiting,merge_read_issue,write_issue\n");
     end
   end
@@ -64,7 +64,7 @@ module rigel_acq_trace_tb;
               bench.dut.u_merge.request_free, bench.dut.u_merge.m_ready, bench.dut.u_merge.m0_valid,
               bench.dut.u_merge.m1_valid, bench.dut.u_merge.m0_write, bench.dut.u_merge.m1_write,
               bench.dut.u_merge.mr_valid, bench.dut.u_merge.normalise_valid_q, bench.dut.u_merge.normalise_conflict,
-              bench.dut.u_merge.write_valid_q, bench.dut.u_merge.write_pair_q);
+              bench.dut.u_merge.write_valid_q, bench.dut.u_merge.exponent_pending);
       $fwrite(trace_file, "%0d,%0d,%0d,%0d,%0d,%0d,%0d,%0d,%0d,%0d,%0d,%0d\n",
               $countones(bench.dut.u_bank_ctrl.entry_valid_q), $countones(bench.dut.u_bank_ctrl.issue),
               bench.dut.u_bank_ctrl.h_valid, bench.dut.u_bank_ctrl.h_ready,

@@ -1,0 +1,78 @@
+# ==============================================================================
+# eco_round.tcl : last repair on the extraction of the rerouted layout
+# ==============================================================================
+
+# eco.tcl repairs on the extraction of the layout before its own rerouting,
+# and the rerouting moves the nets that it touches and the coupling of their
+# neighbours (R12: +0.18 ns setup by its timer, +0.010 ns at sign-off). This
+# round times eco.tcl's result on its own extraction with sign-off's set-up
+# (eco_timing.tcl), repairs what misses the margins, and routes the changed
+# nets again. The result is extracted and timed once more by eco_report.tcl.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+
+set block [ord::get_db_block]
+set setup_margin 0.03
+set hold_margin  0.03
+
+array set ::master_before {}
+foreach inst [$block getInsts] {
+    set ::master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+# Fill cells out, decap cells kept, as in eco.tcl. Incremental global routing
+# starts ahead of the parasitics, as there, or the repair stops with EST-0104.
+set fill_masters $::env(FILL_CELLS)
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+        odb::dbInst_destroy $inst
+    }
+}
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Timing on the extraction
+# ------------------------------------------------------------------------------
+
+set ::env(ECO_ODB) 5_4_eco.odb
+source [file join [file dirname [info script]] eco_timing.tcl]
+
+# eco_timing.tcl prints the worst setup at the slow corner and the worst
+# hold at the fast one, which the log keeps as this round's start
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 50 -cap_margin 30
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+report_worst_slack -max
+report_worst_slack -min
+source [file join [file dirname [info script]] sram_antenna.tcl]
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::master_before($name)] || $::master_before($name) ne [[$inst getMaster] getName]} {
+        incr changed
+    }
+}
+puts "eco_round.tcl: $changed new or resized cells"
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set ::env(ECO_OUTPUT) 5_route
+if {$changed > 0} {
+    source [file join [file dirname [info script]] eco_reroute.tcl]
+} else {
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+}
