@@ -12,7 +12,7 @@ controller ordering, run while its RTL was being written, found further
 cases, and the RTL was changed to follow them.
 The table lists the faults of the first review (1 to 8 and the smaller
 corrections S1 to S5), the cases of the second review (R1 to R6) and the
-model-checking counterexamples (M1 to M7, cases 4.1 to 4.7 of
+model-checking counterexamples (M1 to M8, cases 4.1 to 4.8 of
 model/murphi/README.rst), with the run or check that covers each. Bench
 runs are named by their ``+test`` argument, and model runs by their name
 in ``make model``. The cases found by reading the first full layout (run
@@ -217,6 +217,16 @@ R9) and its scripts are listed as P1 to P8 at the end of the table.
        merge closes its open pages without valid bit or notice.
      - merge_no_flush, reset_lane (capture start just after a direct
        page's last sample)
+   * - M8
+     - With the hold at the pick seeing only the merge slots, a direct
+       pass's last block leaves its slot while its exponent words wait in
+       the exponent buffer. The next pass's block 0 is taken and merged, and
+       its reads of words 28 and 29 enter ahead of the waiting writes.
+     - high
+     - The pending-write list holds a page while its exponent words wait in
+       the exponent buffer or the request register (revision 2.0).
+     - merge_hold_slots_only; no bench run reaches the timing that the case
+       needs (the exponent words held for about 37 cycles)
    * - P1
      - core_clk enters near x = 3,318 um, 807 um east of the middle of the
        south edge, where the top brings it. The tree reaches 3.3 mm west
@@ -292,3 +302,110 @@ R9) and its scripts are listed as P1 to P8 at the end of the table.
        only, and the feed points written from the layout inside make
        signoff before the sign-off run.
      - pre_detail_route.tcl report, sign-off's port check, make signoff
+
+2. Review of release 1.0 and of revision 2.0
+=============================================
+
+Release 1.0 was reviewed after its release run (R12), and the change that
+followed, revision 2.0, was reviewed by a reviewer who had no part in it
+and was given only the requirements, the specification and the change. The
+table lists the cases of the first review as V1 to V4 and of the second as
+W1 to W7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Release 1.0 loses 163 and 152 blocks with 12-sample gates 12 to 14
+       groups apart (with and without host reads), 11 each with 12 and
+       13-sample gates 14 apart and 45 with 129-sample gates 130 to 131
+       apart, loads that section 13.4 counts as sustained, and some page
+       passes get no notice.
+     - high
+     - Revision 2.0: block queues of eight entries, the write-back of
+       section 8.4.1, 16 merge slots, 15 outstanding reads and a direct
+       block passed by the read sender at once (run records, 2.20 and
+       2.21). The whole flow runs again, since the change is 12.5% of the
+       registers.
+     - short_blocks (the five loads as phases, lost_blocks 0, every pass
+       noticed); make bench-misses
+   * - V2
+     - The least frame spacing for gates that the budget cannot cover is
+       left open, so the transmit sequencer has no rule.
+     - medium
+     - Frames at least 12 sample groups apart at every lane; a frame that
+       comes sooner is dropped and counted in ``dropped_frames``
+       (interface specification, section 5).
+     - hazards (frames 8, 10 and 11 groups apart, one inside open gates,
+       one on lane 3 alone), reset_lane, reset_core
+   * - V3
+     - The ECO stage's timer reads +0.18 ns where sign-off reads
+       +0.010 ns on R12.
+     - medium
+     - The stage times its rerouted result on its own extraction with
+       sign-off's set-up, repairs once more and times again; on R12 the
+       set-up gives sign-off's slack to 0.1 ps (run records, 2.22).
+     - run records 2.22; the flow's ``5_6_timing`` log in every run
+   * - V4
+     - The bank controller is left where the placer puts it, near the east
+       end of the band, on the worst setup path.
+     - low
+     - None in revision 2.0.
+     - open
+   * - W1
+     - Transmitters 14 and 15 in turn with 9-sample gates 12 groups apart:
+       page (14, 15) is written by both fires on lane 3, each pass waits at
+       the pick for the one before, and a cycle model of the plan loses
+       blocks from the seventh fire on.
+     - high
+     - Open. The bench reproduces it on revision 2.0: run alone, the load
+       loses 6 blocks at the seed of its name and 1 to 7 blocks at 13 of
+       seeds 1 to 20, with 12-sample gates up to 67, and with frames 13
+       groups apart none. Scratch runs with other stimulus had lost none.
+       Listed as short_gate_alternation.
+     - make bench-misses (transmitters_14_15_gates_9, a listed miss);
+       short_blocks passes the phase at its own seed
+   * - W2
+     - One lost last block leaves its page open in merge until the next
+       capture start, so a later pass of the page stops its lane.
+     - medium
+     - None in revision 2.0. Specification section 7 states the outcome.
+       After a lost block 0 the next block of the channel is taken as part
+       of the channel's earlier page, and the load of W1 then gave a notice
+       with merged flag 1 for the diagonal page (14, 14).
+     - listed in the release notes; make bench-misses
+   * - W3
+     - The added storage takes the frozen outline from 52% to about 55%
+       starting utilisation.
+     - high
+     - None. The outline is frozen and the storage is what the loads need,
+       so the miss is listed (55.6%, ``make floorplan-check``).
+     - signoff/pending (floorplan_utilisation)
+   * - W4
+     - The specification's run sections still give release 1.0's figures.
+     - medium
+     - Sections 10, 13.7 and 15 give revision 2.0's runs.
+     - the bench and its figures in section 15
+   * - W5
+     - The merge model holds neither the exponent buffer nor the extended
+       pending-write list.
+     - medium
+     - The model holds both; a new variant fails with case 4.8.
+     - make model (merge_pipeline, merge_hold_slots_only)
+   * - W6
+     - The frame rule says that a too-early frame abandons an open gate and
+       also that the fire before it is not affected.
+     - low
+     - Only a fire whose gates have closed keeps its pages and notices.
+     - hazards (a too-early frame inside open 24-sample gates)
+   * - W7
+     - The 12 groups at 50 MHz are given as 60 core cycles.
+     - low
+     - 55.2 cycles.
+     - none needed

@@ -129,3 +129,38 @@ Run again alone after ``make signoff`` had ended, with an output folder of
 its own, it ended in SIGNOFF PASS in 34 minutes: 29 checks passed, the
 record check among them (20 figures within 2% of ``runs/signoff.csv``),
 and lock, frozen, rebuilt, levels and faults had nothing to judge.
+
+6. Revision 2.0
+===============
+
+Revision 2.0 changes the RTL because release 1.0 loses blocks at loads that
+the specification counts as sustained (section 4). It is not released yet:
+its layout has not been built to sign-off, and the release run, one
+``make signoff`` in a fresh clone, has not been run. The changes are listed
+in the table. The diff of ``rtl/`` between bd98fa0 and d8c6d75 adds 289
+lines and removes 116 in four files.
+
+==========================  ===============================================================
+Unit                        Change
+==========================  ===============================================================
+packer                      block queue of 8 entries instead of 4, and a request for
+                            service when the queue is full while a block waits
+merge                       the pick serves such a lane first; 16 merge slots instead of 12,
+                            freed when the normaliser takes the block; a one-page
+                            exponent buffer whose words enter on free ports behind the
+                            reads; the pending-write list kept in the slots and the four
+                            stages behind them; 15 outstanding reads instead of 8; a direct
+                            block passed by the read sender in the cycle it reaches it
+chan_fe                     a frame less than 12 sample groups after the lane's previous
+                            frame is dropped and counted in ``dropped_frames``
+rigel_acq                   the request for service from each packer to merge
+==========================  ===============================================================
+
+Flow synthesis gives 176,016 cells (87,104 without buffers) with 23,914
+flops, 2,656 more than release 1.0, on the frozen outline at 55.6%
+starting utilisation (run records, section 2.21). The transmit sequencer
+must keep the frame rule of the interface specification (section 5). The
+flow's ECO stage now times its own rerouted result with sign-off's set-up
+and repairs once more (run records, section 2.22). Revision 2.0 still
+loses blocks when two transmitters that share a page on one lane fire in
+turn with short gates at the least spacing (specification, section 15.5).

@@ -15,7 +15,7 @@ with its reciprocal page on the way in. A host port configures the engine,
 announces finished pages and reads them back.
 
 The block is implemented flat as one level in IHP SG13G2, with eight
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. Its size is about 87,500 cells
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. Its size is about 87,100 cells
 after synthesis, buffers excluded, set by the reorder-buffer depth
 (section 10) and the block queues and merge slots that sustain the
 throughput (section 13.4).
@@ -389,8 +389,10 @@ which at capacity is four core cycles after the block completes.
 block's word and is still announced, unless the lost block is its last
 one. A page that loses its last block gets no notice and stays open in
 merge until the next capture start or a reset of its lane, so a later pass
-of the page waits at the pick until then. Within the frame rule of the interface specification
-(section 5) and the traffic limits of section 13.4 no block is lost.
+of the page waits at the pick until then. Within the frame rule of the
+interface specification (section 5) and the traffic limits of section 13.4
+no block is lost, except in the load of two transmitters that share a page
+on one lane, which revision 2.0 misses (section 15.5).
 
 8. Merge
 ========
@@ -876,7 +878,7 @@ their frames must be spaced as those gates are. The interface rule asks
 for frames at least 12 sample groups apart for every gate (interface
 specification, section 5), which gives 48 cycles for the 31.5 or 47 that
 such a fire needs. A frame that comes sooner is dropped and counted, and
-the fire before it loses nothing.
+a fire before it whose gates have closed loses nothing.
 
 With frames spaced by the gate, the periods of the table come together at
 the end of a page, and two loads set the merge unit's structure.
@@ -903,7 +905,12 @@ the end of a page, and two loads set the merge unit's structure.
 
 Release 1.0, whose write stage took a cycle for each block and one more
 for each page and whose queues had four entries, lost blocks at both
-loads (run records, section 2.20).
+loads (run records, section 2.20). A third load is not covered. Two
+transmitters that fire in turn and share a page on one lane, such as 14
+and 15 with page (14, 15) on lane 3, make each pass of that page wait at
+the pick for the one before, and with gates of 9 to 12 samples 12 groups
+apart the lane's queue does not empty between fires. Revision 2.0 loses
+blocks there (section 15.5).
 
 The testbench prints ``samples_per_cycle``, the samples accepted by the
 front ends per core cycle in the run's steady window, and ``lost_samples``,
@@ -931,8 +938,8 @@ Notice in the output register, host_out_valid high  6
 ==================================================  =====
 
 The planned latency is 6 cycles, 12 below the limit. The testbench measures
-8 cycles on the frozen RTL (``packer_notice_latency_cycles``, section
-15.2), so the RTL takes two stages that the table does not list; which two
+8 cycles on release 1.0 and on revision 2.0 (``packer_notice_latency_cycles``,
+section 15.2), so the RTL takes two stages that the table does not list; which two
 was not traced here. The measured figure is 10 below the limit. A notice
 does not wait for the page's writes, which the pending-write list covers.
 When a fire ends 16 pages within a few cycles, merge takes one block a
@@ -1009,12 +1016,12 @@ Core                   5,002.56 x 1,236.06 um at (9.60, 11.34) um
 Revision 2.0 changes the RTL of the packer, the merge unit, the channel
 front end and the top (sections 7, 8.4 and 13.4, and the frame rule of the
 interface specification, section 5), because release 1.0 lost blocks at
-loads that section 13.4 counts as sustained. Its synthesis gives 175,785
-cells, or 87,548 without buffers, of which 23,914 are flops, 2,656 more
+loads that section 13.4 counts as sustained. Its synthesis gives 176,016
+cells, or 87,104 without buffers, of which 23,914 are flops, 2,656 more
 than at release 1.0. That is over a tenth of the registers, so the change
 is made in the RTL and the whole flow, not as an ECO on the routed layout
 (run records, section 2.21). The RTL is frozen again at revision 2.0. The
-outline stays as in the table, and the starting utilisation rises to 55.7%
+outline stays as in the table, and the starting utilisation rises to 55.6%
 against the 52% at which the outline was sized.
 
 
@@ -1193,9 +1200,10 @@ short_blocks and capacity runs only.
 
 The self-checking testbench (``tb/rigel_acq_tb.sv``) drives the ports of
 ``rigel_acq`` and checks every page word, notice and status word against
-its own model of sections 5 to 9. It reads no signal inside the design,
-because sign-off runs it on the netlists as well. Sign-off runs it once for
-each run in the table.
+its own model of sections 5 to 9 and of the frame rule of the interface
+specification (section 5). It reads no signal inside the design, because
+sign-off runs it on the netlists as well. Sign-off runs it once for each
+run in the table.
 
 ============  ==================================================================
 Run           Content
@@ -1207,22 +1215,42 @@ latency       two fires of transmitter 15 with staggered gates and no
 decim2        decimation by 2 with strong echoes and saturation
 decim4        decimation by 4 with strong echoes and saturation
 gates         random gates, stray frames, bad packets and window changes
-hazards       page reads that meet merges, a held output, short gates, two
-              passes of one page open at once, the normaliser hold
-reset_lane    lane resets in mid-traffic, capture starts behind direct pages
-reset_core    a core reset in mid-traffic, then a lane FIFO overrun
+hazards       page reads that meet merges, a held output, short gates at the
+              least frame spacing, frames dropped as too soon, two passes of
+              one page open at once, the normaliser hold
+reset_lane    lane resets in mid-traffic, frames soon after a lane reset,
+              capture starts behind direct pages
+reset_core    a core reset in mid-traffic, frames soon after a core reset,
+              then a lane FIFO overrun
 reset_all     all resets together at the minimum length
 reset_random  random inputs and reset times, then exact captures
-short_blocks  gates that end on both sides of word 29, then 20-sample gates
-              back to back at capacity
+short_blocks  gates that end on both sides of word 29, 20-sample gates back
+              to back at capacity, then the seven capacity loads of section
+              15.5
 ============  ==================================================================
+
+A frame that comes before raw index 12 of its lane's previous frame is
+dropped in the model, whether that frame was dropped or not. The hazards
+run places frames 10, 8 and 11 sample groups after the previous one on all
+four lanes, one inside open gates and one on lane 3 alone. Each comes with
+a new index, and the pages it would have written are read back unchanged.
+The reset_lane and reset_core runs place the first frames after a reset
+less than 12 groups after the frames before it, and they are taken.
+
+A notice holds the oldest passes of its page that no earlier notice held,
+up to any later pass that reached the pins at least 10 core cycles before
+it, with their merged flags ORed (section 8.4). Where the flags leave open
+whether a pass was in an earlier notice, the testbench keeps both cases
+until a later notice of the page decides, and a pass that no notice can
+hold fails the run.
 
 15.2 Figures
 ------------
 
 The runs print the figures in the table. Sign-off keeps the largest value
 of each over the runs under the prefix ``bench_max_``. The results are those
-of the function run bench_survivors (run records, section 3).
+of the bench on revision 2.0 (run records, section 3), which equal release
+1.0's (run bench_survivors).
 
 ============================  ========  ==============================================  ===========  ======
 Figure                        Runs      Counted                                         Limit        Result
@@ -1263,20 +1291,21 @@ with the kit's SRAM model and ``tb/probe_models.sv``::
         rtl/*.sv tb/rigel_acq_tb.sv tb/rigel_acq_probe_tb.sv
     build/probe/Vrigel_acq_probe_tb +test=latency +period_ns=8.695
 
-On the frozen RTL it gives 8 cycles, equal to the replay for all 32 notices.
+On release 1.0 and on revision 2.0 it gives 8 cycles, equal to the replay
+for all 32 notices.
 
 15.3 Checks for the mutant survivors
 ------------------------------------
 
 The checks in the table were written for the survivors of sign-off's mutant
-check. Each is listed with the mutants, by their number in sign-off's list,
-that it catches.
+check. Each is listed with the mutants, by their number in sign-off's list
+at release 2.0, that it catches.
 
 =====================================  ========  ==========================================  ========
 Check                                  Run       Expected                                    Mutant
 =====================================  ========  ==========================================  ========
 Notice after the packer input          latency   7 cycles, 8 for a page of one block         none
-Page read held by the pending-write    latency   first word 35 cycles after the notice       17, 20
+Page read held by the pending-write    latency   first word 40 cycles after the notice       1, 20
 list
 Exponent word of a page whose channel  hazards   page (12, 15) as the model gives it         103
 has its next block in the normaliser
@@ -1287,19 +1316,22 @@ leaves out the selected-notice register of the interface specification
 (section 4.2). Block 0 of a page waits one more cycle at the pick for the
 registered page compare of section 8.1, so a page of one block takes 8.
 
-The 35 cycles are those of the frozen RTL, since the specification leaves
-the merge unit's read timing free. In the fire of transmitter 15 with
-one-block pages, fifteen merged pages end together, and the first page read
-waits on the pending-write list for its page's final writes. When the merge
-unit enters that page's exponent and mantissa reads in one cycle, the first
-word leaves 35 cycles after the notice. A change of the merge unit's timing
-must record the figure again.
+The 40 cycles are those of the RTL of release 2.0, since the specification
+leaves the merge unit's read timing free. Release 1.0 gave 35. In the fire
+of transmitter 15 with one-block pages, fifteen merged pages end together,
+and the first page read waits on the pending-write list for its page's
+final writes. When the merge unit enters that page's exponent and mantissa
+reads in one cycle, the first word leaves 40 cycles after the notice. A
+change of the merge unit's timing must record the figure again.
 
 In the normaliser hold, receiver 12's merged page (12, 15) is the last
-block taken in a fire of transmitter 15, behind about 30 merge reads. Lane 3
-then frames first, three sample groups ahead of the other lanes, in a fire
-of transmitter 0, and receiver 12's direct page (0, 12) is the next block
-taken. It reaches the normaliser while page (12, 15) still waits to write
+block taken in a fire of transmitter 15, behind about 30 merge reads. The
+direct page (15, 15) ends one sample group before it and reaches the write
+stage just ahead of it, so its two exponent words hold the exponent buffer
+(section 8.4.1) and page (12, 15) waits in the write stage. Lane 3 then
+frames first, three sample groups ahead of the other lanes, in a fire of
+transmitter 0, and receiver 12's direct page (0, 12) is the next block
+taken. It reaches the normaliser while page (12, 15) still waits to copy
 word 28, whose nibble 0 it must not replace.
 
 15.4 Lane FIFO overrun
@@ -1313,53 +1345,75 @@ exponent is 0, and the four row pages of a lane hold exactly the samples
 that its front end took. Each pair must follow the previous one with at
 most two pairs missing, with its falling sample on the edge after its
 rising one, and each lane must drop at least 20 pairs. An overwritten entry,
-a pair read twice or a lost count breaks that order. The frozen RTL drops
+a pair read twice or a lost count breaks that order. Release 1.0 drops
 194 pairs a lane. Lane resets and a capture start then bring the model and
 the design back to the same state, and two exact fires follow.
 
 15.5 Listed misses
 ------------------
 
-Short and wide gates back to back at capacity, which section 13.4 counts as
-sustained, are run outside sign-off because the frozen RTL loses blocks in
-them. Each of these runs fires every transmitter once and then transmitters
-0 and 15 in turn, 27 fires at D = 1, with the lanes at 57.5 MHz and the host
-output ready in 95% of cycles. Each frame is requested a set number of
-sample groups after the previous one, which for the tight runs is the group
-that follows the previous gate's last sample. The transmit rule holds some
-fires back by one or two groups. The runs check pages, notices and status words as the
-other runs do, and a lost block fails them. Because the direct and merged
-passes of page (0, 15) alternate, a pass can join an earlier notice and
-still get one of its own (section 8.4). These runs therefore judge a
-notice's merged flag by the oldest pass that has not joined a notice.
+Release 1.0 lost blocks with short and wide gates back to back at capacity,
+which section 13.4 counts as sustained. Revision 2.0 passes six of the
+seven loads in the table and misses one. The loads are phases of the
+short_blocks run, so sign-off runs them on the RTL and on the netlists.
+Each starts from a capture start with a fire of every transmitter and then
+fires two transmitters in turn, 27 fires at D = 1, with the lanes at
+57.5 MHz and the host output ready in 95% of cycles. Each frame is
+requested a set number of sample groups after the previous one, which for
+the tight loads is the group that follows the previous gate's last sample,
+or the least spacing of 12 groups for gates shorter than that. The transmit
+rule holds some fires back by one or two groups. The phases check pages,
+notices and status words as the other runs do. A lost block or a dropped
+frame fails them, and every page pass must get a notice.
 
-The runs are not listed in ``design.json``, since sign-off runs every run
-listed there and its bench and mutant checks could then not pass. They are
-selected with ``+test=`` like the others, and ``make bench-misses`` builds
-the testbench with Verilator from the same sources as the probe testbench of
-section 15.2, without the probe, and runs them. The target prints PASS or
-FAIL with the lost blocks of each run, and it fails while any run fails, when
-the build fails, and when a run ends without a verdict or without its
-lost_blocks line. The results of ``make bench-misses`` on the frozen RTL are
-given in the table, with the frame spacing seen at the lanes.
+Each load is also selected alone with ``+test=``, and ``make bench-misses``
+runs all seven that way. It builds the testbench with Verilator from
+the same sources as the probe testbench of section 15.2, without the
+probe, and prints PASS or FAIL with the lost blocks of each run. It fails
+while any run fails, when the build fails, and when a run ends without a
+verdict or without its lost_blocks line. The testbench takes its lane
+clock phases, channel levels, transmit index times and host ready pattern
+from a seed, which is derived from the run name unless ``+seed=`` gives it.
+The table gives the lost blocks of each load run alone at the default
+seed, for release 1.0 and revision 2.0, and the number of seeds from 1 to
+20 at which revision 2.0 loses a block, with the blocks lost at those
+seeds in parentheses.
 
-=============================  ====  ================  ==========  ===========  =======
-Run                            L     Frames apart      Host reads  Lost blocks  Result
-                                     (sample groups)
-=============================  ====  ================  ==========  ===========  =======
-short_gates_tight_12           12    12 to 14          yes         163          FAIL
-short_gates_tight_12_no_reads  12    12 to 14          no          152          FAIL
-short_gates_12                 12    14                yes         11           FAIL
-short_gates_13                 13    14                yes         11           FAIL
-wide_gates_129                 129   130 to 131        yes         45           FAIL
-=============================  ====  ================  ==========  ===========  =======
+=============================  ===  ============  ============  =====  ===========  ===========  ===========
+Run                            L    Transmitters  Frames apart  Host   Lost blocks  Lost blocks  Seeds with
+                                    in turn       (groups)      reads  1.0          2.0          a loss, 2.0
+=============================  ===  ============  ============  =====  ===========  ===========  ===========
+short_gates_tight_12           12   0, 15         12 to 14      yes    163          0            0
+short_gates_tight_12_no_reads  12   0, 15         12 to 14      no     152          0            0
+short_gates_12                 12   0, 15         14            yes    11           0            0
+short_gates_13                 13   0, 15         14            yes    11           0            0
+wide_gates_129                 129  0, 15         130 to 131    yes    45           0            0
+transmitter_15_gates_12        12   15            12 to 14      yes    137          0            0
+transmitters_14_15_gates_9     9    14, 15        12 to 14      yes    157          6            13 (1 to 7)
+=============================  ===  ============  ============  =====  ===========  ===========  ===========
 
-Besides the lost blocks, the runs see page passes that never get a notice,
-although section 7 still announces a page that has lost a block. These are misses of the
-design against section 13.4, and the RTL is not changed for them.
+The miss is the load of transmitters 14 and 15 in turn. Page (14, 15) is
+written by both fires, directly by receiver 15 in a fire of transmitter 14
+and merged by receiver 14 in a fire of transmitter 15, both on lane 3.
+Block 0 of each pass waits at the pick while the pass before is on the
+pending-write list (section 8.1), and lane 3's queue waits with it. With
+frames 12 groups apart the queue does not empty between fires, and a
+block 0 of receiver 14 or 15 is lost when the next fire's blocks complete
+while it is still full. Host reads do not cause it, since without them 15
+of seeds 1 to 20 still lose blocks. With frames 13 groups apart no seed
+from 1 to 20 loses one, and with 12-sample gates the load loses up to 67. The load
+of transmitter 15 alone lost one block at one of seeds 1 to 40 (seed 39).
+Revision 2.0 misses section 7's aim that no block is lost within the
+frame rule and the limits of section 13.4 for this load, and its RTL is
+not changed for it. short_blocks passes at the seed that its
+name gives, and fails in this phase at 9 of seeds 1 to 16.
 
-The pair-phase survivor of the mutant check is equivalent in effect (run
-records, section 3), so no run catches it.
+Two survivors of the mutant check are equivalent in effect, so no run
+catches them. The pair-phase survivor of the front end (99) is argued in
+the run records, section 3. The survivor in the bank controller (29) holds
+to 1 the term of entry 0 with itself in the bank claim of entry 0. That
+term is 1 whenever entry 0 is eligible, because a valid entry always holds
+a one-hot bank. Neither argument was checked by a proof tool.
 
 16. Open points
 ===============

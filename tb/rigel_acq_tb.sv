@@ -11,16 +11,17 @@
 //   decim2         3
 //   decim4         3
 //   gates          3
-//   hazards        2, 6, R5, S2, M1 to M6
-//   reset_lane     4, R1, R2, R6, M7
-//   reset_core     4, R1
+//   hazards        2, 6, R5, S2, M1 to M6, V2, W6
+//   reset_lane     4, R1, R2, R6, M7, V2
+//   reset_core     4, R1, V2
 //   reset_all      R1, R2
 //   reset_random   R1, R2
-//   short_blocks   R3, R4, S1
+//   short_blocks   R3, R4, S1, V1, W1
 //
-// Runs outside sign-off's list, which the frozen RTL fails (make
-// bench-misses): short_gates_tight_12, short_gates_tight_12_no_reads,
-// short_gates_12, short_gates_13 and wide_gates_129
+// Runs outside sign-off's list, which short_blocks repeats as phases:
+// short_gates_tight_12, short_gates_tight_12_no_reads, short_gates_12,
+// short_gates_13 and wide_gates_129 (make bench-misses, failed by release
+// 1.0), transmitter_15_gates_12 and transmitters_14_15_gates_9
 //
 // Figures
 //
@@ -66,7 +67,9 @@ module rigel_acq_tb;
   localparam int LANE_TO_PACKER = 4;
   localparam int SETTLE_CYCLES  = 300;
   localparam int NOTICE_CYCLES  = 10;
-  localparam int MERGE_READ_CYCLES = 35;
+  localparam int FRAME_SPACING  = 12;
+  localparam int FRAME_FAR      = 1000000;
+  localparam int MERGE_READ_CYCLES = 40;
 
   // ===========================================================================
   // Records
@@ -109,7 +112,6 @@ module rigel_acq_tb;
   class Completion;
     int         page;
     bit         merged;
-    bit         joined;
     int         length;
     realtime    done_time;
     longint     pin_cycle;
@@ -252,6 +254,10 @@ module rigel_acq_tb;
   int tx_latest  = 0;
   bit page_valid [PAGES];
 
+  // Raw index of each lane's latest group since its previous frame
+  int frame_distance [4];
+  int early_frames   = 0;
+
   // Status counters
   int count_dropped   = 0;
   int count_baseline  = 0;
@@ -295,8 +301,11 @@ module rigel_acq_tb;
   // queues of class handles loses entries in Verilator 5.046.
   PageVersion      version_list[$];
 
-  // Expected notices and outstanding host traffic
+  // Expected notices and outstanding host traffic. Bit c of a page's
+  // notice options says that its c oldest passes in completions may be in a
+  // notice already sent.
   Completion       completions[$];
+  longint unsigned notice_options[PAGES];
   PageRead         reads_accepted[$];
   longint unsigned status_expected[$];
   int              unnoticed_samples = 0;
@@ -384,7 +393,6 @@ module rigel_acq_tb;
   int          latest_notice_page    = -1;
   int          latest_packer_latency = -1;
   bit          order_check    = 0;
-  bit          skip_joined    = 0;
   bit          status_first   = 0;
   int          order_prefix   = 0;
   longint unsigned last_status = 0;
@@ -600,7 +608,9 @@ module rigel_acq_tb;
     foreach (completions[c])
       if (completions[c].done_time > $realtime - SETTLE_CYCLES * core_period)
         spoil_page(completions[c].page);
-    completions.delete();
+    clear_completions();
+    for (int l = 0; l < 4; l++)
+      frame_distance[l] = FRAME_FAR;
     foreach (reads_accepted[r])
       spoil_page(reads_accepted[r].page);
     for (int p = 0; p < PAGES; p++) begin
@@ -622,6 +632,13 @@ module rigel_acq_tb;
       abandon(4 * lane + c);
       clear_front_end(4 * lane + c);
     end
+    frame_distance[lane] = FRAME_FAR;
+  endfunction
+
+  function automatic void clear_completions();
+    completions.delete();
+    for (int p = 0; p < PAGES; p++)
+      notice_options[p] = 1;
   endfunction
 
   function automatic void model_capture_start();
@@ -639,7 +656,7 @@ module rigel_acq_tb;
     // flush, so its page content is unknown and no notice may follow
     foreach (completions[c])
       spoil_page(completions[c].page);
-    completions.delete();
+    clear_completions();
     tx_flag         = 0;
     count_dropped   = 0;
     count_baseline  = 0;
@@ -667,9 +684,15 @@ module rigel_acq_tb;
     int  step;
     int  base [4];
     bit  missing;
+    bit  early;
     int  bits;
     bits    = window_bits(work_window_code);
     missing = 0;
+
+    // A frame before raw index 12 of the lane's previous frame, dropped or
+    // not, is dropped
+    early = frame_distance[lane] + 1 < FRAME_SPACING;
+    frame_distance[lane] = 0;
     for (int c = 0; c < 4; c++) begin
       receiver = 4 * lane + c;
       abandon(receiver);
@@ -684,7 +707,9 @@ module rigel_acq_tb;
     end
     if (missing)
       count_up(count_baseline, 65535);
-    if (!tx_flag) begin
+    if (early)
+      early_frames++;
+    if (!tx_flag || early) begin
       count_up(count_dropped, 65535);
       return;
     end
@@ -818,8 +843,12 @@ module rigel_acq_tb;
     int filtered;
     int bits;
     receiver = 4 * lane + channel;
-    if (channel == 0 && frame)
-      model_frame(lane);
+    if (channel == 0) begin
+      if (frame)
+        model_frame(lane);
+      else if (frame_distance[lane] < FRAME_FAR)
+        frame_distance[lane]++;
+    end
 
     // Filter history
     for (int d = 6; d > 0; d--)
@@ -866,13 +895,40 @@ module rigel_acq_tb;
     end
   endfunction
 
+  function automatic int highest_option(int page);
+    for (int c = 63; c > 0; c--)
+      if (notice_options[page][c])
+        return c;
+    return 0;
+  endfunction
+
+  // A pass is owed a notice unless a notice already sent may hold it
+  function automatic bit owed(int index);
+    int position;
+    position = 0;
+    for (int c = 0; c < index; c++)
+      if (completions[c].page == completions[index].page)
+        position++;
+    return position >= highest_option(completions[index].page);
+  endfunction
+
   function automatic int unannounced();
+    int position [PAGES];
     int count;
     count = 0;
-    foreach (completions[c])
-      if (!completions[c].joined)
+    foreach (completions[c]) begin
+      if (position[completions[c].page] >= highest_option(completions[c].page))
         count++;
+      position[completions[c].page]++;
+    end
     return count;
+  endfunction
+
+  function automatic int first_owed();
+    foreach (completions[c])
+      if (owed(c))
+        return c;
+    return -1;
   endfunction
 
   function automatic bit any_gate_armed();
@@ -1214,13 +1270,17 @@ module rigel_acq_tb;
   endfunction
 
   function automatic void notice_received(longint unsigned word);
-    int  page;
-    bit  merged;
-    bit  expected;
-    bit  possible;
-    int  first;
-    int  latency;
-    int  waiting[$];
+    int              page;
+    bit              merged;
+    bit              flag;
+    int              first;
+    int              covered;
+    int              latency;
+    int              ready;
+    int              passes[$];
+    longint unsigned starts;
+    longint unsigned ends;
+    string           detail;
     page     = int'(word[7:0]);
     merged   = word[8];
     notices_seen++;
@@ -1243,32 +1303,58 @@ module rigel_acq_tb;
       return;
     end
 
-    // Passes that reached the pins early enough to be in this notice. The
-    // oldest one is in it. A later one may have joined it, or may still get
-    // a notice of its own, since the notice may have waited at the output.
+    // The page's passes without a notice, oldest first, and how many of them
+    // reached the pins early enough to be in this one
+    ready = 0;
     foreach (completions[c])
-      if (completions[c].page == page && completions[c].done_time < $realtime - NOTICE_CYCLES * core_period)
-        waiting.push_back(c);
-    if (waiting.size() == 0) begin
+      if (completions[c].page == page) begin
+        passes.push_back(c);
+        if (completions[c].done_time < $realtime - NOTICE_CYCLES * core_period)
+          ready = passes.size();
+      end
+    if (passes.size() > 60)
+      fail($sformatf("bench: page %0d has %0d passes without a notice", page, passes.size()));
+    if (ready == 0) begin
       fail($sformatf("notice for page %0d with no finished pass waiting for one", page));
       return;
     end
-    first = waiting[0];
-    if (skip_joined)
-      foreach (waiting[k])
-        if (!completions[waiting[k]].joined) begin
-          first = waiting[k];
-          break;
+
+    // Requests combine per page while the notice is pending, so a notice
+    // holds the passes from the oldest one that no earlier notice held up to
+    // a later one, with their merged flags ORed. Where an earlier notice may
+    // have held a pass, both cases are kept until a later notice decides.
+    starts = 0;
+    ends   = 0;
+    for (int c = 0; c < ready; c++)
+      if (notice_options[page][c]) begin
+        flag = 0;
+        for (int e = c; e < ready; e++) begin
+          flag |= completions[passes[e]].merged;
+          if (flag == merged) begin
+            starts[c]   = 1;
+            ends[e + 1] = 1;
+          end
         end
-    expected = completions[first].merged;
-    possible = expected;
-    foreach (waiting[k])
-      if (waiting[k] != first) begin
-        possible |= completions[waiting[k]].merged;
-        completions[waiting[k]].joined = 1;
       end
-    if (merged != expected && merged != possible)
-      fail($sformatf("notice for page %0d has merged flag %0d, expected %0d", page, merged, expected));
+    if (ends == 0) begin
+      detail = "";
+      for (int k = 0; k < ready && k < 6; k++)
+        detail = {detail, $sformatf(" %0d", completions[passes[k]].merged)};
+      fail($sformatf("notice for page %0d has merged flag %0d, expected %0d (passes waiting:%s)",
+                     page, merged, !merged, detail));
+      starts = 1;
+      ends   = 2;
+    end
+    first = 0;
+    while (!starts[first])
+      first++;
+    covered = 1;
+    while (!ends[covered])
+      covered++;
+    if (measure_latency && starts != 1)
+      fail($sformatf("bench: notice for page %0d may start at more than one pass", page));
+    first = passes[first];
+
     latency = int'(cycle - completions[first].pin_cycle) - LANE_TO_PACKER;
     if (measure_latency && latency > latency_max)
       latency_max = latency;
@@ -1285,9 +1371,16 @@ module rigel_acq_tb;
         fail($sformatf("notice for page %0d %0d cycles after its last sample at the packer input, expected %0d",
                        page, latest_packer_latency, completions[first].single_block ? 8 : 7));
     end
-    completions[first].version.noticed     = 1;
-    completions[first].version.notice_time = $realtime;
-    completions.delete(first);
+
+    // Passes held by this notice or an earlier one leave the list
+    for (int k = covered - 1; k >= 0; k--) begin
+      if (!completions[passes[k]].version.noticed) begin
+        completions[passes[k]].version.noticed     = 1;
+        completions[passes[k]].version.notice_time = $realtime;
+      end
+      completions.delete(passes[k]);
+    end
+    notice_options[page] = ends >> covered;
 
     // Host reaction
     if (read_on_notice) begin
@@ -1483,6 +1576,7 @@ module rigel_acq_tb;
   // ===========================================================================
 
   longint last_frames_cycle = 0;
+  int     announce_spread   = 16;
   int     fire_margin       = 6;
   int     fire_spacing      = 64;
   int     fires_done        = 0;
@@ -1535,7 +1629,7 @@ module rigel_acq_tb;
 
   task automatic announce(int transmitter);
     longint earliest;
-    earliest = last_frames_cycle + 32 + random_range(0, 16);
+    earliest = last_frames_cycle + 32 + random_range(0, announce_spread);
     while (cycle < earliest)
       @(posedge core_clk);
     tx_request_index = transmitter;
@@ -1551,26 +1645,58 @@ module rigel_acq_tb;
   task automatic request_frames(bit announced, int late_lane = -1, int late_groups = 0,
                                 int lead_lane = -1, int lead_groups = 0);
     longint seen [4];
+    bit     requested [4];
     longint release_group;
     longint lead_release;
     frame_announced = announced;
     for (int l = 0; l < 4; l++) begin
       seen[l]         = lane_frames[l];
-      fire_request[l] = (l != late_lane) && (lead_lane < 0 || l == lead_lane);
+      requested[l]    = (l != late_lane) && (lead_lane < 0 || l == lead_lane);
+      fire_request[l] = requested[l];
     end
     release_group = (late_lane >= 0) ? lane_groups_seen[late_lane] + late_groups : 0;
     lead_release  = -1;
+
+    // A lane is asked once. The driver takes the request at the frame sample
+    // and counts the frame only after its edge, so asking again until the
+    // count moves would frame twice.
     while (lane_frames[0] == seen[0] || lane_frames[1] == seen[1] ||
            lane_frames[2] == seen[2] || lane_frames[3] == seen[3]) begin
-      if (late_lane >= 0 && lane_frames[late_lane] == seen[late_lane] &&
-          lane_groups_seen[late_lane] >= release_group)
+      if (late_lane >= 0 && !requested[late_lane] && lane_groups_seen[late_lane] >= release_group) begin
+        requested[late_lane]    = 1;
         fire_request[late_lane] = 1;
+      end
       if (lead_lane >= 0 && lead_release < 0 && lane_frames[lead_lane] != seen[lead_lane])
         lead_release = lane_groups_seen[lead_lane] + lead_groups;
       if (lead_release >= 0 && lane_groups_seen[lead_lane] >= lead_release)
         for (int l = 0; l < 4; l++)
-          if (lane_frames[l] == seen[l])
+          if (!requested[l]) begin
+            requested[l]    = 1;
             fire_request[l] = 1;
+          end
+      @(posedge core_clk);
+    end
+    last_frames_cycle = cycle;
+    fires_done++;
+  endtask
+
+  // Each lane frames at raw index groups of its own previous frame, or at
+  // its next group if it is already past it
+  task automatic request_frames_at(bit announced, int groups);
+    longint seen [4];
+    bit     requested [4];
+    frame_announced = announced;
+    for (int l = 0; l < 4; l++) begin
+      seen[l]      = lane_frames[l];
+      requested[l] = 0;
+    end
+    while (lane_frames[0] == seen[0] || lane_frames[1] == seen[1] ||
+           lane_frames[2] == seen[2] || lane_frames[3] == seen[3]) begin
+      for (int l = 0; l < 4; l++)
+        if (!requested[l] && lane_group[l] >= groups - 1) begin
+          requested[l]    = 1;
+          fire_request[l] = 1;
+        end
       @(posedge core_clk);
     end
     last_frames_cycle = cycle;
@@ -1641,7 +1767,8 @@ module rigel_acq_tb;
       @(posedge core_clk);
     if (unannounced() > 0)
       fail($sformatf("time-out: %0d finished page passes have no notice, first page %0d finished at %0.3f us",
-                     unannounced(), completions[0].page, completions[0].done_time / 1000.0));
+                     unannounced(), completions[first_owed()].page,
+                     completions[first_owed()].done_time / 1000.0));
   endtask
 
   task automatic wait_reads(int limit_cycles);
@@ -1666,6 +1793,14 @@ module rigel_acq_tb;
       fail($sformatf("time-out: no status word (%s)", when));
       status_expected.delete();
     end
+  endtask
+
+  // The status word read last must also show the frames dropped since the
+  // capture start as the scenario placed them, which checks the model too
+  task automatic check_dropped(int expected, string when);
+    check_status(when);
+    if (int'(last_status[15:0]) != expected)
+      fail($sformatf("dropped_frames %0d %s, expected %0d", int'(last_status[15:0]), when, expected));
   endtask
 
   task automatic read_all_pages();
@@ -1821,8 +1956,9 @@ module rigel_acq_tb;
   // fifteen of them merged, and each is read from the cycle after its
   // notice. The first read waits on the pending-write list for its page's
   // final writes, so its first word fixes the merge unit's own timing, which
-  // the specification leaves free. The expected count is that of the frozen
-  // RTL, and a change of the merge unit's timing must record it again.
+  // the specification leaves free. The expected count is that of the RTL of
+  // release 2.0, 35 in release 1.0, and a change of the merge unit's timing
+  // must record it again.
   task automatic latency_merge_timing();
     string cycles;
     configure_all(0, 3, 0, 8);
@@ -1846,7 +1982,7 @@ module rigel_acq_tb;
     if (timing_words.size() != 16)
       fail($sformatf("%0d of 16 pages read after their notices", timing_words.size()));
     else if (timing_words[0] != MERGE_READ_CYCLES)
-      fail($sformatf("first page word %0d cycles after its notice, expected %0d as on the frozen RTL",
+      fail($sformatf("first page word %0d cycles after its notice, expected %0d as recorded for release 2.0",
                      timing_words[0], MERGE_READ_CYCLES));
     check_status("after the merge timing fire");
   endtask
@@ -2055,6 +2191,7 @@ module rigel_acq_tb;
     check_status("end of capture");
 
     hazards_short_gates();
+    hazards_early_frames();
     hazards_open_page();
     hazards_held_capture();
     hazards_notice_groups();
@@ -2063,11 +2200,14 @@ module rigel_acq_tb;
 
   // Receiver 12 writes its merged page (12, 15) last in a fire of
   // transmitter 15 whose 14 other merged pages hold about 30 reads, so the
-  // page reaches the write stage some 30 cycles after its pick. Lane 3 then
-  // frames first in a fire of transmitter 0, three sample groups ahead of
-  // the other lanes, and receiver 12's direct page (0, 12) is the next block
-  // taken. It reaches the normaliser while page (12, 15) still waits to write
-  // its exponent word, whose nibble 0 the normaliser must not replace.
+  // page reaches the write stage some 30 cycles after its pick. The direct
+  // page (15, 15) ends one sample group before it and reaches the write
+  // stage just ahead of it, so its two exponent words hold the exponent
+  // buffer and page (12, 15) waits in the write stage. Lane 3 then frames
+  // first in a fire of transmitter 0, three sample groups ahead of the other
+  // lanes, and receiver 12's direct page (0, 12) is the next block taken. It
+  // reaches the normaliser while page (12, 15) still waits to copy its
+  // exponent word, whose nibble 0 the normaliser must not replace.
   task automatic hazards_normaliser_hold();
     int starts [16];
     int lengths[16];
@@ -2076,6 +2216,7 @@ module rigel_acq_tb;
       lengths[i] = 8;
     end
     lengths[0]  = 1;
+    starts[15]  = 9;
     lengths[15] = 1;
     starts[12]  = 10;
     lengths[12] = 1;
@@ -2150,13 +2291,14 @@ module rigel_acq_tb;
     // A second merge pass of each page (j, 15) starts while the first one's
     // final writes wait behind the read backlog of 15 block-0 merges. The
     // direct row pages of transmitter 0 then follow at once, on the channels
-    // whose merged blocks are still in that backlog.
+    // whose merged blocks are still in that backlog. Each frame comes at raw
+    // index 12 of the one before, the least spacing.
     fire(15);
-    fire(15, 1, 8);
-    fire(15, 1, 8);
-    fire(0, 1, 8);
-    fire(15, 1, 8);
-    fire(0, 1, 8);
+    fire(15, 1, 11);
+    fire(15, 1, 11);
+    fire(0, 1, 11);
+    fire(15, 1, 11);
+    fire(0, 1, 11);
     wait_notices(2000);
     for (int j = 0; j < 16; j++)
       send(read_packet(page_index(j, 15)));
@@ -2174,6 +2316,95 @@ module rigel_acq_tb;
     wait_reads(3000);
     host_gap_max = 2;
     check_status("after short gates");
+  endtask
+
+  // Frames less than 12 sample groups after the lane's previous frame,
+  // dropped or not, are dropped. Each comes with a new index, so a frame
+  // taken would write pages. The announcements come 32 cycles after the
+  // frames, as early as the transmit rule allows.
+  task automatic hazards_early_frames();
+    announce_spread = 0;
+    configure_all(0, 3, 0, 8);
+    read_on_notice = 0;
+    read_at_once   = 0;
+    ready_mode     = 1;
+    ready_percent  = 95;
+
+    // Every lane 10 groups after a fire of transmitter 15, then 8 after that
+    // dropped frame. Pages (0, j) keep the first fire's content and pages
+    // (j, 15) the second's.
+    fire(0);
+    fire(15);
+    early_fire(0, 10);
+    early_fire(0, 8);
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++) begin
+      send(read_packet(page_index(0, j)));
+      send(read_packet(page_index(j, 15)));
+    end
+    wait_reads(5000);
+    check_dropped(8, "after frames 10 and 8 sample groups apart");
+
+    // At raw index 11 of the previous frame the frame is dropped, and at 12
+    // of that dropped frame the next one is taken. The count runs on from
+    // the 8 frames above.
+    fire(2);
+    early_fire(7, 11);
+    announce(7);
+    request_frames_at(1, 12);
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++) begin
+      send(read_packet(page_index(2, j)));
+      send(read_packet(page_index(7, j)));
+    end
+    wait_reads(5000);
+    check_dropped(12, "after frames 11 and 12 sample groups apart");
+
+    // A dropped frame abandons the 24-sample gates of the fire before it
+    // once their block 0 is taken, and page (0, 3) loses its valid bit, so
+    // the next pass of transmitter 3 writes it directly
+    configure_all(0, 3, 0, 24);
+    fire(0);
+    fire(3);
+    early_fire(5, 10);
+    fire(3);
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++)
+      send(read_packet(page_index(3, j)));
+    wait_reads(5000);
+    check_status("after a dropped frame in open gates");
+    if (int'(last_status[15:0]) != 4 || int'(last_status[47:32]) != 16)
+      fail($sformatf("dropped_frames %0d and abandoned_pages %0d after a dropped frame in open gates, expected 4 and 16",
+                     int'(last_status[15:0]), int'(last_status[47:32])));
+
+    // Lane 3 frames 5 groups after the other lanes, and the next fire comes
+    // 13 groups after lanes 0 to 2, 8 after lane 3, so lane 3 alone drops it
+    // and pages (12, 15) to (15, 15) keep their content
+    configure_all(0, 3, 0, 8);
+    announce(0);
+    wait_frame_allowed(-1, 1);
+    request_frames(1, 3, 5);
+    announce(15);
+    while (lane_group[0] < 12 || lane_group[1] < 12 || lane_group[2] < 12)
+      @(posedge core_clk);
+    request_frames(1);
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++)
+      send(read_packet(page_index(j, 15)));
+    wait_reads(5000);
+    check_dropped(1, "after a fire that lane 3 alone drops");
+    fire(15);
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++)
+      send(read_packet(page_index(j, 15)));
+    wait_reads(5000);
+    check_dropped(1, "after the fire behind it");
+    announce_spread = 16;
+  endtask
+
+  task automatic early_fire(int transmitter, int groups);
+    announce(transmitter);
+    request_frames_at(1, groups);
   endtask
 
   // Page (11, 15) with both passes open at once. Lane 3's frames come 12
@@ -2309,6 +2540,18 @@ module rigel_acq_tb;
     wait_notices(2000);
     check_status("after the frame at the end of a lane reset");
 
+    // Lane 3 reset at a fire's frames, and the next frames about 8 groups
+    // later. Lanes 0 to 2 drop them and abandon their open gates, and lane 3
+    // takes its first frame after the reset.
+    fire(1);
+    lane_reset(3, 200.0);
+    announce_spread = 0;
+    announce(14);
+    announce_spread = 16;
+    request_frames(1);
+    wait_notices(2000);
+    check_dropped(3, "after frames soon after a lane reset");
+
     // Frame during open gates of pages that were valid, whose bits must clear
     fire(3);
     fire(3);
@@ -2435,6 +2678,21 @@ module rigel_acq_tb;
     wait_notices(2000);
     wait_reads(5000);
     check_status("end of capture");
+
+    // Core reset two groups after a fire's frames, the index in the first
+    // core cycle after it and frames at the first lane cycles, some 6 groups
+    // after the fire. Every lane takes them as its first after the reset.
+    fire(5);
+    wait_groups(2);
+    core_reset(200.0);
+    while (core_up_edges < 2)
+      @(posedge core_clk);
+    tx_request_index = 12;
+    tx_request       = 1;
+    request_frames(1);
+    wait_notices(2000);
+    wait_reads(5000);
+    check_dropped(0, "after frames soon after a core reset");
 
     reset_core_overrun();
   endtask
@@ -2758,57 +3016,85 @@ module rigel_acq_tb;
       send(read_packet(page_index(j, 15)));
     wait_reads(5000);
     check_status("end of back-to-back capture");
+
+    // Short and wide gates back to back, the runs of make bench-misses
+    capacity_phase("short_gates_tight_12");
+    capacity_phase("short_gates_tight_12_no_reads");
+    capacity_phase("short_gates_12");
+    capacity_phase("short_gates_13");
+    capacity_phase("wide_gates_129");
+
+    // Transmitter 15 alone, then 14 and 15 in turn
+    capacity_phase("transmitter_15_gates_12");
+    capacity_phase("transmitters_14_15_gates_9");
+  endtask
+
+  task automatic capacity_phase(string name);
+    int length;
+    int frame_groups;
+    bit host_reads;
+    int even_transmitter;
+    int odd_transmitter;
+    void'(capacity_miss(name, length, frame_groups, host_reads, even_transmitter, odd_transmitter));
+    run_capacity_miss({test_name, " ", name}, length, frame_groups, host_reads, even_transmitter,
+                      odd_transmitter, 0);
   endtask
 
   // Short and wide gates back to back at capacity, which section 13.4
-  // counts as sustained. The frozen RTL loses blocks in all of them, so they
-  // stay out of sign-off's list and run under make bench-misses instead.
+  // counts as sustained. They run alone with +test= and as phases of
+  // short_blocks. Fires 16 to 26 alternate between even_transmitter and
+  // odd_transmitter.
   function automatic bit capacity_miss(string name, output int length, output int frame_groups,
-                                       output bit host_reads);
-    length       = 0;
-    frame_groups = 0;
-    host_reads   = 0;
+                                       output bit host_reads, output int even_transmitter,
+                                       output int odd_transmitter);
+    length           = 0;
+    frame_groups     = 0;
+    host_reads       = 0;
+    even_transmitter = 0;
+    odd_transmitter  = 15;
     case (name)
       "short_gates_tight_12":          begin length = 12;  frame_groups = 12;  host_reads = 1; end
       "short_gates_tight_12_no_reads": begin length = 12;  frame_groups = 12;  host_reads = 0; end
       "short_gates_12":                begin length = 12;  frame_groups = 14;  host_reads = 1; end
       "short_gates_13":                begin length = 13;  frame_groups = 14;  host_reads = 1; end
       "wide_gates_129":                begin length = 129; frame_groups = 130; host_reads = 1; end
+      "transmitter_15_gates_12":       begin length = 12;  frame_groups = 12;  host_reads = 1;
+                                             even_transmitter = 15; end
+      "transmitters_14_15_gates_9":    begin length = 9;   frame_groups = 12;  host_reads = 1;
+                                             even_transmitter = 14; end
       default: return 0;
     endcase
     return 1;
   endfunction
 
-  // A direct pass of every page, then transmitters 0 and 15 in turn. fire()
+  // A direct pass of every page, then the two transmitters in turn. fire()
   // frames in the sample group after the one that it waits for, so each
   // frame comes frame_groups groups after the one before, or later where the
   // transmit rule holds it back. The spacing seen at the lanes is printed.
-  task automatic run_capacity_miss(int length, int frame_groups, bit host_reads);
+  task automatic run_capacity_miss(string name, int length, int frame_groups, bit host_reads,
+                                   int even_transmitter, int odd_transmitter, bit measure);
     int     order[27];
     longint previous[4];
     int     groups;
     int     closest;
     int     widest;
     int     lost_blocks;
+    bit     read_back[PAGES];
     for (int f = 0; f < 16; f++)
       order[f] = f;
     for (int f = 16; f < 27; f++)
-      order[f] = (f % 2 == 0) ? 0 : 15;
+      order[f] = (f % 2 == 0) ? even_transmitter : odd_transmitter;
     configure_all(0, 3, 0, length);
     read_on_notice   = 0;
     ready_mode       = 1;
     ready_percent    = 95;
     background_reads = host_reads;
 
-    // The direct and merged passes of page (0, 15) alternate here, and a
-    // pass that joined an earlier notice may still get one of its own. The
-    // merged flag is therefore judged against the oldest pass that has not
-    // joined one.
-    skip_joined = 1;
     closest = 1000000;
     widest  = 0;
     fire(order[0]);
-    start_counting();
+    if (measure)
+      start_counting();
     for (int f = 1; f < 27; f++) begin
       for (int l = 0; l < 4; l++)
         previous[l] = frame_cycle[l];
@@ -2821,19 +3107,35 @@ module rigel_acq_tb;
           widest = groups;
       end
     end
-    stop_counting();
+    if (measure)
+      stop_counting();
+    else
+      wait_gates_closed();
     background_reads = 0;
     wait_notices(2000);
-    for (int j = 0; j < 16; j++)
-      send(read_packet(page_index(j, 15)));
+
+    // Pages of transmitter 15 and of the alternating transmitters
+    for (int p = 0; p < PAGES; p++)
+      read_back[p] = 0;
+    for (int j = 0; j < 16; j++) begin
+      read_back[page_index(j, 15)]               = 1;
+      read_back[page_index(j, even_transmitter)] = 1;
+      read_back[page_index(j, odd_transmitter)]  = 1;
+    end
+    for (int p = 0; p < PAGES; p++)
+      if (read_back[p])
+        send(read_packet(p));
     wait_reads(5000);
-    check_status("end of capacity fires");
+
+    // Every frame is at or beyond the least spacing, so none is dropped
+    check_dropped(0, {"at the end of capacity fires, ", name});
 
     // Section 13.4 allows no lost sample at this load
     if (status_seen) begin
       lost_blocks = int'(last_status[55:48]);
-      $display("run %s: lost_blocks %0d, %0d-sample gates, frames %0d to %0d sample groups apart, host reads %s",
-               test_name, lost_blocks, length, closest, widest, host_reads ? "on" : "off");
+      $display("run %s: lost_blocks %0d, %0d-sample gates, transmitters %0d and %0d in turn, frames %0d to %0d sample groups apart, host reads %s",
+               name, lost_blocks, length, even_transmitter, odd_transmitter, closest, widest,
+               host_reads ? string'("on") : string'("off"));
       if (lost_blocks != 0)
         fail($sformatf("%0d blocks lost at a load that section 13.4 counts as sustained", lost_blocks));
     end
@@ -2855,7 +3157,7 @@ module rigel_acq_tb;
     longint window;
     if (model_on && monitor_on) begin
       foreach (completions[c]) begin
-        if (completions[c].joined)
+        if (!owed(c))
           continue;
         unnoticed_samples += completions[c].length;
         fail($sformatf("page %0d finished at %0.3f us and was never announced",
@@ -2882,6 +3184,8 @@ module rigel_acq_tb;
     $display("run %s: %0d page reads met a later pass of their page, %0d words came back old and %0d new",
              test_name, reads_meeting, words_older, words_newer);
     $display("run %s: %0d output samples saturated", test_name, saturated_samples);
+    $display("run %s: %0d lane frames less than %0d sample groups after the previous one", test_name,
+             early_frames, FRAME_SPACING);
     if (errors > 0) begin
       $display("reason: %0d errors, first: %s", errors, first_error);
       $display("BENCH FAIL");
@@ -2903,6 +3207,8 @@ module rigel_acq_tb;
     int  miss_length;
     int  miss_groups;
     bit  miss_reads;
+    int  miss_even;
+    int  miss_odd;
 
     // Ports idle
     core_clk       = 0;
@@ -2918,6 +3224,7 @@ module rigel_acq_tb;
       lane_data[l]    = 0;
       lane_frame[l]   = 0;
       lane_group[l]   = 1000;
+      frame_distance[l] = FRAME_FAR;
       lane_frames[l]  = 0;
       lane_groups_seen[l] = 0;
       window_frame_ok[l]  = 0;
@@ -2932,7 +3239,8 @@ module rigel_acq_tb;
       quiet_groups[l] = 0;
     end
     for (int p = 0; p < PAGES; p++) begin
-      page_valid[p] = 0;
+      page_valid[p]     = 0;
+      notice_options[p] = 1;
       for (int w = 0; w < PAGE_WORDS; w++) begin
         memory_word[p][w]  = 0;
         memory_known[p][w] = 0;
@@ -2956,7 +3264,7 @@ module rigel_acq_tb;
     // Lane clocks: phases and small drifts, never above the capacity rate.
     // At capacity each lane slips through a whole core period every 15 to
     // 50 us, so the FIFO pointers cross the core clock at every phase.
-    miss        = capacity_miss(test_name, miss_length, miss_groups, miss_reads);
+    miss        = capacity_miss(test_name, miss_length, miss_groups, miss_reads, miss_even, miss_odd);
     base_period = (test_name == "capacity" || test_name == "short_blocks" || miss) ? 17.391 : 20.0;
     for (int l = 0; l < 4; l++) begin
       lane_phase[l] = 1.3 + 4.7 * l + random_real(0.0, 2.0);
@@ -2998,8 +3306,9 @@ module rigel_acq_tb;
       "reset_core":   begin run_limit_us = 120.0; in_spec = 0; end
       "reset_all":    begin run_limit_us = 320.0; in_spec = 0; end
       "reset_random": begin run_limit_us = 150.0; in_spec = 0; end
-      "short_blocks": run_limit_us = 240.0;
-      "short_gates_tight_12", "short_gates_tight_12_no_reads", "short_gates_12", "short_gates_13":
+      "short_blocks": run_limit_us = 600.0;
+      "short_gates_tight_12", "short_gates_tight_12_no_reads", "short_gates_12", "short_gates_13",
+      "transmitter_15_gates_12", "transmitters_14_15_gates_9":
                       run_limit_us = 100.0;
       "wide_gates_129": run_limit_us = 250.0;
       default: begin
@@ -3039,7 +3348,7 @@ module rigel_acq_tb;
         "short_blocks": run_short_blocks();
         default:
           if (miss)
-            run_capacity_miss(miss_length, miss_groups, miss_reads);
+            run_capacity_miss(test_name, miss_length, miss_groups, miss_reads, miss_even, miss_odd, 1);
       endcase
     end
     wait_cycles(100);

@@ -20,6 +20,39 @@ and R12 repeat, coloured by unit.
 
 ## Status
 
+The RTL in `rtl/` is **revision 2.0**, which is **not signed off**. Release
+1.0, the signed-off release described further below, was built from the
+RTL at a26e143. Release 1.0 loses blocks at capacity loads that the
+specification counts as sustained (12 and 13-sample gates back to back,
+129-sample gates nearly so) and leaves some page passes without a notice.
+The cause was traced on the RTL (`runs/README.rst`, record 2.20), and
+revision 2.0 gives each lane a block queue of eight entries, the merge unit
+a write-back that keeps both request ports busy, 16 merge slots and 15
+outstanding reads, and the transmit port a frame rule of 12 sample groups
+(`doc/release_notes.rst`, section 6). That is 2,656 more flops (12.5%),
+so the change is an RTL revision with the whole flow run again on the
+frozen outline, not an ECO on the routed layout (record 2.21). The ECO
+stage of the flow now times its own rerouted result with sign-off's
+set-up and repairs once more (record 2.22).
+
+What has been run on revision 2.0 is listed below. Its release run, one
+uninterrupted `make signoff` in a fresh clone, has not been run, so no
+layout figure of revision 2.0 is signed off and the hand-off views in
+`doc/handoff` are still release 1.0's.
+
+| Item | Result | Run |
+|---|---|---|
+| Testbench, twelve runs on the RTL | all pass; the five loads of release 1.0 and two more are phases of short_blocks with no lost block and every pass noticed; 16.1 s of simulation | `signoff run --only lock,design,bench,coverage,mutants` on the working tree of this commit |
+| Capacity loads run alone (`make bench-misses`) | 6 of 7 pass; transmitters 14 and 15 in turn with 9-sample gates lose 6 blocks (**miss**, listed) | `make bench-misses` on this commit |
+| Coverage | 99.6% of lines, 98.5% of branches | the same sign-off run |
+| Mutants caught, all modules and control logic | 29 of 30 and 19 of 20; survivors 29 and 99, argued equivalent (specification, section 15.5) | the same run |
+| Murphi models | pass; cases 4.1 to 4.8 fail in their variants | `make model` |
+| Cells after synthesis | 176,016 (87,104 without buffers), 23,914 flops | flow synthesis, trial R14 |
+| Starting utilisation, frozen outline | 55.6% against 52% (**miss**, listed) | `make floorplan-check`, trial R14 |
+| Setup and hold at global routing | setup met (0.000 ns), hold +0.050 ns, no overflow | trial R14 (record 2.23) |
+
+### Release 1.0
+
 Run R12 (`runs/README.rst`, record 2.19) is one uninterrupted `make signoff
 FLOW_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of a26e143 with an
 empty build folder and an empty HOME: the whole flow, the chip-grid feed
@@ -36,8 +69,7 @@ commit that records it changes no input of any flow stage; it brings this
 README, the run records, the other documents, `doc/handoff`, the routed
 picture and the pending list, whose rows cover no item that R12's sign-off
 run failed. The setup slack at the slow corner is thin (+0.010 ns). The
-RTL is frozen (specification, section 13.7), and the block is one flat
-level.
+block is one flat level.
 
 Release 1.0 is made from R12 at a26e143 (`doc/release_notes.rst`):
 `signoff run --release` on R12's layout ended in **SIGNOFF PASS** (29
@@ -47,8 +79,8 @@ decks and project checks of `make signoff`, was ended by the kernel's
 out-of-memory killer and was run again alone (record 2.19).
 CI passed on a clean clone of a26e143 with an empty HOME (860 s).
 
-The table compares the specification's targets with what was measured. Each
-figure names the run that made it.
+The table compares the specification's targets with what release 1.0
+measured. Each figure names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,7 +88,7 @@ figure names the run that made it.
 | Lost samples, every in-spec run | 0 | 0 in every run | sign-off R12 (goals) |
 | Notice latency, uncontended | at most 18 core cycles | 18 from the pins, 8 from the packer input | sign-off R12 (goals, figures) |
 | Bench runs passing | 19 of 19 | 19 of 19, and all on the synthesized and final netlists | sign-off R12 (bench, gatesim) |
-| Short and wide gates at capacity (section 13.4) | no lost block | 11 to 163 blocks lost in five runs (**miss**, listed) | `make bench-misses` (RTL frozen since) |
+| Short and wide gates at capacity (section 13.4) | no lost block | 11 to 163 blocks lost in five runs (**miss** of release 1.0; revision 2.0 loses none) | `make bench-misses` at a26e143 |
 | Line and branch coverage | at least 90% | 99.9% and 98.8% | sign-off R12 |
 | Mutants caught, all modules and control logic | 85% and 70% | 30 of 30 (100%) and 19 of 20 (95%) | sign-off R12 |
 | RTL against the final netlist | equal | 21,259 of 21,259 registers, 69 outputs, clocks, resets and 2,272 macro inputs proved equal | sign-off R12 (rtl) |
@@ -89,7 +121,7 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 | Tool | Use |
 |---|---|
 | signoff | sign-off checks (function, logic, timing, layout, decks, project) |
-| Verilator | testbench runs (through `signoff`), the listed-miss runs and the scan shift simulation |
+| Verilator | testbench runs (through `signoff`), the capacity runs and cycle trace of `make bench-misses` and `make bench-trace`, and the scan shift simulation |
 | Icarus Verilog | the four-state reset simulation |
 | Yosys with read_slang | synthesis |
 | OpenROAD-flow-scripts, OpenROAD | floorplan, placement, clock tree, routing, ECO, views |
@@ -109,7 +141,8 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 | `make timing-checks` | core clock insertion, skew and latency histogram, lane capture margin table and lane path spread, and capture-mode hold, on sign-off's parasitics |
 | `make scan-shift`, `make four-state` | the scan shift simulation (every chain flushed, then a capture cycle under the scan enable protocol) and the four-state reset simulation |
 | `make scan-chains-check`, `make antenna-check`, `make antenna-strict-check`, `make sram-pin-antenna-check` | the scan chain table against the scan shift run; the kit's own antenna deck, unmodified, on the final GDS; the stricter copy of that deck, written at run time, which counts a diode only on its own net; the antenna areas of every macro pin in the final database, which the flow's and sign-off's antenna checks read |
-| `make bench-misses` | the capacity runs with short and wide gates that the frozen RTL fails (listed misses) |
+| `make bench-misses` | the five capacity runs with short and wide gates in which release 1.0 lost blocks, run alone with their lost blocks |
+| `make bench-trace TRACE_RUN=name` | one testbench run with the cycle trace of block queues, merge slots, request ports and reorder buffer, and its summary |
 | `make handoff` | from the final layout and sign-off's parasitics: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist, SDC for each sign-off mode, pin, budget and scan chain tables and a manifest, in `build/handoff/views`; `make handoff-commit-views` copies the small ones to `doc/handoff` |
 | `make floorplan-check`, `make layout-picture` | the floorplan and scan check, and the layout picture |
 
@@ -135,10 +168,23 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 
 Each item stands in `signoff/pending` with its figure where it is a miss.
 
+- Revision 2.0 is not signed off. Its release run has not been run, and
+  the trial runs reached global routing (R14) and, with an earlier variant
+  of its merge unit, the routed layout (R13), whose figures are in the run
+  records (section 2.23).
+- Revision 2.0 loses blocks when transmitters 14 and 15 fire in turn with
+  9-sample gates 12 groups apart, a load within its frame rule: 6 blocks at
+  the seed of the run's name, 1 to 7 at 13 of seeds 1 to 20 (`make
+  bench-misses`, listed as short_gate_alternation; specification, section
+  15.5). Both fires write page (14, 15) on lane 3, and each pass holds the
+  lane at the pick until the one before has entered its writes. With frames
+  13 groups apart no seed loses a block.
+- Revision 2.0 starts at 55.6% utilisation on the outline frozen at
+  release 1.0, against the 52% target (`make floorplan-check`, listed as
+  floorplan_utilisation).
 - Five capacity runs with short or wide gates, loads that section 13.4 of
-  the specification counts as sustained, lose blocks on the frozen RTL
-  (`make bench-misses`). They are not in sign-off's bench list, which would
-  then fail and leave the mutants unscored. The RTL was not changed.
+  the specification counts as sustained, lose blocks on release 1.0. They
+  pass on revision 2.0 as phases of the short_blocks run.
 - The core clock tree meets its limits (R12, as R11: skew 0.514 ns against
   0.6 ns at the slow corner) but not the aim of 0.50 ns that would leave
   room for another run's spread: the ECO stage's rerouting adds about 30 ps
@@ -150,7 +196,9 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
   not at the channel (specification, section 12.1). Its longest paths, to
   the bank write data registers, set the setup slack, which is thin on
   R12 as on R11: +0.010 ns at sign-off, where the ECO stage's own timer read
-  +0.18 ns after its repairs. The gap was not traced.
+  +0.18 ns after its repairs. That figure was the layout before the
+  stage's own rerouting; the stage now times its rerouted result and
+  repairs once more (run records, 2.22).
 - The SRAM pin antenna item is closed. The earlier pending row said that
   the SRAM abstracts carry no antenna values and that sign-off's antenna
   check cannot see the SRAM pin nets. That was wrong: the kit's abstract of
