@@ -50,6 +50,8 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 | Cells after synthesis | 176,016 (87,104 without buffers), 23,914 flops | flow synthesis, trial R14 |
 | Starting utilisation, frozen outline | 55.6% against 52% (**miss**, listed) | `make floorplan-check`, trial R14 |
 | Setup and hold at global routing | setup met (0.000 ns), hold +0.050 ns, no overflow | trial R14 (record 2.23) |
+| CI (`.ci/run`, `make ci`) | passed on a clean clone of efd0eb6 with an empty HOME in 12 min 44 s | CI |
+| Routed layout of an earlier merge variant with release 1.0's ECO stage | setup -0.004 ns, hold +0.046 ns on its own extraction; the new second round of the ECO stage took setup to -0.145 ns | trial R13 (record 2.23) |
 
 ### Release 1.0
 
@@ -179,6 +181,12 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
   15.5). Both fires write page (14, 15) on lane 3, and each pass holds the
   lane at the pick until the one before has entered its writes. With frames
   13 groups apart no seed loses a block.
+- The ECO stage's second round (`flow/eco_round.tcl`) made setup worse on
+  trial R13's layout (-0.004 ns to -0.145 ns on the layout's own
+  extraction), through fanout buffers that its repair added on a
+  clock-gate clone's enable net, and the flow keeps the round's result
+  even when it is worse (record 2.23). This is to be fixed before the
+  release run of revision 2.0.
 - Revision 2.0 starts at 55.6% utilisation on the outline frozen at
   release 1.0, against the 52% target (`make floorplan-check`, listed as
   floorplan_utilisation).
