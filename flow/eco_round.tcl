@@ -7,7 +7,9 @@
 # neighbours (R12: +0.18 ns setup by its timer, +0.010 ns at sign-off). This
 # round times eco.tcl's result on its own extraction with sign-off's set-up
 # (eco_timing.tcl), repairs what misses the margins, and routes the changed
-# nets again. The result is extracted and timed once more by eco_report.tcl.
+# nets again into 5_5_round.odb. That result is extracted and timed once more
+# by eco_report.tcl, and eco_choose.py keeps it as the routed database only
+# where its worst slack is no worse than this round's start.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 
@@ -44,8 +46,13 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 # Repair
 # ------------------------------------------------------------------------------
 
+# No repair_design here. On R12's final layout, whose electrical check
+# passed at sign-off, it found 22 slew, 8 fanout and 15 capacitance
+# violations, and on trial R13's layout its buffers on a merge slot clock
+# gate's enable net took the worst setup from -0.004 ns to -0.145 ns (run
+# records, sections 2.23 and 2.24). eco.tcl has run it on these nets, and
+# sign-off judges slew, capacitance and fanout on the final database.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 50 -cap_margin 30
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 report_worst_slack -max
@@ -65,7 +72,7 @@ puts "eco_round.tcl: $changed new or resized cells"
 # Routing
 # ------------------------------------------------------------------------------
 
-set ::env(ECO_OUTPUT) 5_route
+set ::env(ECO_OUTPUT) 5_5_round
 if {$changed > 0} {
     source [file join [file dirname [info script]] eco_reroute.tcl]
 } else {
@@ -73,6 +80,6 @@ if {$changed > 0} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+    orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
 }
