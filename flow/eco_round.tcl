@@ -53,7 +53,12 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 # records, sections 2.23 and 2.24). eco.tcl has run it on these nets, and
 # sign-off judges slew, capacitance and fanout on the final database.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+
+# Sizing and pin swaps only. Rebuffering builds its trees from global routes,
+# which a database routed incrementally lacks for some nets: on trial R14's
+# layout it stopped with RSZ-0074 (a route to one pin of two).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal \
+    -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
