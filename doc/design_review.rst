@@ -306,11 +306,12 @@ R9) and its scripts are listed as P1 to P8 at the end of the table.
 2. Review of release 1.0 and of revision 2.0
 =============================================
 
-Release 1.0 was reviewed after its release run (R12), and the change that
-followed, revision 2.0, was reviewed by a reviewer who had no part in it
-and was given only the requirements, the specification and the change. The
-table lists the cases of the first review as V1 to V4 and of the second as
-W1 to W7.
+Release 1.0 was reviewed after its release run (R12). The change that
+followed, revision 2.0, was reviewed apart from its design work, with only
+the requirements, the specification and the change as input, and so was
+the change to the block queue that fixed W1. The table lists the cases of
+the first review as V1 to V4, of the second as W1 to W7 and of the third
+from W8 on.
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +365,17 @@ W1 to W7.
        the pick for the one before, and a cycle model of the plan loses
        blocks from the seventh fire on.
      - high
-     - Open. The bench reproduces it on revision 2.0: run alone, the load
-       loses 6 blocks at the seed of its name and 1 to 7 blocks at 13 of
-       seeds 1 to 20, with 12-sample gates up to 67, and with frames 13
-       groups apart none. Scratch runs with other stimulus had lost none.
-       Listed as short_gate_alternation.
-     - make bench-misses (transmitters_14_15_gates_9, a listed miss);
-       short_blocks passes the phase at its own seed
+     - Fixed in the block queue. The bench reproduced it on revision 2.0
+       as first frozen (d8c6d75): run alone, the load lost 6 blocks at the
+       seed of its name and 1 to 7 blocks at 13 of seeds 1 to 20. A held
+       block 0 now stops only its own channel, and the queue shows the
+       heads of the lane's other channels meanwhile, keeping each
+       channel's order and the order of two passes of one page
+       (specification, section 7; run records, section 2.24).
+     - make bench-misses (transmitters_14_15_gates_9); short_blocks;
+       scratch runs at seeds 1 to 60 of the seven loads, and of pairs of
+       transmitters on one lane with gates of 1 to 17 samples (run
+       records, section 2.24)
    * - W2
      - One lost last block leaves its page open in merge until the next
        capture start, so a later pass of the page stops its lane.
@@ -385,7 +390,8 @@ W1 to W7.
        starting utilisation.
      - high
      - None. The outline is frozen and the storage is what the loads need,
-       so the miss is listed (55.6%, ``make floorplan-check``).
+       so the miss is listed (55.6%, and 56.7% with the queue change of
+       W1, ``make floorplan-check``).
      - signoff/pending (floorplan_utilisation)
    * - W4
      - The specification's run sections still give release 1.0's figures.
@@ -409,3 +415,65 @@ W1 to W7.
      - low
      - 55.2 cycles.
      - none needed
+   * - W8
+     - Three channels of one lane: a held block 0, a later pass of its page
+       on a second channel and a third channel whose page is free. The
+       queue's next choice was the held channel's own next entry, so it did
+       not switch, and the marks were not cleared, since the second
+       channel's head was unmarked but barred by the same-page rule.
+     - medium
+     - The marks are cleared when no unmarked entry other than the shown
+       one may be shown, and the switch then reaches the third channel.
+     - scratch one-lane harness, case 1: the free block is taken 10 cycles
+       after its page frees, against 259 before; make model
+       (lane_queue passes, queue_marks_kept fails with case 4.10)
+   * - W9
+     - Two passes of one page on one lane swap when the earlier pass's
+       block 0 waits behind an older held entry of its own channel, since
+       the same-page rule looked at heads only. The later pass is then
+       averaged into the page first, with normal notices and no count.
+     - medium
+     - The rule counts every older block 0 of the page in the queue.
+     - scratch one-lane harness, case 2, and 200 random runs with long
+       holds (no order error); make model (queue_same_page_heads fails
+       with case 4.9)
+   * - W10
+     - The queue's order across a lane's channels, the same-page rule and
+       the marks are in no model.
+     - medium
+     - ``model/murphi/lane_queue.m`` holds one lane's queue and the part of
+       merge's hold that it sees, with a variant for each of rules 12 to 15
+       of the model notes (cases 4.9 to 4.12).
+     - make model (16 runs pass)
+   * - W11
+     - Sections 7 and 13.4 say the load of transmitters 14 and 15 loses no
+       block, while section 15.5 still gives revision 2.0's loss.
+     - medium
+     - Section 15.5 gives the runs of revision 2.0 as first frozen and as
+       changed.
+     - make bench-misses; the bench
+   * - W12
+     - The size and utilisation figures leave out the new queue.
+     - low
+     - Sections 1 and 13.7 give the synthesis of the changed RTL.
+     - flow synthesis and make floorplan-check
+   * - W13
+     - A mark outlives its hold, so a released channel's block waits behind
+       younger blocks of the other channels, against section 7's statement
+       of arrival order.
+     - low
+     - Section 7 states that a marked channel is passed over until its
+       head is taken or no unmarked head may be shown. Latency only.
+     - none needed
+   * - W14
+     - ``queue_count`` in the packer is computed and never read.
+     - low
+     - Removed; the cycle trace counts the entries itself.
+     - lint
+   * - W15
+     - Section 7 said a page that lost its last block stays open until the
+       next capture start, where merge closes it when its channel takes its
+       next block 0.
+     - low
+     - Section 7 restated.
+     - none; a bench case outside the traffic limits was not written

@@ -138,13 +138,16 @@ the specification counts as sustained (section 4). It is not released yet:
 its layout has not been built to sign-off, and the release run, one
 ``make signoff`` in a fresh clone, has not been run. The changes are listed
 in the table. The diff of ``rtl/`` between bd98fa0 and d8c6d75 adds 289
-lines and removes 116 in four files.
+lines and removes 116 in four files, and the change to the block queue
+that followed adds 200 lines and removes 20 in three.
 
 ==========================  ===============================================================
 Unit                        Change
 ==========================  ===============================================================
-packer                      block queue of 8 entries instead of 4, and a request for
-                            service when the queue is full while a block waits
+packer                      block queue of 8 entries instead of 4, shared by the lane's
+                            channels, which keeps each channel's order and shows another
+                            channel's head while merge holds a block 0 at the pick; a
+                            request for service when the queue is full while a block waits
 merge                       the pick serves such a lane first; 16 merge slots instead of 12,
                             freed when the normaliser takes the block; a one-page
                             exponent buffer whose words enter on free ports behind the
@@ -153,14 +156,24 @@ merge                       the pick serves such a lane first; 16 merge slots in
                             block passed by the read sender in the cycle it reaches it
 chan_fe                     a frame less than 12 sample groups after the lane's previous
                             frame is dropped and counted in ``dropped_frames``
-rigel_acq                   the request for service from each packer to merge
+rigel_acq                   the request for service from each packer to merge, and merge's
+                            report of a held head to each packer
 ==========================  ===============================================================
 
-Flow synthesis gives 176,016 cells (87,104 without buffers) with 23,914
-flops, 2,656 more than release 1.0, on the frozen outline at 55.6%
-starting utilisation (run records, section 2.21). The transmit sequencer
-must keep the frame rule of the interface specification (section 5). The
-flow's ECO stage now times its own rerouted result with sign-off's set-up
-and repairs once more (run records, section 2.22). Revision 2.0 still
-loses blocks when two transmitters that share a page on one lane fire in
-turn with short gates at the least spacing (specification, section 15.5).
+Flow synthesis gives 184,945 cells (92,145 without buffers) with 24,202
+flops, 2,944 more than release 1.0, on the frozen outline at 56.7%
+starting utilisation (run records, sections 2.21 and 2.24). The
+transmit sequencer must keep the frame rule of the interface specification
+(section 5). The flow's ECO stage now times its own rerouted result with
+sign-off's set-up, repairs once more, and keeps the better of the two
+rounds' results (run records, sections 2.22 and 2.24).
+
+Revision 2.0 has these known limitations so far. Two transmitters that
+fire in turn and share a page on one lane lose blocks when their frames
+come at exactly the least spacing of 12 sample groups: 6 blocks with
+9-sample gates and 1 with 12-sample gates of transmitters 14 and 15
+(``make bench-misses``, specification section 15.5, listed as
+short_gate_alternation). Three mutants in the queue logic survive the
+testbench (specification, section 15.5). No trial layout of revision 2.0
+has met setup on its routed extraction (run records, sections 2.25 to
+2.27).

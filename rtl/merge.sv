@@ -22,6 +22,7 @@ module merge (
     input  logic [3:0]        blk_wide,
     input  logic [3:0][103:0] blk_samples,
     input  logic [3:0]        blk_urgent,
+    output logic [3:0]        blk_held,
 
     // Bank controller requests and read return
     output logic              m0_valid,
@@ -309,7 +310,10 @@ module merge (
     // include the previous pass's final writes, and no two passes of one page
     // are open at once. The compare with the list and the open pages is
     // registered, so a new head of a lane's queue waits one cycle, and the
-    // block in the pick register is compared directly.
+    // block in the pick register is compared directly. A head is new after a
+    // pop and when the queue shows another channel's head. blk_held tells
+    // the queue that the head it shows is held by the page, so that it can
+    // show another channel's head (packer.sv).
     logic [3:0] page_hit;
     logic [3:0] stage_listed;
     logic [7:0] stage_page    [4];
@@ -329,6 +333,8 @@ module merge (
     assign stage_channel[3] = request_final_channel_q;
     logic [3:0] page_blocked_q;
     logic [3:0] head_new_q;
+    logic [3:0][1:0] head_channel_q;
+    logic [3:0] head_new;
     logic [3:0] own_channel [4];
 
     for (genvar l = 0; l < 4; l++) begin : lane_channel
@@ -354,16 +360,20 @@ module merge (
         if (!rst_n) begin
             page_blocked_q <= '0;
             head_new_q     <= '0;
+            head_channel_q <= '0;
         end else begin
             page_blocked_q <= page_hit;
             head_new_q     <= ~blk_valid | blk_ready;
+            head_channel_q <= blk_channel;
         end
     end
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
             pick_hit[l]     = block_take & (pick_page_q == blk_page[l]) & (pick_last_q | (pick_first & (pick_channel_id != own_channel[l])));
-            lane_blocked[l] = (blk_index[l] == 5'd0) & ~blk_abandon[l] & (page_blocked_q[l] | head_new_q[l] | pick_hit[l]);
+            head_new[l]     = head_new_q[l] | (blk_channel[l] != head_channel_q[l]);
+            lane_blocked[l] = (blk_index[l] == 5'd0) & ~blk_abandon[l] & (page_blocked_q[l] | head_new[l] | pick_hit[l]);
+            blk_held[l]     = blk_valid[l] & (blk_index[l] == 5'd0) & ~blk_abandon[l] & ~head_new[l] & (page_blocked_q[l] | pick_hit[l]);
         end
     end
 

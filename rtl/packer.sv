@@ -33,6 +33,7 @@ module packer (
     output logic         blk_wide,
     output logic [103:0] blk_samples,
     output logic         blk_urgent,
+    input  logic         blk_held,
 
     // Status increment
     output logic         lost_block
@@ -264,20 +265,36 @@ module packer (
     // Block queue
     // ========================================================================
 
+    // Eight entries, taken by the blocks and markers of any channel. An age
+    // matrix over the entries keeps each channel's order and tells which
+    // entry came first: when an entry is written, every entry then held is
+    // marked older than it. Without a held head the queue shows its oldest
+    // entry, in the order in which the entries came, as a FIFO would.
     logic [QUEUE_DEPTH-1:0]                  entry_clock;
     logic [QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] entry;
-    logic [2:0]                              write_pointer;
-    logic [2:0]                              read_pointer;
-    logic [3:0]                              queue_count;
+    logic [QUEUE_DEPTH-1:0]                  entry_held;
+    logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] entry_older;
+    logic [2:0]                              write_slot;
+    logic [2:0]                              shown_slot;
     logic                                    queue_pop;
 
-    assign queue_full = queue_count == 4'(QUEUE_DEPTH);
-    assign queue_pop = blk_valid & blk_ready;
+    assign queue_full = &entry_held;
+    assign queue_pop  = blk_valid & blk_ready;
+
+    // The lowest free entry takes the next block
+    always_comb begin
+        write_slot = 3'd0;
+        for (int index = QUEUE_DEPTH - 1; index >= 0; index--) begin
+            if (!entry_held[index]) begin
+                write_slot = 3'(index);
+            end
+        end
+    end
 
     for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
         clk_gate u_entry_gate (
             .clk       (clk),
-            .enable    (move_grant & (write_pointer == 3'(index))),
+            .enable    (move_grant & (write_slot == 3'(index))),
             .scan_en   (scan_en),
             .gated_clk (entry_clock[index])
         );
@@ -291,31 +308,181 @@ module packer (
         assign entry[index] = entry_data;
     end
 
+    // entry_older[j][i]: entry j was written before entry i while both are held
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 3'd0;
-            read_pointer  <= 3'd0;
-            queue_count   <= 4'd0;
+            entry_held  <= '0;
+            entry_older <= '0;
         end else if (flush) begin
-            write_pointer <= 3'd0;
-            read_pointer  <= 3'd0;
-            queue_count   <= 4'd0;
+            entry_held  <= '0;
         end else begin
+            for (int index = 0; index < QUEUE_DEPTH; index++) begin
+                if (move_grant && write_slot == 3'(index)) begin
+                    entry_held[index] <= 1'b1;
+                end else if (queue_pop && shown_slot == 3'(index)) begin
+                    entry_held[index] <= 1'b0;
+                end
+            end
             if (move_grant) begin
-                write_pointer <= write_pointer + 3'd1;
+                for (int j = 0; j < QUEUE_DEPTH; j++) begin
+                    entry_older[j][write_slot] <= entry_held[j] & ~(queue_pop && shown_slot == 3'(j));
+                    entry_older[write_slot][j] <= 1'b0;
+                end
             end
-            if (queue_pop) begin
-                read_pointer <= read_pointer + 3'd1;
-            end
-            queue_count <= queue_count + 4'(move_grant) - 4'(queue_pop);
         end
     end
 
-    assign blk_valid = queue_count != 4'd0;
+    // ------------------------------------------------------------------------
+    // Entry shown to merge
+    // ------------------------------------------------------------------------
+
+    // Merge holds block 0 of a page at the pick while the page's previous
+    // pass is still being written (specification, section 8.1). The queue
+    // then shows merge the head of another channel, so that one held page
+    // does not stop the lane's other channels. A channel whose head merge
+    // has reported held is marked and passed over while an unmarked head
+    // may be shown; when none may, the marks are cleared and the oldest head
+    // is shown again. A block 0 is never shown while an older block 0 of the
+    // same page is in the queue, so that passes of one page on two channels
+    // of the lane keep their order.
+    //
+    // The next entry is chosen a cycle ahead from the entries other than the
+    // one shown, and registered, so that the choice adds no logic to merge's
+    // page compare. It is shown after a pop, and after merge has reported
+    // the shown head held if it is of another channel. Every older block 0
+    // of the page in the queue, heads or not and the shown one among them,
+    // keeps a block 0 from being shown. The marks are cleared when no
+    // unmarked entry other than the shown one may be shown.
+    logic [QUEUE_DEPTH-1:0][1:0] entry_channel;
+    logic [QUEUE_DEPTH-1:0][7:0] entry_page;
+    logic [QUEUE_DEPTH-1:0]      entry_first;
+    logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] entry_same_page;
+    logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] entry_same_channel;
+    logic [QUEUE_DEPTH-1:0]      shown_onehot;
+    logic [3:0]                  channel_mark;
+    logic                        shown_valid_q;
+    logic [1:0]                  shown_channel;
+    logic                        next_eligible;
+    logic                        next_found;
+    logic [2:0]                  next_slot;
+    logic [QUEUE_DEPTH-1:0]      entry_others;
+
+    // Entry layout: channel 2, index 5, last 1, abandon 1, page 8, ...
+    for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_fields
+        assign entry_channel[index] = entry[index][ENTRY_WIDTH-1 -: 2];
+        assign entry_page[index]    = entry[index][ENTRY_WIDTH-10 -: 8];
+        assign entry_first[index]   = (entry[index][ENTRY_WIDTH-3 -: 5] == 5'd0) & ~entry[index][ENTRY_WIDTH-9];
+        assign shown_onehot[index]  = shown_valid_q & (shown_slot == 3'(index));
+    end
+
+    always_comb begin
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            for (int j = 0; j < QUEUE_DEPTH; j++) begin
+                entry_same_channel[j][i] = entry_older[j][i] & (entry_channel[j] == entry_channel[i]);
+                entry_same_page[j][i]    = entry_older[j][i] & entry_first[j] & entry_first[i] &
+                                           (entry_page[j] == entry_page[i]);
+            end
+        end
+    end
+
+    // Oldest entry that may be shown, among the entries in held, and whether
+    // an unmarked one may be shown
+    function automatic logic [4:0] choose(input logic [QUEUE_DEPTH-1:0] held,
+                                          input logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older,
+                                          input logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] same_channel,
+                                          input logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] same_page,
+                                          input logic [QUEUE_DEPTH-1:0] queued,
+                                          input logic [QUEUE_DEPTH-1:0][1:0] channel,
+                                          input logic [3:0] mark);
+        logic [QUEUE_DEPTH-1:0] head;
+        logic [QUEUE_DEPTH-1:0] shown_ok;
+        logic [QUEUE_DEPTH-1:0] eligible;
+        logic [QUEUE_DEPTH-1:0] set;
+        logic [4:0]             result;
+
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            head[i] = held[i];
+            for (int j = 0; j < QUEUE_DEPTH; j++) begin
+                if (held[j] && same_channel[j][i]) begin
+                    head[i] = 1'b0;
+                end
+            end
+        end
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            shown_ok[i] = head[i];
+            for (int j = 0; j < QUEUE_DEPTH; j++) begin
+                if (queued[j] && same_page[j][i]) begin
+                    shown_ok[i] = 1'b0;
+                end
+            end
+            eligible[i] = shown_ok[i] & ~mark[channel[i]];
+        end
+        set = |eligible ? eligible : shown_ok;
+
+        result = {|eligible, 4'd0};
+        for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+            logic older_in_set;
+            older_in_set = 1'b0;
+            for (int j = 0; j < QUEUE_DEPTH; j++) begin
+                older_in_set = older_in_set | (set[j] & older[j][i]);
+            end
+            if (set[i] && !older_in_set) begin
+                result = {|eligible, 1'b1, 3'(i)};
+            end
+        end
+        return result;
+    endfunction
+
+    assign entry_others = entry_held & ~shown_onehot;
+    assign {next_eligible, next_found, next_slot} = choose(entry_others, entry_older, entry_same_channel, entry_same_page,
+                                                           entry_held, entry_channel, channel_mark);
+
+    assign shown_channel = entry_channel[shown_slot];
+    assign blk_valid     = shown_valid_q;
+
+    // After a pop that leaves only a block 0 behind the same-page rule, no
+    // entry is shown for a cycle, and the choice is made again without it
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shown_valid_q <= 1'b0;
+            shown_slot    <= 3'd0;
+        end else if (flush) begin
+            shown_valid_q <= 1'b0;
+            shown_slot    <= 3'd0;
+        end else if (!shown_valid_q || queue_pop) begin
+            if (next_found) begin
+                shown_valid_q <= 1'b1;
+                shown_slot    <= next_slot;
+            end else if (!(|entry_others)) begin
+                shown_valid_q <= move_grant;
+                shown_slot    <= write_slot;
+            end else begin
+                shown_valid_q <= 1'b0;
+            end
+        end else if (blk_held && next_found && entry_channel[next_slot] != shown_channel) begin
+            shown_slot <= next_slot;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            channel_mark <= '0;
+        end else if (flush || !next_eligible) begin
+            channel_mark <= '0;
+        end else begin
+            for (int c = 0; c < 4; c++) begin
+                if (queue_pop && shown_channel == 2'(c)) begin
+                    channel_mark[c] <= 1'b0;
+                end else if (blk_held && shown_channel == 2'(c)) begin
+                    channel_mark[c] <= 1'b1;
+                end
+            end
+        end
+    end
 
     // A full queue with a completed block or marker still waiting, which is
     // lost when its channel's next sample arrives
     assign blk_urgent = queue_full & |move_request;
-    assign {blk_channel, blk_index, blk_last, blk_abandon, blk_page, blk_candidate, blk_wide, blk_samples} = entry[read_pointer];
+    assign {blk_channel, blk_index, blk_last, blk_abandon, blk_page, blk_candidate, blk_wide, blk_samples} = entry[shown_slot];
 
 endmodule

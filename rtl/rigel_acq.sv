@@ -110,6 +110,7 @@ module rigel_acq (
     logic [3:0]         blk_wide;
     logic [3:0][103:0]  blk_samples;
     logic [3:0]         blk_urgent;
+    logic [3:0]         blk_held;
 
     // Each front end selects its output by the decimation setting that its
     // stage 4 read three core cycles before. The delay is the same for every
@@ -254,6 +255,7 @@ module rigel_acq (
             .blk_wide      (blk_wide[lane]),
             .blk_samples   (blk_samples[lane]),
             .blk_urgent    (blk_urgent[lane]),
+            .blk_held      (blk_held[lane]),
             .lost_block    (lost_block[lane])
         );
     end
@@ -327,6 +329,7 @@ module rigel_acq (
         .blk_wide        (blk_wide),
         .blk_samples     (blk_samples),
         .blk_urgent      (blk_urgent),
+        .blk_held        (blk_held),
         .m0_valid        (m0_valid),
         .m0_write        (m0_write),
         .m0_bank         (m0_bank),

@@ -21,7 +21,10 @@
 // Runs outside sign-off's list, which short_blocks repeats as phases:
 // short_gates_tight_12, short_gates_tight_12_no_reads, short_gates_12,
 // short_gates_13 and wide_gates_129 (make bench-misses, failed by release
-// 1.0), transmitter_15_gates_12 and transmitters_14_15_gates_9
+// 1.0), transmitter_15_gates_12 and transmitters_14_15_gates_9. Runs
+// outside the list that no phase repeats, with frames at the least spacing:
+// transmitter_15_gates_9_spaced_12, transmitters_14_15_gates_9_spaced_12
+// and transmitters_14_15_gates_12_spaced_12
 //
 // Figures
 //
@@ -123,6 +126,17 @@ module rigel_acq_tb;
   endclass
 
   typedef PageVersion version_queue[$];
+
+  typedef struct packed {
+    int length;
+    int frame_groups;
+    bit host_reads;
+    int even_transmitter;
+    int odd_transmitter;
+    int spread;
+    int fires;
+    int phase_seed;
+  } capacity_load;
 
   class PageRead;
     int      page;
@@ -290,6 +304,9 @@ module rigel_acq_tb;
   int         block_data  [16][8];
   bit         held_first  [16];
   int         held_block  [16][8];
+  int         later_count [16];
+  bit         later_last  [16];
+  int         later_block [16][28][8];
   int         exponent    [16][28];
   realtime    gate_frame_time[16];
   PageVersion gate_version[16];
@@ -553,12 +570,19 @@ module rigel_acq_tb;
   endfunction
 
   // Block 0 of a page that another receiver has open waits at the pick, and
-  // is taken once that pass has ended
+  // is taken once that pass has ended, followed by the blocks of its channel
+  // that completed meanwhile
   function automatic void release_held(int page);
+    int later;
+    bit ends;
     for (int j = 0; j < 16; j++)
       if (held_first[j] && gate_page[j] == page) begin
         held_first[j] = 0;
+        later = later_count[j];
+        ends  = later_last[j];
         model_block(j, 0, 0, held_block[j]);
+        for (int b = 1; b <= later; b++)
+          model_block(j, b, ends && b == later, later_block[j][b]);
       end
   endfunction
 
@@ -746,16 +770,23 @@ module rigel_acq_tb;
     Completion       completion;
     page = gate_page[receiver];
 
-    // Block 0 waits at the pick while another receiver has the page open
+    // Block 0 waits at the pick while another receiver has the page open,
+    // and the later blocks of its channel wait behind it
     if (b == 0 && open_elsewhere(page, receiver)) begin
       if (last)
         fail("bench: a single-block page waits at the pick, which the model leaves out");
-      held_first[receiver] = 1;
+      held_first[receiver]  = 1;
       held_block[receiver]  = block;
+      later_count[receiver] = 0;
+      later_last[receiver]  = 0;
       return;
     end
-    if (b > 0 && held_first[receiver])
-      fail("bench: block 1 completes while block 0 waits at the pick, which the model leaves out");
+    if (b > 0 && held_first[receiver]) begin
+      later_block[receiver][b] = block;
+      later_count[receiver]    = b;
+      later_last[receiver]     = last;
+      return;
+    end
 
     // Page decision at block 0
     if (b == 0) begin
@@ -872,7 +903,7 @@ module rigel_acq_tb;
     end
 
     // Gate output
-    if (gate_armed[receiver] &&
+    if (gate_armed[receiver] && gate_count[receiver] < gate_length[receiver] &&
         raw_index == gate_first[receiver] + gate_count[receiver] * gate_step[receiver]) begin
       case (gate_step[receiver])
         1:       filtered = value;
@@ -2196,6 +2227,47 @@ module rigel_acq_tb;
     hazards_held_capture();
     hazards_notice_groups();
     hazards_normaliser_hold();
+    hazards_held_channel();
+  endtask
+
+  // Receiver 1's merged page (1, 15) has its block 0 held at the pick on
+  // lane 0 while receiver 15's direct pass of the page, on lane 3, is still
+  // open. Lane 3 frames 28 sample groups after the other lanes in both
+  // fires, and the fire of transmitter 15 comes 13 groups after lane 3's
+  // frame, once the 40-sample gates of lanes 0 to 2 have closed. Blocks 1
+  // and 2 of receiver 1 complete behind its held block 0 and must keep
+  // their order, while the last block of receiver 2, which completes with
+  // block 1, passes them.
+  task automatic hazards_held_channel();
+    int starts [16];
+    int lengths[16];
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = 0;
+      lengths[i] = 8;
+    end
+    lengths[1] = 40;
+    lengths[2] = 16;
+    configure(0, 3, starts, lengths);
+    read_on_notice  = 0;
+    ready_mode      = 1;
+    ready_percent   = 95;
+    announce_spread = 0;
+    fire(15);
+    announce(1);
+    wait_frame_allowed(-1, 1);
+    request_frames(1, 3, 28);
+    announce(15);
+    while (lane_group[0] < 41 || lane_group[1] < 41 || lane_group[2] < 41)
+      @(posedge core_clk);
+    request_frames(1, 3, 28);
+    announce_spread = 16;
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++) begin
+      send(read_packet(page_index(1, j)));
+      send(read_packet(page_index(j, 15)));
+    end
+    wait_reads(5000);
+    check_status("after block 0 held with later blocks of its channel behind it");
   endtask
 
   // Receiver 12 writes its merged page (12, 15) last in a fire of
@@ -3030,38 +3102,51 @@ module rigel_acq_tb;
   endtask
 
   task automatic capacity_phase(string name);
-    int length;
-    int frame_groups;
-    bit host_reads;
-    int even_transmitter;
-    int odd_transmitter;
-    void'(capacity_miss(name, length, frame_groups, host_reads, even_transmitter, odd_transmitter));
-    run_capacity_miss({test_name, " ", name}, length, frame_groups, host_reads, even_transmitter,
-                      odd_transmitter, 0);
+    capacity_load load;
+    void'(capacity_miss(name, load));
+    if (load.phase_seed != 0)
+      random_state = 32'(load.phase_seed) ^ 32'h9e37_79b9;
+    run_capacity_miss({test_name, " ", name}, load, 0);
   endtask
 
   // Short and wide gates back to back at capacity, which section 13.4
   // counts as sustained. They run alone with +test= and as phases of
-  // short_blocks. Fires 16 to 26 alternate between even_transmitter and
-  // odd_transmitter.
-  function automatic bit capacity_miss(string name, output int length, output int frame_groups,
-                                       output bit host_reads, output int even_transmitter,
-                                       output int odd_transmitter);
-    length           = 0;
-    frame_groups     = 0;
-    host_reads       = 0;
-    even_transmitter = 0;
-    odd_transmitter  = 15;
+  // short_blocks, except the loads spaced_12, which run alone. From
+  // fire 16 on the fires alternate between even_transmitter and
+  // odd_transmitter. A spread of 0 announces each index 32 cycles after the
+  // frames before, so that nearly every frame comes at the least spacing.
+  //
+  // As a phase, transmitters 14 and 15 in turn restart the random stream
+  // from phase_seed. At that seed a later pass's block 0 of page (14, 15)
+  // reaches lane 3's queue while the block 0 of the pass before it still
+  // waits there, which about one seed in twenty gives.
+  function automatic bit capacity_miss(string name, output capacity_load load);
+    load.length           = 0;
+    load.frame_groups     = 12;
+    load.host_reads       = 1;
+    load.even_transmitter = 0;
+    load.odd_transmitter  = 15;
+    load.spread           = 16;
+    load.fires            = 27;
+    load.phase_seed       = 0;
     case (name)
-      "short_gates_tight_12":          begin length = 12;  frame_groups = 12;  host_reads = 1; end
-      "short_gates_tight_12_no_reads": begin length = 12;  frame_groups = 12;  host_reads = 0; end
-      "short_gates_12":                begin length = 12;  frame_groups = 14;  host_reads = 1; end
-      "short_gates_13":                begin length = 13;  frame_groups = 14;  host_reads = 1; end
-      "wide_gates_129":                begin length = 129; frame_groups = 130; host_reads = 1; end
-      "transmitter_15_gates_12":       begin length = 12;  frame_groups = 12;  host_reads = 1;
-                                             even_transmitter = 15; end
-      "transmitters_14_15_gates_9":    begin length = 9;   frame_groups = 12;  host_reads = 1;
-                                             even_transmitter = 14; end
+      "short_gates_tight_12":          load.length = 12;
+      "short_gates_tight_12_no_reads": begin load.length = 12;  load.host_reads = 0; end
+      "short_gates_12":                begin load.length = 12;  load.frame_groups = 14; end
+      "short_gates_13":                begin load.length = 13;  load.frame_groups = 14; end
+      "wide_gates_129":                begin load.length = 129; load.frame_groups = 130; end
+      "transmitter_15_gates_12":       begin load.length = 12;  load.even_transmitter = 15; end
+      "transmitters_14_15_gates_9":    begin load.length = 9;   load.even_transmitter = 14;
+                                             load.fires = 43;   load.phase_seed = 1753536851; end
+      "transmitter_15_gates_9_spaced_12":
+                                       begin load.length = 9;   load.even_transmitter = 15;
+                                             load.spread = 0;   load.fires = 43; end
+      "transmitters_14_15_gates_9_spaced_12":
+                                       begin load.length = 9;   load.even_transmitter = 14;
+                                             load.spread = 0;   load.fires = 43; end
+      "transmitters_14_15_gates_12_spaced_12":
+                                       begin load.length = 12;  load.even_transmitter = 14;
+                                             load.spread = 0;   load.fires = 43; end
       default: return 0;
     endcase
     return 1;
@@ -3071,9 +3156,8 @@ module rigel_acq_tb;
   // frames in the sample group after the one that it waits for, so each
   // frame comes frame_groups groups after the one before, or later where the
   // transmit rule holds it back. The spacing seen at the lanes is printed.
-  task automatic run_capacity_miss(string name, int length, int frame_groups, bit host_reads,
-                                   int even_transmitter, int odd_transmitter, bit measure);
-    int     order[27];
+  task automatic run_capacity_miss(string name, capacity_load load, bit measure);
+    int     order[64];
     longint previous[4];
     int     groups;
     int     closest;
@@ -3082,23 +3166,24 @@ module rigel_acq_tb;
     bit     read_back[PAGES];
     for (int f = 0; f < 16; f++)
       order[f] = f;
-    for (int f = 16; f < 27; f++)
-      order[f] = (f % 2 == 0) ? even_transmitter : odd_transmitter;
-    configure_all(0, 3, 0, length);
+    for (int f = 16; f < load.fires; f++)
+      order[f] = (f % 2 == 0) ? load.even_transmitter : load.odd_transmitter;
+    configure_all(0, 3, 0, load.length);
     read_on_notice   = 0;
     ready_mode       = 1;
     ready_percent    = 95;
-    background_reads = host_reads;
+    background_reads = load.host_reads;
+    announce_spread  = load.spread;
 
     closest = 1000000;
     widest  = 0;
     fire(order[0]);
     if (measure)
       start_counting();
-    for (int f = 1; f < 27; f++) begin
+    for (int f = 1; f < load.fires; f++) begin
       for (int l = 0; l < 4; l++)
         previous[l] = frame_cycle[l];
-      fire(order[f], 1, frame_groups - 1);
+      fire(order[f], 1, load.frame_groups - 1);
       for (int l = 0; l < 4; l++) begin
         groups = $rtoi(real'(frame_cycle[l] - previous[l]) * core_period / (2.0 * lane_period[l]) + 0.5);
         if (groups < closest)
@@ -3112,15 +3197,16 @@ module rigel_acq_tb;
     else
       wait_gates_closed();
     background_reads = 0;
+    announce_spread  = 16;
     wait_notices(2000);
 
     // Pages of transmitter 15 and of the alternating transmitters
     for (int p = 0; p < PAGES; p++)
       read_back[p] = 0;
     for (int j = 0; j < 16; j++) begin
-      read_back[page_index(j, 15)]               = 1;
-      read_back[page_index(j, even_transmitter)] = 1;
-      read_back[page_index(j, odd_transmitter)]  = 1;
+      read_back[page_index(j, 15)]                    = 1;
+      read_back[page_index(j, load.even_transmitter)] = 1;
+      read_back[page_index(j, load.odd_transmitter)]  = 1;
     end
     for (int p = 0; p < PAGES; p++)
       if (read_back[p])
@@ -3134,8 +3220,8 @@ module rigel_acq_tb;
     if (status_seen) begin
       lost_blocks = int'(last_status[55:48]);
       $display("run %s: lost_blocks %0d, %0d-sample gates, transmitters %0d and %0d in turn, frames %0d to %0d sample groups apart, host reads %s",
-               name, lost_blocks, length, even_transmitter, odd_transmitter, closest, widest,
-               host_reads ? string'("on") : string'("off"));
+               name, lost_blocks, load.length, load.even_transmitter, load.odd_transmitter, closest, widest,
+               load.host_reads ? string'("on") : string'("off"));
       if (lost_blocks != 0)
         fail($sformatf("%0d blocks lost at a load that section 13.4 counts as sustained", lost_blocks));
     end
@@ -3201,14 +3287,10 @@ module rigel_acq_tb;
   // ===========================================================================
 
   initial begin
-    int  seed;
-    real base_period;
-    bit  miss;
-    int  miss_length;
-    int  miss_groups;
-    bit  miss_reads;
-    int  miss_even;
-    int  miss_odd;
+    int           seed;
+    real          base_period;
+    bit           miss;
+    capacity_load miss_load;
 
     // Ports idle
     core_clk       = 0;
@@ -3264,7 +3346,7 @@ module rigel_acq_tb;
     // Lane clocks: phases and small drifts, never above the capacity rate.
     // At capacity each lane slips through a whole core period every 15 to
     // 50 us, so the FIFO pointers cross the core clock at every phase.
-    miss        = capacity_miss(test_name, miss_length, miss_groups, miss_reads, miss_even, miss_odd);
+    miss        = capacity_miss(test_name, miss_load);
     base_period = (test_name == "capacity" || test_name == "short_blocks" || miss) ? 17.391 : 20.0;
     for (int l = 0; l < 4; l++) begin
       lane_phase[l] = 1.3 + 4.7 * l + random_real(0.0, 2.0);
@@ -3308,7 +3390,8 @@ module rigel_acq_tb;
       "reset_random": begin run_limit_us = 150.0; in_spec = 0; end
       "short_blocks": run_limit_us = 600.0;
       "short_gates_tight_12", "short_gates_tight_12_no_reads", "short_gates_12", "short_gates_13",
-      "transmitter_15_gates_12", "transmitters_14_15_gates_9":
+      "transmitter_15_gates_12", "transmitters_14_15_gates_9", "transmitter_15_gates_9_spaced_12",
+      "transmitters_14_15_gates_9_spaced_12", "transmitters_14_15_gates_12_spaced_12":
                       run_limit_us = 100.0;
       "wide_gates_129": run_limit_us = 250.0;
       default: begin
@@ -3348,7 +3431,7 @@ module rigel_acq_tb;
         "short_blocks": run_short_blocks();
         default:
           if (miss)
-            run_capacity_miss(test_name, miss_length, miss_groups, miss_reads, miss_even, miss_odd, 1);
+            run_capacity_miss(test_name, miss_load, 1);
       endcase
     end
     wait_cycles(100);

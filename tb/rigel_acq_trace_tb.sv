@@ -41,10 +41,10 @@ module rigel_acq_trace_tb;
                       bench.dut.g_lane[1].u_packer.lost_now, bench.dut.g_lane[0].u_packer.lost_now};
       move         = {bench.dut.g_lane[3].u_packer.move_grant, bench.dut.g_lane[2].u_packer.move_grant,
                       bench.dut.g_lane[1].u_packer.move_grant, bench.dut.g_lane[0].u_packer.move_grant};
-      queue[0]     = 4'(bench.dut.g_lane[0].u_packer.queue_count);
-      queue[1]     = 4'(bench.dut.g_lane[1].u_packer.queue_count);
-      queue[2]     = 4'(bench.dut.g_lane[2].u_packer.queue_count);
-      queue[3]     = 4'(bench.dut.g_lane[3].u_packer.queue_count);
+      queue[0]     = 4'($countones(bench.dut.g_lane[0].u_packer.entry_held));
+      queue[1]     = 4'($countones(bench.dut.g_lane[1].u_packer.entry_held));
+      queue[2]     = 4'($countones(bench.dut.g_lane[2].u_packer.entry_held));
+      queue[3]     = 4'($countones(bench.dut.g_lane[3].u_packer.entry_held));
       if (bench.dut.g_lane[0].u_packer.lost_now) lost_channel = 0  + int'(bench.dut.g_lane[0].u_packer.smp_channel);
       if (bench.dut.g_lane[1].u_packer.lost_now) lost_channel = 4  + int'(bench.dut.g_lane[1].u_packer.smp_channel);
       if (bench.dut.g_lane[2].u_packer.lost_now) lost_channel = 8  + int'(bench.dut.g_lane[2].u_packer.smp_channel);

@@ -134,6 +134,29 @@ variant merge_no_flush "$merge" 's/^  CAPTURE_FLUSH : true;/  CAPTURE_FLUSH : fa
   check merge_no_flush "$build/merge_no_flush.m" \
     'a pass of an earlier capture completes after capture start'
 
+# ----------------------------------------------------------------------------
+# Lane queue model
+# ----------------------------------------------------------------------------
+queue=$here/lane_queue.m
+check lane_queue "$queue" pass
+
+variant queue_same_page_heads "$queue" 's/^  SAME_PAGE_RULE : 1;/  SAME_PAGE_RULE : 0;/' &&
+  check queue_same_page_heads "$build/queue_same_page_heads.m" \
+    'block 0 taken ahead of an earlier pass of its page'
+
+variant queue_marks_kept "$queue" 's/^  MARK_CLEAR_RULE : 1;/  MARK_CLEAR_RULE : 0;/' &&
+  check queue_marks_kept "$build/queue_marks_kept.m" \
+    'a free head of another channel waits past the bound'
+
+variant queue_switch_not_new "$queue" 's/^  SWITCH_IS_NEW : true;/  SWITCH_IS_NEW : false;/' &&
+  check queue_switch_not_new "$build/queue_switch_not_new.m" \
+    'block 0 taken without a compare in the cycle before'
+
+variant queue_switch_own_channel "$queue" \
+    's/^  SWITCH_OTHER_CHANNEL : true;/  SWITCH_OTHER_CHANNEL : false;/' &&
+  check queue_switch_own_channel "$build/queue_switch_own_channel.m" \
+    'entry taken ahead of an older entry of its channel'
+
 if [ "$status" -eq 0 ]; then
   echo "MODEL PASS"
 else

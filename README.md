@@ -31,9 +31,16 @@ a write-back that keeps both request ports busy, 16 merge slots and 15
 outstanding reads, and the transmit port a frame rule of 12 sample groups
 (`doc/release_notes.rst`, section 6). That is 2,656 more flops (12.5%),
 so the change is an RTL revision with the whole flow run again on the
-frozen outline, not an ECO on the routed layout (record 2.21). The ECO
-stage of the flow now times its own rerouted result with sign-off's
-set-up and repairs once more (record 2.22).
+frozen outline, not an ECO on the routed layout (record 2.21). A design
+review of the revision found that two transmitters firing in turn on one
+lane still lost blocks, since a block 0 held at the pick stopped its
+lane's whole queue. The queue now keeps each channel's order and shows
+the other channels' heads while one is held (record 2.24). With frames at
+exactly the least spacing of 12 sample groups, the same two transmitters
+still lose 6 or 1 blocks (9 and 12-sample gates, record 2.27), which is
+listed as a miss. The ECO stage
+of the flow times its own rerouted result with sign-off's set-up, repairs
+once more and keeps the better of its two rounds (records 2.22, 2.24).
 
 What has been run on revision 2.0 is listed below. Its release run, one
 uninterrupted `make signoff` in a fresh clone, has not been run, so no
@@ -42,16 +49,19 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 
 | Item | Result | Run |
 |---|---|---|
-| Testbench, twelve runs on the RTL | all pass; the five loads of release 1.0 and two more are phases of short_blocks with no lost block and every pass noticed; 16.1 s of simulation | `signoff run --only lock,design,bench,coverage,mutants` on the working tree of this commit |
-| Capacity loads run alone (`make bench-misses`) | 6 of 7 pass; transmitters 14 and 15 in turn with 9-sample gates lose 6 blocks (**miss**, listed) | `make bench-misses` on this commit |
-| Coverage | 99.6% of lines, 98.5% of branches | the same sign-off run |
-| Mutants caught, all modules and control logic | 29 of 30 and 19 of 20; survivors 29 and 99, argued equivalent (specification, section 15.5) | the same run |
-| Murphi models | pass; cases 4.1 to 4.8 fail in their variants | `make model` |
-| Cells after synthesis | 176,016 (87,104 without buffers), 23,914 flops | flow synthesis, trial R14 |
-| Starting utilisation, frozen outline | 55.6% against 52% (**miss**, listed) | `make floorplan-check`, trial R14 |
-| Setup and hold at global routing | setup met (0.000 ns), hold +0.050 ns, no overflow | trial R14 (record 2.23) |
-| CI (`.ci/run`, `make ci`) | passed on a clean clone of efd0eb6 with an empty HOME in 12 min 44 s | CI |
-| Routed layout of an earlier merge variant with release 1.0's ECO stage | setup -0.004 ns, hold +0.046 ns on its own extraction; the new second round of the ECO stage took setup to -0.145 ns | trial R13 (record 2.23) |
+| Testbench, twelve runs on the RTL | 12 of 12 pass, rtl_simulation_s 23.5 s | `signoff run --only lock,design,bench,coverage,mutants` on the working tree of this commit |
+| Capacity loads run alone (`make bench-misses`) | 8 of 10 pass; transmitters 14 and 15 in turn with frames at exactly 12 groups lose 6 blocks (9-sample gates) and 1 block (12-sample gates) (**miss**, listed as short_gate_alternation) | `make bench-misses` on this commit |
+| Coverage | 99.6% of lines, 98.6% of branches | the same sign-off run |
+| Mutants caught, all modules and control logic | 28 of 30 and 18 of 20; survivors 3, 24 and 92 in the queue logic (no run catches them yet) and 99 (argued equivalent, record section 3) | the same run |
+| Murphi models | 16 of 16 runs as expected: the three models pass and each of the 13 variants fails with its case | `make model` |
+| Capacity loads, scratch runs at seeds 1 to 60, and 270 runs of transmitter pairs | no block lost (d8c6d75: 13 of 20 seeds and 12 of 270 runs lost blocks) | scratch runs, record 2.24 |
+| Cells after synthesis | 184,945 (92,145 without buffers), 24,202 flops | flow synthesis of this RTL (record 2.24) |
+| Starting utilisation, frozen outline | 56.7% against 52% (**miss**, listed) | `make floorplan-check` on that synthesis (record 2.24) |
+| Setup and hold at global routing | setup -0.074 ns, hold +0.050 ns, no overflow | trial R15 (record 2.26) |
+| Setup and hold on the routed layout's extraction, before the ECO stage | setup -1.53 ns (the bank controller's write data to banks 0 and 1), hold -0.02 ns (**miss**) | trial R15 (record 2.26) |
+| Setup and hold after the ECO stage, own extraction | not reached: the trial's machine stopped during the stage's reroute; its repair ended at -0.207 ns on the layout before rerouting, after 381 slew and capacitance buffers and 7,236 changed cells | trial R15 (record 2.26) |
+| Same database with the signal layers at sign-off's corner factors in the repair after global routing | global routing -0.316 ns; routed extraction -1.561 ns setup, TNS -50.5 ns, 130 failing endpoints (R15: 189), the same worst paths; not adopted | trial R16 (record 2.26) |
+| CI (`.ci/run`, `make ci`) | @CI@ | CI |
 
 ### Release 1.0
 
@@ -143,7 +153,7 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 | `make timing-checks` | core clock insertion, skew and latency histogram, lane capture margin table and lane path spread, and capture-mode hold, on sign-off's parasitics |
 | `make scan-shift`, `make four-state` | the scan shift simulation (every chain flushed, then a capture cycle under the scan enable protocol) and the four-state reset simulation |
 | `make scan-chains-check`, `make antenna-check`, `make antenna-strict-check`, `make sram-pin-antenna-check` | the scan chain table against the scan shift run; the kit's own antenna deck, unmodified, on the final GDS; the stricter copy of that deck, written at run time, which counts a diode only on its own net; the antenna areas of every macro pin in the final database, which the flow's and sign-off's antenna checks read |
-| `make bench-misses` | the five capacity runs with short and wide gates in which release 1.0 lost blocks, run alone with their lost blocks |
+| `make bench-misses` | the ten capacity loads with short and wide gates, run alone with their lost blocks: five lost blocks on release 1.0, one on revision 2.0 as first frozen, and two with frames at exactly 12 groups on revision 2.0 |
 | `make bench-trace TRACE_RUN=name` | one testbench run with the cycle trace of block queues, merge slots, request ports and reorder buffer, and its summary |
 | `make handoff` | from the final layout and sign-off's parasitics: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist, SDC for each sign-off mode, pin, budget and scan chain tables and a manifest, in `build/handoff/views`; `make handoff-commit-views` copies the small ones to `doc/handoff` |
 | `make floorplan-check`, `make layout-picture` | the floorplan and scan check, and the layout picture |
@@ -170,26 +180,19 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 
 Each item stands in `signoff/pending` with its figure where it is a miss.
 
-- Revision 2.0 is not signed off. Its release run has not been run, and
-  the trial runs reached global routing (R14) and, with an earlier variant
-  of its merge unit, the routed layout (R13), whose figures are in the run
-  records (section 2.23).
-- Revision 2.0 loses blocks when transmitters 14 and 15 fire in turn with
-  9-sample gates 12 groups apart, a load within its frame rule: 6 blocks at
-  the seed of the run's name, 1 to 7 at 13 of seeds 1 to 20 (`make
-  bench-misses`, listed as short_gate_alternation; specification, section
-  15.5). Both fires write page (14, 15) on lane 3, and each pass holds the
-  lane at the pick until the one before has entered its writes. With frames
-  13 groups apart no seed loses a block.
-- The ECO stage's second round (`flow/eco_round.tcl`) made setup worse on
-  trial R13's layout (-0.004 ns to -0.145 ns on the layout's own
-  extraction), through fanout buffers that its repair added on a
-  clock-gate clone's enable net, and the flow keeps the round's result
-  even when it is worse (record 2.23). This is to be fixed before the
-  release run of revision 2.0.
-- Revision 2.0 starts at 55.6% utilisation on the outline frozen at
-  release 1.0, against the 52% target (`make floorplan-check`, listed as
-  floorplan_utilisation).
+- Revision 2.0 is not signed off. Its release run has not been run. The
+  trial runs are in the run records: R14 (d8c6d75, the queue taken in
+  order) reached -0.612 ns setup after the ECO stage, R15 (the queue change
+  before its review fixes) -1.53 ns on its routed extraction, on the bank
+  controller's write data to the western banks (records 2.25, 2.26).
+- Transmitters 14 and 15 in turn with frames at exactly 12 sample groups
+  lose 6 blocks with 9-sample gates and 1 with 12-sample gates
+  (`make bench-misses`, specification sections 15.5 and 16, listed as
+  short_gate_alternation).
+- Mutants 3, 24 and 92, in the queue logic, survive the testbench.
+- Revision 2.0 starts at 56.7% utilisation on the outline frozen at
+  release 1.0, against the 52% target (`make floorplan-check`, record 2.24,
+  listed as floorplan_utilisation).
 - Five capacity runs with short or wide gates, loads that section 13.4 of
   the specification counts as sustained, lose blocks on release 1.0. They
   pass on revision 2.0 as phases of the short_blocks run.
