@@ -309,9 +309,12 @@ R9) and its scripts are listed as P1 to P8 at the end of the table.
 Release 1.0 was reviewed after its release run (R12). The change that
 followed, revision 2.0, was reviewed apart from its design work, with only
 the requirements, the specification and the change as input, and so was
-the change to the block queue that fixed W1. The table lists the cases of
-the first review as V1 to V4, of the second as W1 to W7 and of the third
-from W8 on.
+the change to the block queue that fixed W1, and the change to merge's
+read sender that fixed the loss at the least frame spacing (specification,
+section 15.5). The table lists the cases of the first review as V1 to V4,
+of the second as W1 to W7, of the third as W8 to W15 and of the fourth as
+X1 to X5. The fourth was a desk review of the change, and the reviewer ran
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -477,3 +480,41 @@ from W8 on.
      - low
      - Section 7 restated.
      - none; a bench case outside the traffic limits was not written
+   * - X1
+     - Section 14.3 said the exponent-read hazard also stops case 4.8 when
+       both passes are on one channel. Since the hazard no longer waits for
+       the exponent buffer, only the hold at the pick stops it.
+     - low
+     - Section 14.3 restated: the hold must see the exponent buffer and the
+       request register.
+     - make model (merge_hold_slots_only fails with case 4.8); the mutant
+       check
+   * - X2
+     - The rule table of section 14.3 said words 28 and 29 are read once
+       the channel's older blocks have left the normaliser, leaving out the
+       write stage, whose last block still reads the channel's register.
+     - low
+     - The row names the write stage, as section 8.3 does.
+     - hazards (the normaliser hold phase)
+   * - X3
+     - Section 8.4.1 said the hold at the pick keeps every later read of the
+       page behind the exponent words, where host reads are held by the
+       pending-write list query of section 8.4.
+     - low
+     - The sentence names merge reads.
+     - none needed
+   * - X4
+     - The comment on the merge slots said a last block keeps its slot
+       until its exponent words enter the buffer, where the slot is freed
+       at the normaliser and the later stages carry the listing.
+     - low
+     - Comment restated.
+     - none needed
+   * - X5
+     - The change alters merge's read timing, so the figures that section
+       15 records on the earlier RTL (the 40-cycle page read, the losses
+       of section 15.5, the mutant list) must be measured again.
+     - medium
+     - The bench, make bench-misses at seeds 1 to 20 and the mutant check
+       were run on the changed RTL (run records, section 2.27).
+     - latency, hazards, short_blocks, capacity; make bench-misses

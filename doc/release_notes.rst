@@ -139,7 +139,8 @@ its layout has not been built to sign-off, and the release run, one
 ``make signoff`` in a fresh clone, has not been run. The changes are listed
 in the table. The diff of ``rtl/`` between bd98fa0 and d8c6d75 adds 289
 lines and removes 116 in four files, and the change to the block queue
-that followed adds 200 lines and removes 20 in three.
+that followed adds 200 lines and removes 20 in three, and the change to
+merge's read sender adds 8 lines and removes 20.
 
 ==========================  ===============================================================
 Unit                        Change
@@ -153,7 +154,9 @@ merge                       the pick serves such a lane first; 16 merge slots in
                             exponent buffer whose words enter on free ports behind the
                             reads; the pending-write list kept in the slots and the four
                             stages behind them; 15 outstanding reads instead of 8; a direct
-                            block passed by the read sender in the cycle it reaches it
+                            block passed by the read sender in the cycle it reaches it; a
+                            channel's exponent reads not held by its previous page's words
+                            in the exponent buffer or the request register
 chan_fe                     a frame less than 12 sample groups after the lane's previous
                             frame is dropped and counted in ``dropped_frames``
 rigel_acq                   the request for service from each packer to merge, and merge's
@@ -168,12 +171,6 @@ transmit sequencer must keep the frame rule of the interface specification
 sign-off's set-up, repairs once more, and keeps the better of the two
 rounds' results (run records, sections 2.22 and 2.24).
 
-Revision 2.0 has these known limitations so far. Two transmitters that
-fire in turn and share a page on one lane lose blocks when their frames
-come at exactly the least spacing of 12 sample groups: 6 blocks with
-9-sample gates and 1 with 12-sample gates of transmitters 14 and 15
-(``make bench-misses``, specification section 15.5, listed as
-short_gate_alternation). Three mutants in the queue logic survive the
-testbench (specification, section 15.5). No trial layout of revision 2.0
-has met setup on its routed extraction (run records, sections 2.25 to
-2.27).
+Revision 2.0 has this known limitation so far. No trial layout of
+revision 2.0 has met setup on its routed extraction (run records, sections
+2.25 to 2.28).

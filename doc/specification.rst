@@ -452,8 +452,11 @@ holding the 28 exponent nibbles of the page that the channel is writing.
   word 29 for a wide pass, ahead of block 0's mantissa read. The reads go
   to one bank and return in request order, so the exponents return first.
   They are sent only after every older block of the channel has left the
-  normaliser and its final exponent words have entered the reorder
-  buffer, because the register is loaded as the words return.
+  normaliser and the write stage, because the register is loaded as the
+  words return. A last block copies the register into the exponent
+  buffer as it leaves the write stage (section 8.4.1), so words waiting
+  there do not hold the reads back, and a later pass of their page waits
+  at the pick until they have entered (section 8.1).
 * At block 0 of a direct page the register is cleared.
 * The new exponent of each block replaces its nibble.
 * After the last block, word 28 is written from the register, and word 29
@@ -504,8 +507,8 @@ reads have returned. A last block leaves the write stage only when the
 exponent buffer can take its words, so it waits while both words of the
 page before are still in the buffer, or one of them is and a read is
 offered. Exponent words can therefore enter after mantissa words of later
-blocks. The hold rules of sections 8.1 and 8.3 keep every later read of the
-page behind them.
+blocks. The hold at the pick (section 8.1) keeps every later merge read of
+the page behind them.
 
 8.5 Abandoned pages
 -------------------
@@ -928,8 +931,9 @@ pass before is still on the pending-write list when the next block 0
 reaches the head, and a queue taken strictly in order then stops all four
 channels of the lane and loses blocks at the next fire. The queue
 therefore shows the other channels' heads while one is held (section 7,
-run records, section 2.24). With frames at exactly 12 groups this load
-still loses blocks (section 15.5), which is open (section 16).
+run records, section 2.24). With frames at exactly 12 groups the load also
+needs the read sender to go on while a channel's previous exponent words
+wait in the exponent buffer (sections 8.3 and 15.5).
 
 The testbench prints ``samples_per_cycle``, the samples accepted by the
 front ends per core cycle in the run's steady window, and ``lost_samples``,
@@ -1184,7 +1188,8 @@ Merge writes blocks back in pick order                      choice          8.2
 A last block leaves the write stage only when the           choice          8.4.1
 exponent buffer can take its words
 Words 28 and 29 are read once the channel's older blocks    choice          8.3
-have left the normaliser, and loaded as they return
+have left the normaliser and the write stage, and loaded
+as they return
 A block 0 of a lane's queue is not shown while an older     found, 4.9      7
 block 0 of its page is anywhere in the queue
 The marks clear when no unmarked entry other than the       found, 4.10     7
@@ -1197,10 +1202,11 @@ another channel
 
 Case 4.6 confirmed that a page read must be held while its page is on the
 pending-write list (section 8.4), and that the registered query of the list
-is safe. In the RTL the exponent-read hazard of section 8.3 also stops the
-trace of case 4.8, because both of its passes are on one channel. It does
-not stop a direct pass by the row receiver followed by the column
-receiver's merge, so the hold at the pick must see the exponent buffer.
+is safe. The exponent-read hazard of section 8.3 does not wait for words in
+the exponent buffer or the request register, so in the RTL only the hold at
+the pick stops case 4.8, whether its two passes are on one channel or on
+two. The hold must therefore see the exponent buffer and the request
+register.
 
 14.4 What the models leave out
 ------------------------------
@@ -1414,9 +1420,9 @@ the design back to the same state, and two exact fires follow.
 ---------------------------------
 
 Release 1.0 lost blocks with short and wide gates back to back at capacity,
-which section 13.4 counts as sustained. Revision 2.0 passes the first
-seven loads in the table. They are phases of the short_blocks run, so
-sign-off runs them on the RTL and on the netlists.
+which section 13.4 counts as sustained. Revision 2.0 passes the ten loads
+in the table at seeds 1 to 20. The first seven are phases of the
+short_blocks run, so sign-off runs them on the RTL and on the netlists.
 Each starts from a capture start with a fire of every transmitter and then
 fires two transmitters in turn, 27 fires at D = 1, with the lanes at
 57.5 MHz and the host output ready in 95% of cycles. Each frame is
@@ -1454,9 +1460,9 @@ short_gates_13                         13   0, 15         14            yes    1
 wide_gates_129                         129  0, 15         130 to 131    yes    45    0        0        0     0
 transmitter_15_gates_12                12   15            12 to 14      yes    137   0        0        0     0
 transmitters_14_15_gates_9             9    14, 15        12 to 14      yes    157   6        13       0     0
-transmitter_15_gates_9_spaced_12       9    15            12 to 13      yes    n/r   n/r      n/r      0     n/r
-transmitters_14_15_gates_9_spaced_12   9    14, 15        12 to 13      yes    n/r   n/r      n/r      6     n/r
-transmitters_14_15_gates_12_spaced_12  12   14, 15        12 to 13      yes    n/r   n/r      n/r      1     n/r
+transmitter_15_gates_9_spaced_12       9    15            12 to 13      yes    n/r   n/r      n/r      0     0
+transmitters_14_15_gates_9_spaced_12   9    14, 15        12 to 13      yes    n/r   n/r      n/r      0     0
+transmitters_14_15_gates_12_spaced_12  12   14, 15        12 to 13      yes    n/r   n/r      n/r      0     0
 =====================================  ===  ============  ============  =====  ====  =======  =======  ====  ======
 
 Revision 2.0 as first frozen lost blocks in the load of transmitters 14
@@ -1477,12 +1483,14 @@ random stream from a fixed seed, at which a later pass's block 0 of page
 (14, 15) reaches lane 3's queue while the block 0 of the pass before still
 waits there. The d8c6d75 columns give its earlier form of 27 fires.
 
-With frames at exactly 12 groups, revision 2.0 loses 6 blocks with
-9-sample gates and 1 block with 12-sample gates of transmitters 14 and 15
-in turn, and none with transmitter 15 alone (``make bench-misses``, run
-records, section 2.27). These loads lie inside the frame rule, so the
-losses are a miss of the design. They are listed as
-short_gate_alternation and stay open in section 16.
+With frames at exactly 12 groups, revision 2.0 with the queue change
+still lost 6 blocks with 9-sample gates and 1 block with 12-sample gates of
+transmitters 14 and 15 in turn. All four lanes' queues filled, because the
+read sender held a channel's exponent reads while the words of the
+channel's previous page waited in the exponent buffer or the request
+register, and sent no read for any lane meanwhile. Those words no longer
+hold the reads (section 8.3), and the loads lose no block (run records,
+section 2.27).
 
 The mutant check on this RTL leaves four survivors, by their numbers in
 sign-off's list. The pair-phase survivor of the front end (99) is equivalent
@@ -1490,15 +1498,13 @@ in effect, as argued in the run records, section 3, without a proof tool.
 The other three lie in the queue logic of section 7: an age bit held at 1
 in the same-page rule of lane 2 (3), the mark clear held off in lane 0
 (24), and the hold of lane 2 raised for a later block as well as block 0
-(92). No run catches them yet.
+(92). No run catches them yet. Since the read sender change the bench also
+no longer reaches the same-page rule of the queue (run records, section
+2.27).
 
 16. Open points
 ===============
 
-The least frame spacing that section 13.4 left open in release 1.0 is set
-by the interface rule of 12 sample groups (interface specification,
-section 5). Two transmitters that fire in turn and share a page on one
-lane still lose blocks when their frames come at exactly that spacing with
-9 or 12-sample gates (section 15.5). Either the queue and merge must
-sustain that load, or the rule must ask more of such fires. The point is
-open.
+No point is open. The least frame spacing that section 13.4 left open in
+release 1.0 is set by the interface rule of 12 sample groups (interface
+specification, section 5).

@@ -282,8 +282,10 @@ module merge (
     // ------------------------------------------------------------------------
 
     // Every taken block holds a slot from its pick until the normaliser takes
-    // it. A last block keeps its slot as a pending-write list entry until its
-    // exponent words enter the buffer.
+    // it. A last block is on the pending-write list while it holds its slot,
+    // and the normaliser, the write stage, the exponent buffer and the
+    // request register carry the entry on until its exponent words enter the
+    // reorder buffer.
     logic [SLOTS-1:0] slot_occupied_q;
     logic [SLOTS-1:0] slot_passed_q;
     logic [SLOTS-1:0] slot_ready_q;
@@ -317,7 +319,6 @@ module merge (
     logic [3:0] page_hit;
     logic [3:0] stage_listed;
     logic [7:0] stage_page    [4];
-    logic [3:0] stage_channel [4];
 
     // A last block that has left its slot stays on the pending-write list
     // in the normaliser, the write stage, the exponent buffer and the
@@ -327,10 +328,6 @@ module merge (
     assign stage_page[1]    = write_page_q;
     assign stage_page[2]    = exponent_page_q;
     assign stage_page[3]    = request_final_page_q;
-    assign stage_channel[0] = normalise_channel_q;
-    assign stage_channel[1] = write_channel_q;
-    assign stage_channel[2] = exponent_channel_q;
-    assign stage_channel[3] = request_final_channel_q;
     logic [3:0] page_blocked_q;
     logic [3:0] head_new_q;
     logic [3:0][1:0] head_channel_q;
@@ -491,8 +488,10 @@ module merge (
 
     // Words 28 and 29 are loaded into the channel's exponent register when
     // they return, so they are read only after every older block of the
-    // channel has left the normaliser and its final writes have entered the
-    // buffer.
+    // channel has left the normaliser and the write stage. The exponent
+    // buffer holds its own copy of the register, so it does not hold the
+    // reads back, and a later pass of its page waits at the pick until the
+    // words have entered.
     always_comb begin
         send_hazard = 1'b0;
         for (int k = 0; k < SLOTS; k++) begin
@@ -505,11 +504,6 @@ module merge (
         end
         if (write_valid_q && write_channel_q == send_channel) begin
             send_hazard = 1'b1;
-        end
-        for (int t = 2; t < 4; t++) begin
-            if (stage_listed[t] && stage_channel[t] == send_channel) begin
-                send_hazard = 1'b1;
-            end
         end
         if (send_skip && pointer_channel == send_channel) begin
             send_hazard = 1'b1;
@@ -558,7 +552,6 @@ module merge (
     logic                 request_free;
     logic                 request_final_q;
     logic [7:0]           request_final_page_q;
-    logic [3:0]           request_final_channel_q;
     logic [3:0]           outstanding_q;
     logic [1:0]           read_ports;
     logic [1:0]           read_budget;
@@ -581,7 +574,6 @@ module merge (
     logic [2:0]           exponent_bank_q;
     logic [8:0]           exponent_base_q;
     logic [7:0]           exponent_page_q;
-    logic [3:0]           exponent_channel_q;
     logic [111:0]         exponent_words_q;
     logic                 exponent_pending;
     logic                 exponent_both;
@@ -648,14 +640,12 @@ module merge (
             exponent_bank_q <= '0;
             exponent_base_q <= '0;
             exponent_page_q <= '0;
-            exponent_channel_q <= '0;
         end else if (exponent_capture) begin
             exponent_low_q  <= 1'b1;
             exponent_high_q <= write_wide_q;
             exponent_bank_q <= write_bank_q;
             exponent_base_q <= write_base_q;
             exponent_page_q <= write_page_q;
-            exponent_channel_q <= write_channel_q;
         end else if (request_free) begin
             if (exponent_sent == 2'd2) begin
                 exponent_low_q  <= 1'b0;
@@ -695,7 +685,6 @@ module merge (
             m1_tag               <= '0;
             request_final_q      <= 1'b0;
             request_final_page_q <= '0;
-            request_final_channel_q <= '0;
             outstanding_q        <= '0;
             send_ptr_q           <= '0;
             send_select_q        <= SLOTS'(1);
@@ -718,7 +707,6 @@ module merge (
             if (request_free) begin
                 request_final_q      <= exponent_pending & exponent_done;
                 request_final_page_q <= exponent_page_q;
-                request_final_channel_q <= exponent_channel_q;
 
                 // Port 0
                 if (mantissa_now) begin

@@ -65,7 +65,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("traces", nargs="+")
     parser.add_argument("--window", type=int, default=50, help="cycles summed before the first loss")
-    parser.add_argument("--queue-depth", type=int, default=4, help="entries of a lane's block queue")
+    parser.add_argument("--queue-depth", type=int, default=8, help="entries of a lane's block queue")
     args = parser.parse_args()
     for path in args.traces:
         summary(path, args.window, args.queue_depth)

@@ -36,9 +36,10 @@ review of the revision found that two transmitters firing in turn on one
 lane still lost blocks, since a block 0 held at the pick stopped its
 lane's whole queue. The queue now keeps each channel's order and shows
 the other channels' heads while one is held (record 2.24). With frames at
-exactly the least spacing of 12 sample groups, the same two transmitters
-still lose 6 or 1 blocks (9 and 12-sample gates, record 2.27), which is
-listed as a miss. The ECO stage
+exactly the least spacing of 12 sample groups the same two transmitters
+then still lost blocks, because merge's read sender held a channel's
+exponent reads while the words of its previous page waited in the
+exponent buffer. It no longer does (record 2.27). The ECO stage
 of the flow times its own rerouted result with sign-off's set-up, repairs
 once more and keeps the better of its two rounds (records 2.22, 2.24).
 
@@ -49,9 +50,9 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 
 | Item | Result | Run |
 |---|---|---|
-| Testbench, twelve runs on the RTL | 12 of 12 pass, rtl_simulation_s 23.5 s | `signoff run --only lock,design,bench,coverage,mutants` on the working tree of this commit |
-| Capacity loads run alone (`make bench-misses`) | 8 of 10 pass; transmitters 14 and 15 in turn with frames at exactly 12 groups lose 6 blocks (9-sample gates) and 1 block (12-sample gates) (**miss**, listed as short_gate_alternation) | `make bench-misses` on this commit |
-| Coverage | 99.6% of lines, 98.6% of branches | the same sign-off run |
+| Testbench, twelve runs on the RTL | 12 of 12 pass, rtl_simulation_s 32.6 s (on a machine shared with two flow runs) | `signoff run --only lock,design,bench,coverage,mutants` on the working tree of this commit |
+| Capacity loads run alone (`make bench-misses`) | 10 of 10 pass, and each of the ten loads at seeds 1 to 20 (200 runs) loses no block | `make bench-misses` on this commit; the seeds with the same build (record 2.27) |
+| Coverage | 99.3% of lines, 98.1% of branches | the same sign-off run |
 | Mutants caught, all modules and control logic | 28 of 30 and 18 of 20; survivors 3, 24 and 92 in the queue logic (no run catches them yet) and 99 (argued equivalent, record section 3) | the same run |
 | Murphi models | 16 of 16 runs as expected: the three models pass and each of the 13 variants fails with its case | `make model` |
 | Capacity loads, scratch runs at seeds 1 to 60, and 270 runs of transmitter pairs | no block lost (d8c6d75: 13 of 20 seeds and 12 of 270 runs lost blocks) | scratch runs, record 2.24 |
@@ -153,7 +154,7 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 | `make timing-checks` | core clock insertion, skew and latency histogram, lane capture margin table and lane path spread, and capture-mode hold, on sign-off's parasitics |
 | `make scan-shift`, `make four-state` | the scan shift simulation (every chain flushed, then a capture cycle under the scan enable protocol) and the four-state reset simulation |
 | `make scan-chains-check`, `make antenna-check`, `make antenna-strict-check`, `make sram-pin-antenna-check` | the scan chain table against the scan shift run; the kit's own antenna deck, unmodified, on the final GDS; the stricter copy of that deck, written at run time, which counts a diode only on its own net; the antenna areas of every macro pin in the final database, which the flow's and sign-off's antenna checks read |
-| `make bench-misses` | the ten capacity loads with short and wide gates, run alone with their lost blocks: five lost blocks on release 1.0, one on revision 2.0 as first frozen, and two with frames at exactly 12 groups on revision 2.0 |
+| `make bench-misses` | the ten capacity loads with short and wide gates, run alone with their lost blocks: five lost blocks on release 1.0, one on revision 2.0 as first frozen, and two with frames at exactly 12 groups on revision 2.0 before the read sender change |
 | `make bench-trace TRACE_RUN=name` | one testbench run with the cycle trace of block queues, merge slots, request ports and reorder buffer, and its summary |
 | `make handoff` | from the final layout and sign-off's parasitics: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist, SDC for each sign-off mode, pin, budget and scan chain tables and a manifest, in `build/handoff/views`; `make handoff-commit-views` copies the small ones to `doc/handoff` |
 | `make floorplan-check`, `make layout-picture` | the floorplan and scan check, and the layout picture |
@@ -185,10 +186,6 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
   order) reached -0.612 ns setup after the ECO stage, R15 (the queue change
   before its review fixes) -1.53 ns on its routed extraction, on the bank
   controller's write data to the western banks (records 2.25, 2.26).
-- Transmitters 14 and 15 in turn with frames at exactly 12 sample groups
-  lose 6 blocks with 9-sample gates and 1 with 12-sample gates
-  (`make bench-misses`, specification sections 15.5 and 16, listed as
-  short_gate_alternation).
 - Mutants 3, 24 and 92, in the queue logic, survive the testbench.
 - Revision 2.0 starts at 56.7% utilisation on the outline frozen at
   release 1.0, against the 52% target (`make floorplan-check`, record 2.24,
