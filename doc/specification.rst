@@ -1420,9 +1420,12 @@ the design back to the same state, and two exact fires follow.
 ---------------------------------
 
 Release 1.0 lost blocks with short and wide gates back to back at capacity,
-which section 13.4 counts as sustained. Revision 2.0 passes the ten loads
-in the table at seeds 1 to 20. The first seven are phases of the
-short_blocks run, so sign-off runs them on the RTL and on the netlists.
+which section 13.4 counts as sustained. Revision 2.0 passes the first ten
+loads in the table at seeds 1 to 20, and the load of transmitters 0, 1 and
+15 in turn. The first seven are phases of the short_blocks run and the
+eleventh is the first phase of the capacity run, so sign-off runs them on
+the RTL and on the netlists. The last three loads, also three transmitters
+in turn at the least spacing, lose blocks (section 16).
 Each starts from a capture start with a fire of every transmitter and then
 fires two transmitters in turn, 27 fires at D = 1, with the lanes at
 57.5 MHz and the host output ready in 95% of cycles. Each frame is
@@ -1436,7 +1439,7 @@ frame fails them, and every page pass must get a notice.
 The last three loads announce each index 32 cycles after the frames
 before it, so that nearly every frame comes at the least spacing of 12
 groups. They run only alone. Each load is also selected alone with
-``+test=``, and ``make bench-misses`` runs all ten that way. It builds the testbench with Verilator from
+``+test=``, and ``make bench-misses`` runs all fourteen that way. It builds the testbench with Verilator from
 the same sources as the probe testbench of section 15.2, without the
 probe, and prints PASS or FAIL with the lost blocks of each run. It fails
 while any run fails, when the build fails, and when a run ends without a
@@ -1449,21 +1452,25 @@ queue was taken strictly in order) and for revision 2.0, and the number of
 seeds from 1 to 20 at which each revision loses a block. A load marked n/r
 was not run on that design.
 
-=====================================  ===  ============  ============  =====  ====  =======  =======  ====  ======
-Run                                    L    Transmitters  Frames apart  Host   Lost  Lost     Seeds,   Lost  Seeds,
-                                            in turn       (groups)      reads  1.0   d8c6d75  d8c6d75  2.0   2.0
-=====================================  ===  ============  ============  =====  ====  =======  =======  ====  ======
-short_gates_tight_12                   12   0, 15         12 to 14      yes    163   0        0        0     0
-short_gates_tight_12_no_reads          12   0, 15         12 to 14      no     152   0        0        0     0
-short_gates_12                         12   0, 15         14            yes    11    0        0        0     0
-short_gates_13                         13   0, 15         14            yes    11    0        0        0     0
-wide_gates_129                         129  0, 15         130 to 131    yes    45    0        0        0     0
-transmitter_15_gates_12                12   15            12 to 14      yes    137   0        0        0     0
-transmitters_14_15_gates_9             9    14, 15        12 to 14      yes    157   6        13       0     0
-transmitter_15_gates_9_spaced_12       9    15            12 to 13      yes    n/r   n/r      n/r      0     0
-transmitters_14_15_gates_9_spaced_12   9    14, 15        12 to 13      yes    n/r   n/r      n/r      0     0
-transmitters_14_15_gates_12_spaced_12  12   14, 15        12 to 13      yes    n/r   n/r      n/r      0     0
-=====================================  ===  ============  ============  =====  ====  =======  =======  ====  ======
+======================================  ===  ============  ============  =====  ====  =======  =======  ====  ======
+Run                                     L    Transmitters  Frames apart  Host   Lost  Lost     Seeds,   Lost  Seeds,
+                                             in turn       (groups)      reads  1.0   d8c6d75  d8c6d75  2.0   2.0
+======================================  ===  ============  ============  =====  ====  =======  =======  ====  ======
+short_gates_tight_12                    12   0, 15         12 to 14      yes    163   0        0        0     0
+short_gates_tight_12_no_reads           12   0, 15         12 to 14      no     152   0        0        0     0
+short_gates_12                          12   0, 15         14            yes    11    0        0        0     0
+short_gates_13                          13   0, 15         14            yes    11    0        0        0     0
+wide_gates_129                          129  0, 15         130 to 131    yes    45    0        0        0     0
+transmitter_15_gates_12                 12   15            12 to 14      yes    137   0        0        0     0
+transmitters_14_15_gates_9              9    14, 15        12 to 14      yes    157   6        13       0     0
+transmitter_15_gates_9_spaced_12        9    15            12 to 13      yes    n/r   n/r      n/r      0     0
+transmitters_14_15_gates_9_spaced_12    9    14, 15        12 to 13      yes    n/r   n/r      n/r      0     0
+transmitters_14_15_gates_12_spaced_12   12   14, 15        12 to 13      yes    n/r   n/r      n/r      0     0
+transmitters_0_1_15_gates_12_spaced_12  12   0, 1, 15      12 to 13      yes    n/r   n/r      n/r      0     n/r
+transmitters_1_0_15_gates_12_spaced_12  12   1, 0, 15      12 to 13      yes    n/r   n/r      n/r      71    n/r
+transmitters_9_8_15_gates_9_spaced_12   9    9, 8, 15      12 to 13      yes    n/r   n/r      n/r      86    n/r
+transmitters_3_1_0_gates_9_spaced_12    9    3, 1, 0       12 to 13      yes    n/r   n/r      n/r      25    n/r
+======================================  ===  ============  ============  =====  ====  =======  =======  ====  ======
 
 Revision 2.0 as first frozen lost blocks in the load of transmitters 14
 and 15 in turn, which both write page (14, 15) on lane 3. Block 0 of each
@@ -1505,6 +1512,11 @@ no longer reaches the same-page rule of the queue (run records, section
 16. Open points
 ===============
 
-No point is open. The least frame spacing that section 13.4 left open in
-release 1.0 is set by the interface rule of 12 sample groups (interface
-specification, section 5).
+The least frame spacing that section 13.4 left open in release 1.0 is set
+by the interface rule of 12 sample groups (interface specification, section
+5). Three transmitters that fire in turn at exactly that spacing with 9 or
+12-sample gates can still lose blocks, such as transmitters 1, 0 and 15 or
+9, 8 and 15 (section 15.5), while transmitters 0, 1 and 15, and 14 and 15
+in turn, lose none. Either the queue and merge must sustain
+every order of fires at that spacing, or the rule must ask more of such
+fires. The point is open.

@@ -49,16 +49,20 @@ four-state-netlist:
 # ------------------------------------------------------------------------------
 
 # The capacity loads of tb/rigel_acq_tb.sv, run alone with their lost
-# blocks printed. Sign-off runs the first seven as phases of short_blocks;
-# the three loads with frames at the least spacing (spaced_12) run only
-# here. The target fails while any of them fails (specification, section
+# blocks printed. Sign-off runs the first seven as phases of short_blocks
+# and transmitters 0, 1 and 15 as a phase of capacity; the other loads with
+# frames at the least spacing (spaced_12) run only here. The target fails while any of them fails (specification, section
 # 15.5).
 BENCH_MISSES_RUNS    ?= short_gates_tight_12 short_gates_tight_12_no_reads \
                         short_gates_12 short_gates_13 wide_gates_129 \
                         transmitter_15_gates_12 transmitters_14_15_gates_9 \
                         transmitter_15_gates_9_spaced_12 \
                         transmitters_14_15_gates_9_spaced_12 \
-                        transmitters_14_15_gates_12_spaced_12
+                        transmitters_14_15_gates_12_spaced_12 \
+                        transmitters_0_1_15_gates_12_spaced_12 \
+                        transmitters_1_0_15_gates_12_spaced_12 \
+                        transmitters_9_8_15_gates_9_spaced_12 \
+                        transmitters_3_1_0_gates_9_spaced_12
 BENCH_MISSES_WORK    ?= $(RIGEL_ROOT)/build/bench_misses
 BENCH_MISSES_TOP     ?= rigel_acq_tb
 BENCH_MISSES_SRAM    ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -21,10 +21,14 @@
 // Runs outside sign-off's list, which short_blocks repeats as phases:
 // short_gates_tight_12, short_gates_tight_12_no_reads, short_gates_12,
 // short_gates_13 and wide_gates_129 (make bench-misses, failed by release
-// 1.0), transmitter_15_gates_12 and transmitters_14_15_gates_9. Runs
-// outside the list that no phase repeats, with frames at the least spacing:
-// transmitter_15_gates_9_spaced_12, transmitters_14_15_gates_9_spaced_12
-// and transmitters_14_15_gates_12_spaced_12
+// 1.0), transmitter_15_gates_12 and transmitters_14_15_gates_9. The
+// capacity run repeats transmitters_0_1_15_gates_12_spaced_12 as its first
+// phase. Runs outside the list that no phase repeats, with frames at the
+// least spacing:
+// transmitter_15_gates_9_spaced_12, transmitters_14_15_gates_9_spaced_12,
+// transmitters_14_15_gates_12_spaced_12, and three transmitters in turn:
+// transmitters_1_0_15_gates_12_spaced_12, transmitters_9_8_15_gates_9_spaced_12
+// and transmitters_3_1_0_gates_9_spaced_12
 //
 // Figures
 //
@@ -133,6 +137,7 @@ module rigel_acq_tb;
     bit host_reads;
     int even_transmitter;
     int odd_transmitter;
+    int third_transmitter;
     int spread;
     int fires;
     int phase_seed;
@@ -1940,7 +1945,17 @@ module rigel_acq_tb;
   // ===========================================================================
 
   task automatic run_throughput(bit capacity);
-    int order[16];
+    int          order[16];
+    int unsigned stream;
+
+    // Lane 0's held channels first. The stream is put back so that the
+    // measured capture keeps its fire order and host pattern.
+    if (capacity) begin
+      stream = random_state;
+      capacity_phase("transmitters_0_1_15_gates_12_spaced_12");
+      random_state = stream;
+    end
+
     random_permutation(order, capacity ? 15 : -1);
     configure_all(0, 3, random_range(0, 16), 224);
     read_on_notice = 1;
@@ -3111,24 +3126,35 @@ module rigel_acq_tb;
 
   // Short and wide gates back to back at capacity, which section 13.4
   // counts as sustained. They run alone with +test= and as phases of
-  // short_blocks, except the loads spaced_12, which run alone. From
-  // fire 16 on the fires alternate between even_transmitter and
-  // odd_transmitter. A spread of 0 announces each index 32 cycles after the
-  // frames before, so that nearly every frame comes at the least spacing.
+  // short_blocks, except the loads spaced_12. Of those, only transmitters
+  // 0, 1 and 15 is also a phase, the first of the capacity run. From fire
+  // 16 on the fires alternate between even_transmitter and odd_transmitter,
+  // or take the three transmitters in turn when third_transmitter is set. A
+  // spread of 0 announces each index 32 cycles after the frames before, so
+  // that nearly every frame comes at the least spacing.
+  //
+  // Transmitters 0, 1 and 15 in turn hold block 0s of lane 0 at the pick
+  // on more than one channel, and release them one by one. A channel whose
+  // block 0 was held and released stays marked until no unmarked head may
+  // be shown, when the marks are cleared (section 7). If the marks were
+  // kept, that channel would wait behind another held page and the queue
+  // would fill. The load reaches the case from the lane phases at the start
+  // of a run, so the capacity run takes it first.
   //
   // As a phase, transmitters 14 and 15 in turn restart the random stream
   // from phase_seed. At that seed a later pass's block 0 of page (14, 15)
   // reaches lane 3's queue while the block 0 of the pass before it still
   // waits there, which about one seed in twenty gives.
   function automatic bit capacity_miss(string name, output capacity_load load);
-    load.length           = 0;
-    load.frame_groups     = 12;
-    load.host_reads       = 1;
-    load.even_transmitter = 0;
-    load.odd_transmitter  = 15;
-    load.spread           = 16;
-    load.fires            = 27;
-    load.phase_seed       = 0;
+    load.length            = 0;
+    load.frame_groups      = 12;
+    load.host_reads        = 1;
+    load.even_transmitter  = 0;
+    load.odd_transmitter   = 15;
+    load.third_transmitter = -1;
+    load.spread            = 16;
+    load.fires             = 27;
+    load.phase_seed        = 0;
     case (name)
       "short_gates_tight_12":          load.length = 12;
       "short_gates_tight_12_no_reads": begin load.length = 12;  load.host_reads = 0; end
@@ -3147,6 +3173,26 @@ module rigel_acq_tb;
       "transmitters_14_15_gates_12_spaced_12":
                                        begin load.length = 12;  load.even_transmitter = 14;
                                              load.spread = 0;   load.fires = 43; end
+      "transmitters_0_1_15_gates_12_spaced_12":
+                                       begin load.length = 12;  load.even_transmitter = 0;
+                                             load.odd_transmitter = 1;
+                                             load.third_transmitter = 15;
+                                             load.spread = 0;   load.fires = 95; end
+      "transmitters_1_0_15_gates_12_spaced_12":
+                                       begin load.length = 12;  load.even_transmitter = 1;
+                                             load.odd_transmitter = 0;
+                                             load.third_transmitter = 15;
+                                             load.spread = 0;   load.fires = 95; end
+      "transmitters_9_8_15_gates_9_spaced_12":
+                                       begin load.length = 9;   load.even_transmitter = 9;
+                                             load.odd_transmitter = 8;
+                                             load.third_transmitter = 15;
+                                             load.spread = 0;   load.fires = 95; end
+      "transmitters_3_1_0_gates_9_spaced_12":
+                                       begin load.length = 9;   load.even_transmitter = 3;
+                                             load.odd_transmitter = 1;
+                                             load.third_transmitter = 0;
+                                             load.spread = 0;   load.fires = 95; end
       default: return 0;
     endcase
     return 1;
@@ -3157,7 +3203,7 @@ module rigel_acq_tb;
   // frame comes frame_groups groups after the one before, or later where the
   // transmit rule holds it back. The spacing seen at the lanes is printed.
   task automatic run_capacity_miss(string name, capacity_load load, bit measure);
-    int     order[64];
+    int     order[128];
     longint previous[4];
     int     groups;
     int     closest;
@@ -3167,7 +3213,14 @@ module rigel_acq_tb;
     for (int f = 0; f < 16; f++)
       order[f] = f;
     for (int f = 16; f < load.fires; f++)
-      order[f] = (f % 2 == 0) ? load.even_transmitter : load.odd_transmitter;
+      if (load.third_transmitter >= 0)
+        case ((f - 16) % 3)
+          0:       order[f] = load.even_transmitter;
+          1:       order[f] = load.odd_transmitter;
+          default: order[f] = load.third_transmitter;
+        endcase
+      else
+        order[f] = (f % 2 == 0) ? load.even_transmitter : load.odd_transmitter;
     configure_all(0, 3, 0, load.length);
     read_on_notice   = 0;
     ready_mode       = 1;
@@ -3207,6 +3260,8 @@ module rigel_acq_tb;
       read_back[page_index(j, 15)]                    = 1;
       read_back[page_index(j, load.even_transmitter)] = 1;
       read_back[page_index(j, load.odd_transmitter)]  = 1;
+      if (load.third_transmitter >= 0)
+        read_back[page_index(j, load.third_transmitter)] = 1;
     end
     for (int p = 0; p < PAGES; p++)
       if (read_back[p])
@@ -3219,9 +3274,12 @@ module rigel_acq_tb;
     // Section 13.4 allows no lost sample at this load
     if (status_seen) begin
       lost_blocks = int'(last_status[55:48]);
-      $display("run %s: lost_blocks %0d, %0d-sample gates, transmitters %0d and %0d in turn, frames %0d to %0d sample groups apart, host reads %s",
-               name, lost_blocks, load.length, load.even_transmitter, load.odd_transmitter, closest, widest,
-               load.host_reads ? string'("on") : string'("off"));
+      $display("run %s: lost_blocks %0d, %0d-sample gates, transmitters %s in turn, frames %0d to %0d sample groups apart, host reads %s",
+               name, lost_blocks, load.length,
+               (load.third_transmitter >= 0) ? $sformatf("%0d, %0d and %0d", load.even_transmitter, load.odd_transmitter,
+                                                         load.third_transmitter)
+                                             : $sformatf("%0d and %0d", load.even_transmitter, load.odd_transmitter),
+               closest, widest, load.host_reads ? string'("on") : string'("off"));
       if (lost_blocks != 0)
         fail($sformatf("%0d blocks lost at a load that section 13.4 counts as sustained", lost_blocks));
     end
@@ -3391,7 +3449,9 @@ module rigel_acq_tb;
       "short_blocks": run_limit_us = 600.0;
       "short_gates_tight_12", "short_gates_tight_12_no_reads", "short_gates_12", "short_gates_13",
       "transmitter_15_gates_12", "transmitters_14_15_gates_9", "transmitter_15_gates_9_spaced_12",
-      "transmitters_14_15_gates_9_spaced_12", "transmitters_14_15_gates_12_spaced_12":
+      "transmitters_14_15_gates_9_spaced_12", "transmitters_14_15_gates_12_spaced_12",
+      "transmitters_0_1_15_gates_12_spaced_12", "transmitters_1_0_15_gates_12_spaced_12",
+      "transmitters_9_8_15_gates_9_spaced_12", "transmitters_3_1_0_gates_9_spaced_12":
                       run_limit_us = 100.0;
       "wide_gates_129": run_limit_us = 250.0;
       default: begin

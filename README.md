@@ -51,7 +51,7 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 | Item | Result | Run |
 |---|---|---|
 | Testbench, twelve runs on the RTL | 12 of 12 pass, rtl_simulation_s 32.6 s (on a machine shared with two flow runs) | `signoff run --only lock,design,bench,coverage,mutants` on the working tree of this commit |
-| Capacity loads run alone (`make bench-misses`) | 10 of 10 pass, and each of the ten loads at seeds 1 to 20 (200 runs) loses no block | `make bench-misses` on this commit; the seeds with the same build (record 2.27) |
+| Capacity loads run alone (`make bench-misses`) | 11 of 14 pass; three transmitters in turn at exactly 12 groups lose 71 (1, 0, 15, 12-sample gates), 86 (9, 8, 15, 9-sample) and 25 blocks (3, 1, 0, 9-sample) (**miss**, listed as least_spacing_sequences); the first ten loads lost no block at seeds 1 to 20 (200 runs) | `make bench-misses` on this commit; the seeds with the same build (record 2.27) |
 | Coverage | 99.3% of lines, 98.1% of branches | the same sign-off run |
 | Mutants caught, all modules and control logic | 28 of 30 and 18 of 20; survivors 3, 24 and 92 in the queue logic (no run catches them yet) and 99 (argued equivalent, record section 3) | the same run |
 | Murphi models | 16 of 16 runs as expected: the three models pass and each of the 13 variants fails with its case | `make model` |
@@ -154,7 +154,7 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 | `make timing-checks` | core clock insertion, skew and latency histogram, lane capture margin table and lane path spread, and capture-mode hold, on sign-off's parasitics |
 | `make scan-shift`, `make four-state` | the scan shift simulation (every chain flushed, then a capture cycle under the scan enable protocol) and the four-state reset simulation |
 | `make scan-chains-check`, `make antenna-check`, `make antenna-strict-check`, `make sram-pin-antenna-check` | the scan chain table against the scan shift run; the kit's own antenna deck, unmodified, on the final GDS; the stricter copy of that deck, written at run time, which counts a diode only on its own net; the antenna areas of every macro pin in the final database, which the flow's and sign-off's antenna checks read |
-| `make bench-misses` | the ten capacity loads with short and wide gates, run alone with their lost blocks: five lost blocks on release 1.0, one on revision 2.0 as first frozen, and two with frames at exactly 12 groups on revision 2.0 before the read sender change |
+| `make bench-misses` | the fourteen capacity loads with short and wide gates, run alone with their lost blocks: five lost blocks on release 1.0, one on revision 2.0 as first frozen, two with frames at exactly 12 groups before the read sender change, and three with three transmitters in turn |
 | `make bench-trace TRACE_RUN=name` | one testbench run with the cycle trace of block queues, merge slots, request ports and reorder buffer, and its summary |
 | `make handoff` | from the final layout and sign-off's parasitics: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist, SDC for each sign-off mode, pin, budget and scan chain tables and a manifest, in `build/handoff/views`; `make handoff-commit-views` copies the small ones to `doc/handoff` |
 | `make floorplan-check`, `make layout-picture` | the floorplan and scan check, and the layout picture |
@@ -186,7 +186,13 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
   order) reached -0.612 ns setup after the ECO stage, R15 (the queue change
   before its review fixes) -1.53 ns on its routed extraction, on the bank
   controller's write data to the western banks (records 2.25, 2.26).
-- Mutants 3, 24 and 92, in the queue logic, survive the testbench.
+- Three transmitters in turn with frames at exactly 12 sample groups can
+  lose blocks (`make bench-misses`: 71, 86 and 25 blocks in three loads),
+  while the same transmitters in another order and transmitters 14 and 15
+  in turn lose none (specification sections 15.5 and 16, listed as
+  least_spacing_sequences).
+- Mutants 3, 24 and 92, in the queue logic, survive the sign-off mutant
+  check.
 - Revision 2.0 starts at 56.7% utilisation on the outline frozen at
   release 1.0, against the 52% target (`make floorplan-check`, record 2.24,
   listed as floorplan_utilisation).
