@@ -2,6 +2,9 @@
 # backend.mk : clock tree, routing and finishing settings for rigel_acq
 # ==============================================================================
 
+# Repair margins, which placement reads too
+include $(FLOW_DIR)/repair.mk
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -36,9 +36,10 @@ source $::env(RIGEL_SDC)
 # The clock-gate clones of pre_cts.tcl put up to eight GATE pins on the
 # enable net of a gate whose driver was sized for one. On revision 2.0 a
 # sg13g2_nor4_1 then drove 0.24 pF with a 6.3 ns slew and missed the gate's
-# setup by 2.0 ns, so the nets are repaired ahead of the timing repair.
+# setup by 2.0 ns, so the nets are repaired ahead of the timing repair,
+# with the flow's slew and capacitance margins (repair.mk).
 estimate_parasitics -placement
-repair_design
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
