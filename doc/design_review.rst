@@ -309,12 +309,13 @@ R9) and its scripts are listed as P1 to P8 at the end of the table.
 Release 1.0 was reviewed after its release run (R12). The change that
 followed, revision 2.0, was reviewed apart from its design work, with only
 the requirements, the specification and the change as input, and so was
-the change to the block queue that fixed W1, and the change to merge's
-read sender that fixed the loss at the least frame spacing (specification,
-section 15.5). The table lists the cases of the first review as V1 to V4,
-of the second as W1 to W7, of the third as W8 to W15 and of the fourth as
-X1 to X5. The fourth was a desk review of the change, and the reviewer ran
-nothing.
+the change to the block queue that fixed W1, and the two changes to merge
+that fixed the losses at the least frame spacing (specification, section
+15.5). The table lists the cases of the first review as V1 to V4,
+of the second as W1 to W7, of the third as W8 to W15, of the fourth as
+X1 to X5 and of the fifth, of the hold at the pick for a channel's older
+blocks that followed it, as Y1 to Y8. The fourth and fifth were desk
+reviews of the change, and the reviewer ran nothing.
 
 .. list-table::
    :header-rows: 1
@@ -518,3 +519,60 @@ nothing.
      - The bench, make bench-misses at seeds 1 to 20 and the mutant check
        were run on the changed RTL (run records, section 2.27).
      - latency, hazards, short_blocks, capacity; make bench-misses
+   * - Y1
+     - The read sender's hazard can no longer act, since a merge
+       candidate's block 0 is taken only when no older block of its channel
+       is between the pick and the write stage. Its branches cannot be
+       covered and its mutants cannot be caught.
+     - medium
+     - Kept as a guard with that reason in the RTL and in section 8.3. The
+       mutant check's draw on this RTL put no mutant in it.
+     - the coverage and mutant check (run records, section 2.27)
+   * - Y2
+     - No model holds the moved hazard. The merge model has one page per
+       channel, so a channel's direct page whose block 1 is still in a slot
+       while its merged block 0 of another page reloads the register is not
+       modelled.
+     - medium
+     - Not fixed. Listed in section 14.4 as left out.
+     - none yet
+   * - Y3
+     - The new term of ``pick_hit`` never changes the pick, because the
+       lane's head is new in the cycle after its own block was taken. It
+       matters only through ``page_hit`` into the registered compare.
+     - low
+     - Kept. It completes the registered compare for the block in the pick
+       register.
+     - hazards, short_blocks
+   * - Y4
+     - Comments and sections 8.1, 8.3 and 16 describe the earlier hold, and
+       section 15.3 asks for the page-read figure after any change of
+       merge's timing.
+     - low
+     - Comments and sections restated. The latency run checks the 40
+       cycles.
+     - latency
+   * - Y5
+     - Held block 0s now wait in the lane queue of 8 entries instead of the
+       16 merge slots, and the priority for a full queue cannot help a held
+       head, so a lane whose four channels all merge could lose a block.
+     - medium
+     - No change. The fourteen capacity loads were run at seeds 1 to 20.
+     - make bench-misses; short_blocks; capacity
+   * - Y6
+     - The hold uses the merge candidate flag, not the merge decision, so a
+       candidate that will be written directly also waits.
+     - low
+     - Not changed. It costs time only.
+     - make bench-misses
+   * - Y7
+     - The timing of the hazards run's normaliser hold and of the queue
+       survivors depends on merge's timing.
+     - low
+     - The mutant check was run again on this RTL.
+     - the mutant check
+   * - Y8
+     - ``channel_hit`` was used before its declaration.
+     - low
+     - Declared with ``page_hit``.
+     - synthesis

@@ -139,8 +139,9 @@ its layout has not been built to sign-off, and the release run, one
 ``make signoff`` in a fresh clone, has not been run. The changes are listed
 in the table. The diff of ``rtl/`` between bd98fa0 and d8c6d75 adds 289
 lines and removes 116 in four files, and the change to the block queue
-that followed adds 200 lines and removes 20 in three, and the change to
-merge's read sender adds 8 lines and removes 20.
+that followed adds 200 lines and removes 20 in three. In merge, the change
+to the read sender adds 8 lines and removes 20, and the hold at the pick
+that followed adds 32 and removes 13.
 
 ==========================  ===============================================================
 Unit                        Change
@@ -156,16 +157,18 @@ merge                       the pick serves such a lane first; 16 merge slots in
                             stages behind them; 15 outstanding reads instead of 8; a direct
                             block passed by the read sender in the cycle it reaches it; a
                             channel's exponent reads not held by its previous page's words
-                            in the exponent buffer or the request register
+                            in the exponent buffer or the request register; a merge
+                            candidate's block 0 held at the pick while an older block of
+                            its channel is in a slot, the normaliser or the write stage
 chan_fe                     a frame less than 12 sample groups after the lane's previous
                             frame is dropped and counted in ``dropped_frames``
 rigel_acq                   the request for service from each packer to merge, and merge's
                             report of a held head to each packer
 ==========================  ===============================================================
 
-Flow synthesis gives 184,945 cells (92,145 without buffers) with 24,202
-flops, 2,944 more than release 1.0, on the frozen outline at 56.7%
-starting utilisation (run records, sections 2.21 and 2.24). The
+Flow synthesis gives 184,777 cells (91,845 without buffers) with 24,194
+flops, 2,936 more than release 1.0, on the frozen outline at 56.7%
+starting utilisation (run records, sections 2.21, 2.24 and 2.28). The
 transmit sequencer must keep the frame rule of the interface specification
 (section 5). The flow's ECO stage now times its own rerouted result with
 sign-off's set-up, repairs once more, and keeps the better of the two

@@ -15,7 +15,7 @@ with its reciprocal page on the way in. A host port configures the engine,
 announces finished pages and reads them back.
 
 The block is implemented flat as one level in IHP SG13G2, with eight
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. Its size is about 92,100 cells
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. Its size is about 91,800 cells
 after synthesis, buffers excluded, set by the reorder-buffer depth
 (section 10) and the block queues and merge slots that sustain the
 throughput (section 13.4).
@@ -426,10 +426,14 @@ Block 0 of a page waits at the pick while the page is on the pending-write
 list (section 8.4) or open on another channel (section 8.5). The first wait
 makes the exponent words that block 0 reads include the previous pass's
 final writes. The second keeps two passes of one page from being open at
-once, which could announce a page holding words of both. The later
-blocks of block 0's channel wait with it. The queue shows the heads of the
-lane's other channels meanwhile (section 7), and the pick serves the other
-lanes, so the passes it waits for can finish.
+once, which could announce a page holding words of both. A merge
+candidate's block 0 also waits while an older block of its own channel is
+in a merge slot, the normaliser or the write stage, because the exponent
+words that it reads reload that channel's register (section 8.3). Held at
+the read sender instead, such a block 0 would stop the reads of every
+lane. The later blocks of block 0's channel wait with it. The queue shows
+the heads of the lane's other channels meanwhile (section 7), and the pick
+serves the other lanes, so the blocks it waits for can finish.
 
 8.2 Averaging
 -------------
@@ -450,10 +454,11 @@ holding the 28 exponent nibbles of the page that the channel is writing.
 
 * At block 0 of a merged page, merge enters a read of word 28, and of
   word 29 for a wide pass, ahead of block 0's mantissa read. The reads go
-  to one bank and return in request order, so the exponents return first.
-  They are sent only after every older block of the channel has left the
+  to one bank and return in request order, so the exponents return first.  They are sent only after every older block of the channel has left the
   normaliser and the write stage, because the register is loaded as the
-  words return. A last block copies the register into the exponent
+  words return. The hold at the pick (section 8.1) already keeps block 0
+  back until then, and the read sender checks the same condition as a
+  guard. A last block copies the register into the exponent
   buffer as it leaves the write stage (section 8.4.1), so words waiting
   there do not hold the reads back, and a later pass of their page waits
   at the pick until they have entered (section 8.1).
@@ -1040,12 +1045,14 @@ Revision 2.0 changes the RTL of the packer, the merge unit, the channel
 front end and the top (sections 7, 8.4 and 13.4, and the frame rule of the
 interface specification, section 5), because release 1.0 lost blocks at
 loads that section 13.4 counts as sustained. The block queue's order
-(section 7) was changed after a design review of the revision. Its
-synthesis gives 184,945 cells, or 92,145 without buffers, of which 24,202
-are flops, 2,944 more than at release 1.0. That is over a tenth of the
+(section 7) was changed after a design review of the revision, and the
+read sender's hazard (section 8.3) and the hold at the pick (section 8.1)
+after the loads at the least frame spacing. Its synthesis before the hold
+at the pick gives 184,777 cells, or 91,845 without buffers, of which 24,194
+are flops, 2,936 more than at release 1.0. That is over a tenth of the
 registers, so the change is made in the RTL and the whole flow, not as an
-ECO on the routed layout (run records, sections 2.21 and 2.24). The RTL is
-frozen again at revision 2.0 with the queue change. The outline stays as
+ECO on the routed layout (run records, sections 2.21, 2.24 and 2.28). The
+RTL is frozen again at revision 2.0 with these changes. The outline stays as
 in the table, and the starting utilisation rises to 56.7% against the 52%
 at which the outline was sized.
 
@@ -1248,7 +1255,10 @@ reads for the channel's previous page, which matters because a channel's
 next pass is on another page. The model reads both exponent words for every
 merged pass and writes both for every last block. The pass that leaves
 word 29 alone (section 8.3) is not modelled. It is covered by the
-short_blocks and capacity runs only.
+short_blocks and capacity runs only. With one page per channel, the model
+also leaves out the hold of a merge candidate's block 0 while an older
+block of its channel is between the pick and the write stage (section
+8.1), and the read sender's guard for the same case.
 
 The lane queue model has 3 of a lane's 4 channels, 4 of the 8 entries, 2
 pages and passes of one or two blocks. Other lanes and the rest of merge
@@ -1420,12 +1430,10 @@ the design back to the same state, and two exact fires follow.
 ---------------------------------
 
 Release 1.0 lost blocks with short and wide gates back to back at capacity,
-which section 13.4 counts as sustained. Revision 2.0 passes the first ten
-loads in the table at seeds 1 to 20, and the load of transmitters 0, 1 and
-15 in turn. The first seven are phases of the short_blocks run and the
-eleventh is the first phase of the capacity run, so sign-off runs them on
-the RTL and on the netlists. The last three loads, also three transmitters
-in turn at the least spacing, lose blocks (section 16).
+which section 13.4 counts as sustained. Revision 2.0 passes the fourteen
+loads in the table at seeds 1 to 20. The first seven are phases of the short_blocks run and
+the eleventh is the first phase of the capacity run, so sign-off runs them
+on the RTL and on the netlists.
 Each starts from a capture start with a fire of every transmitter and then
 fires two transmitters in turn, 27 fires at D = 1, with the lanes at
 57.5 MHz and the host output ready in 95% of cycles. Each frame is
@@ -1466,10 +1474,10 @@ transmitters_14_15_gates_9              9    14, 15        12 to 14      yes    
 transmitter_15_gates_9_spaced_12        9    15            12 to 13      yes    n/r   n/r      n/r      0     0
 transmitters_14_15_gates_9_spaced_12    9    14, 15        12 to 13      yes    n/r   n/r      n/r      0     0
 transmitters_14_15_gates_12_spaced_12   12   14, 15        12 to 13      yes    n/r   n/r      n/r      0     0
-transmitters_0_1_15_gates_12_spaced_12  12   0, 1, 15      12 to 13      yes    n/r   n/r      n/r      0     n/r
-transmitters_1_0_15_gates_12_spaced_12  12   1, 0, 15      12 to 13      yes    n/r   n/r      n/r      71    n/r
-transmitters_9_8_15_gates_9_spaced_12   9    9, 8, 15      12 to 13      yes    n/r   n/r      n/r      86    n/r
-transmitters_3_1_0_gates_9_spaced_12    9    3, 1, 0       12 to 13      yes    n/r   n/r      n/r      25    n/r
+transmitters_0_1_15_gates_12_spaced_12  12   0, 1, 15      12 to 13      yes    n/r   n/r      n/r      0     0
+transmitters_1_0_15_gates_12_spaced_12  12   1, 0, 15      12 to 13      yes    n/r   n/r      n/r      0     0
+transmitters_9_8_15_gates_9_spaced_12   9    9, 8, 15      12 to 13      yes    n/r   n/r      n/r      0     0
+transmitters_3_1_0_gates_9_spaced_12    9    3, 1, 0       12 to 13      yes    n/r   n/r      n/r      0     0
 ======================================  ===  ============  ============  =====  ====  =======  =======  ====  ======
 
 Revision 2.0 as first frozen lost blocks in the load of transmitters 14
@@ -1499,24 +1507,28 @@ register, and sent no read for any lane meanwhile. Those words no longer
 hold the reads (section 8.3), and the loads lose no block (run records,
 section 2.27).
 
-The mutant check on this RTL leaves four survivors, by their numbers in
-sign-off's list. The pair-phase survivor of the front end (99) is equivalent
-in effect, as argued in the run records, section 3, without a proof tool.
-The other three lie in the queue logic of section 7: an age bit held at 1
-in the same-page rule of lane 2 (3), the mark clear held off in lane 0
-(24), and the hold of lane 2 raised for a later block as well as block 0
-(92). No run catches them yet. Since the read sender change the bench also
-no longer reaches the same-page rule of the queue (run records, section
-2.27).
+Three transmitters in turn at exactly 12 groups then still lost blocks in
+some orders (71 with transmitters 1, 0 and 15 and 12-sample gates, 86 with
+9, 8 and 15 and 9-sample gates). A merge candidate's block 0 reached the
+read sender while an older block of its channel was still in a slot, and
+the sender's wait again stopped every lane's reads. Block 0 now waits for
+those blocks at the pick (section 8.1), where the queue shows other heads
+meanwhile, and the loads lose no block (run records, section 2.27).
+
+The mutant check on this RTL leaves five survivors, by their numbers in
+sign-off's list. The pair-phase survivor of the front end (100) is
+equivalent in effect, as argued in the run records, section 3, without a
+proof tool. The other four lie in the queue logic of section 7 and in
+merge's report of a held head: an age bit held at 1 in the same-page rule
+of lane 2 (3), the mark clear held off in lane 0 (24), a bit of the channel
+compare inverted in lane 3's switch after a hold (25), and the hold of lane
+2 raised for a later block as well as block 0 (92). No run catches them
+yet. Since the read sender change the bench also no longer reaches the
+same-page rule of the queue (run records, section 2.27).
 
 16. Open points
 ===============
 
-The least frame spacing that section 13.4 left open in release 1.0 is set
-by the interface rule of 12 sample groups (interface specification, section
-5). Three transmitters that fire in turn at exactly that spacing with 9 or
-12-sample gates can still lose blocks, such as transmitters 1, 0 and 15 or
-9, 8 and 15 (section 15.5), while transmitters 0, 1 and 15, and 14 and 15
-in turn, lose none. Either the queue and merge must sustain
-every order of fires at that spacing, or the rule must ask more of such
-fires. The point is open.
+No point is open. The least frame spacing that section 13.4 left open in
+release 1.0 is set by the interface rule of 12 sample groups (interface
+specification, section 5).

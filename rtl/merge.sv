@@ -308,15 +308,18 @@ module merge (
     assign slot_space = ~slot_busy[tail_q] & ~slot_busy[tail_next];
 
     // Block 0 of a page waits at the pick while the page is on the
-    // pending-write list or open on another channel. Its exponent words then
-    // include the previous pass's final writes, and no two passes of one page
-    // are open at once. The compare with the list and the open pages is
-    // registered, so a new head of a lane's queue waits one cycle, and the
-    // block in the pick register is compared directly. A head is new after a
-    // pop and when the queue shows another channel's head. blk_held tells
-    // the queue that the head it shows is held by the page, so that it can
-    // show another channel's head (packer.sv).
+    // pending-write list or open on another channel, and a merge candidate's
+    // block 0 also while an older block of its channel is in a slot, the
+    // normaliser or the write stage. Its exponent words then include the
+    // previous pass's final writes, no two passes of one page are open at
+    // once, and its exponent reads never wait at the read sender. The
+    // compare is registered, so a new head of a lane's queue waits one
+    // cycle, and the block in the pick register is compared directly. A head
+    // is new after a pop and when the queue shows another channel's head.
+    // blk_held tells the queue that the head it shows is held, so that it
+    // can show another channel's head (packer.sv).
     logic [3:0] page_hit;
+    logic [3:0] channel_hit;
     logic [3:0] stage_listed;
     logic [7:0] stage_page    [4];
 
@@ -359,15 +362,31 @@ module merge (
             head_new_q     <= '0;
             head_channel_q <= '0;
         end else begin
-            page_blocked_q <= page_hit;
+            page_blocked_q <= page_hit | channel_hit;
             head_new_q     <= ~blk_valid | blk_ready;
             head_channel_q <= blk_channel;
+        end
+    end
+
+    // A merge candidate's block 0 waits while an older block of its channel
+    // is between the pick and the write stage, because its exponent words
+    // reload that channel's register. At the read sender the same wait
+    // would stop the reads of every lane.
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            channel_hit[l] = (normalise_valid_q & (normalise_channel_q == own_channel[l])) |
+                             (write_valid_q & (write_channel_q == own_channel[l]));
+            for (int k = 0; k < SLOTS; k++) begin
+                channel_hit[l] = channel_hit[l] | (slot_busy[k] & (slot_channel_q[k] == own_channel[l]));
+            end
+            channel_hit[l] = channel_hit[l] & blk_candidate[l];
         end
     end
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
             pick_hit[l]     = block_take & (pick_page_q == blk_page[l]) & (pick_last_q | (pick_first & (pick_channel_id != own_channel[l])));
+            pick_hit[l]     = pick_hit[l] | (block_take & blk_candidate[l] & (pick_channel_id == own_channel[l]));
             head_new[l]     = head_new_q[l] | (blk_channel[l] != head_channel_q[l]);
             lane_blocked[l] = (blk_index[l] == 5'd0) & ~blk_abandon[l] & (page_blocked_q[l] | head_new[l] | pick_hit[l]);
             blk_held[l]     = blk_valid[l] & (blk_index[l] == 5'd0) & ~blk_abandon[l] & ~head_new[l] & (page_blocked_q[l] | pick_hit[l]);
@@ -488,10 +507,10 @@ module merge (
 
     // Words 28 and 29 are loaded into the channel's exponent register when
     // they return, so they are read only after every older block of the
-    // channel has left the normaliser and the write stage. The exponent
-    // buffer holds its own copy of the register, so it does not hold the
-    // reads back, and a later pass of its page waits at the pick until the
-    // words have entered.
+    // channel has left the normaliser and the write stage. The hold at the
+    // pick already keeps block 0 back until then, so this check is only a
+    // guard. The exponent buffer holds its own copy of the register and does
+    // not hold the reads back.
     always_comb begin
         send_hazard = 1'b0;
         for (int k = 0; k < SLOTS; k++) begin

@@ -39,9 +39,16 @@ the other channels' heads while one is held (record 2.24). With frames at
 exactly the least spacing of 12 sample groups the same two transmitters
 then still lost blocks, because merge's read sender held a channel's
 exponent reads while the words of its previous page waited in the
-exponent buffer. It no longer does (record 2.27). The ECO stage
+exponent buffer. It no longer does, and a merge candidate's block 0 now
+waits at the pick, not at the read sender, while an older block of its
+channel is still in merge, which three transmitters in turn at that
+spacing needed (record 2.27). The ECO stage
 of the flow times its own rerouted result with sign-off's set-up, repairs
-once more and keeps the better of its two rounds (records 2.22, 2.24).
+once more and keeps the better of its two rounds (records 2.22, 2.24),
+and every repair of the flow now uses the ECO stage's slew and capacitance
+margins, with a setup margin of 0.1 ns after the tree and at global
+routing (record 2.28). No trial with these margins has reached its routed
+extraction yet.
 
 What has been run on revision 2.0 is listed below. Its release run, one
 uninterrupted `make signoff` in a fresh clone, has not been run, so no
@@ -50,19 +57,19 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 
 | Item | Result | Run |
 |---|---|---|
-| Testbench, twelve runs on the RTL | 12 of 12 pass, rtl_simulation_s 32.6 s (on a machine shared with two flow runs) | `signoff run --only lock,design,bench,coverage,mutants` on the working tree of this commit |
-| Capacity loads run alone (`make bench-misses`) | 11 of 14 pass; three transmitters in turn at exactly 12 groups lose 71 (1, 0, 15, 12-sample gates), 86 (9, 8, 15, 9-sample) and 25 blocks (3, 1, 0, 9-sample) (**miss**, listed as least_spacing_sequences); the first ten loads lost no block at seeds 1 to 20 (200 runs) | `make bench-misses` on this commit; the seeds with the same build (record 2.27) |
-| Coverage | 99.3% of lines, 98.1% of branches | the same sign-off run |
-| Mutants caught, all modules and control logic | 28 of 30 and 18 of 20; survivors 3, 24 and 92 in the queue logic (no run catches them yet) and 99 (argued equivalent, record section 3) | the same run |
+| Testbench, twelve runs on the RTL | 12 of 12 pass, rtl_simulation_s 23.5 s | `signoff run --only lock,design,bench,coverage,mutants` on the working tree of this commit |
+| Capacity loads run alone (`make bench-misses`) | 14 of 14 pass, and each of the fourteen loads at seeds 1 to 20 (280 runs) loses no block | `make bench-misses` on this commit; the seeds with the same build (record 2.27) |
+| Coverage | 99.4% of lines, 98.1% of branches | the same sign-off run |
+| Mutants caught, all modules and control logic | 27 of 30 and 18 of 20; survivors 3, 24, 25 and 92 in the queue and its hold report (no run catches them yet) and 100, the pair phase (argued equivalent, record section 3) | the same run |
 | Murphi models | 16 of 16 runs as expected: the three models pass and each of the 13 variants fails with its case | `make model` |
 | Capacity loads, scratch runs at seeds 1 to 60, and 270 runs of transmitter pairs | no block lost (d8c6d75: 13 of 20 seeds and 12 of 270 runs lost blocks) | scratch runs, record 2.24 |
-| Cells after synthesis | 184,945 (92,145 without buffers), 24,202 flops | flow synthesis of this RTL (record 2.24) |
-| Starting utilisation, frozen outline | 56.7% against 52% (**miss**, listed) | `make floorplan-check` on that synthesis (record 2.24) |
-| Setup and hold at global routing | setup -0.074 ns, hold +0.050 ns, no overflow | trial R15 (record 2.26) |
+| Cells after synthesis | 184,777 (91,845 without buffers), 24,194 flops | flow synthesis of 6c995d4's RTL (trial R19, record 2.28); the hold at the pick that followed was not synthesized |
+| Starting utilisation, frozen outline | 56.7% against 52% (**miss**, listed) | `make floorplan-check` on that synthesis (record 2.28) |
+| Setup and hold at global routing | setup +0.014 ns, hold +0.050 ns, no overflow (before the hold at the pick); R17 -0.071 ns, R15 -0.074 ns | trial R19 with the repair margins of `flow/repair.mk` (record 2.28) |
 | Setup and hold on the routed layout's extraction, before the ECO stage | setup -1.53 ns (the bank controller's write data to banks 0 and 1), hold -0.02 ns (**miss**) | trial R15 (record 2.26) |
 | Setup and hold after the ECO stage, own extraction | not reached: the trial's machine stopped during the stage's reroute; its repair ended at -0.207 ns on the layout before rerouting, after 381 slew and capacitance buffers and 7,236 changed cells | trial R15 (record 2.26) |
 | Same database with the signal layers at sign-off's corner factors in the repair after global routing | global routing -0.316 ns; routed extraction -1.561 ns setup, TNS -50.5 ns, 130 failing endpoints (R15: 189), the same worst paths; not adopted | trial R16 (record 2.26) |
-| CI (`.ci/run`, `make ci`) | @CI@ | CI |
+| CI (`.ci/run`, `make ci`) | passed on a clean clone of 9aca556 with an empty HOME in 25 min 58 s, beside two flow runs (bench, coverage and mutants as in record 2.27, the flow through global placement, `signoff run --early`, the floorplan check with its listed miss); later commits not yet run | CI |
 
 ### Release 1.0
 
@@ -186,13 +193,9 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
   order) reached -0.612 ns setup after the ECO stage, R15 (the queue change
   before its review fixes) -1.53 ns on its routed extraction, on the bank
   controller's write data to the western banks (records 2.25, 2.26).
-- Three transmitters in turn with frames at exactly 12 sample groups can
-  lose blocks (`make bench-misses`: 71, 86 and 25 blocks in three loads),
-  while the same transmitters in another order and transmitters 14 and 15
-  in turn lose none (specification sections 15.5 and 16, listed as
-  least_spacing_sequences).
-- Mutants 3, 24 and 92, in the queue logic, survive the sign-off mutant
-  check.
+- Mutants 3, 24, 25 and 92, in the lane queue and merge's report of a
+  held head, survive the sign-off mutant check, and the bench no longer
+  reaches the queue's same-page rule (record 2.27).
 - Revision 2.0 starts at 56.7% utilisation on the outline frozen at
   release 1.0, against the 52% target (`make floorplan-check`, record 2.24,
   listed as floorplan_utilisation).
