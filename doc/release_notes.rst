@@ -166,9 +166,10 @@ rigel_acq                   the request for service from each packer to merge, a
                             report of a held head to each packer
 ==========================  ===============================================================
 
-Flow synthesis gives 184,777 cells (91,845 without buffers) with 24,194
+Flow synthesis gives 184,016 cells (91,496 without buffers) with 24,194
 flops, 2,936 more than release 1.0, on the frozen outline at 56.7%
-starting utilisation (run records, sections 2.21, 2.24 and 2.28). The
+starting utilisation (the CI run of b192aeb; run records, sections 2.21,
+2.24 and 2.28). The
 transmit sequencer must keep the frame rule of the interface specification
 (section 5). The flow's ECO stage now times its own rerouted result with
 sign-off's set-up, repairs once more, and keeps the better of the two

@@ -15,7 +15,7 @@ with its reciprocal page on the way in. A host port configures the engine,
 announces finished pages and reads them back.
 
 The block is implemented flat as one level in IHP SG13G2, with eight
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. Its size is about 91,800 cells
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. Its size is about 91,500 cells
 after synthesis, buffers excluded, set by the reorder-buffer depth
 (section 10) and the block queues and merge slots that sustain the
 throughput (section 13.4).
@@ -1047,9 +1047,9 @@ interface specification, section 5), because release 1.0 lost blocks at
 loads that section 13.4 counts as sustained. The block queue's order
 (section 7) was changed after a design review of the revision, and the
 read sender's hazard (section 8.3) and the hold at the pick (section 8.1)
-after the loads at the least frame spacing. Its synthesis before the hold
-at the pick gives 184,777 cells, or 91,845 without buffers, of which 24,194
-are flops, 2,936 more than at release 1.0. That is over a tenth of the
+after the loads at the least frame spacing. Its synthesis gives 184,016
+cells, or 91,496 without buffers, of which 24,194 are flops, 2,936 more
+than at release 1.0. That is over a tenth of the
 registers, so the change is made in the RTL and the whole flow, not as an
 ECO on the routed layout (run records, sections 2.21, 2.24 and 2.28). The
 RTL is frozen again at revision 2.0 with these changes. The outline stays as

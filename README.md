@@ -29,8 +29,8 @@ The cause was traced on the RTL (`runs/README.rst`, record 2.20), and
 revision 2.0 gives each lane a block queue of eight entries, the merge unit
 a write-back that keeps both request ports busy, 16 merge slots and 15
 outstanding reads, and the transmit port a frame rule of 12 sample groups
-(`doc/release_notes.rst`, section 6). That is 2,656 more flops (12.5%),
-so the change is an RTL revision with the whole flow run again on the
+(`doc/release_notes.rst`, section 6). That was 2,656 more flops (12.5%)
+in its first form and is 2,936 (13.8%) now, so the change is an RTL revision with the whole flow run again on the
 frozen outline, not an ECO on the routed layout (record 2.21). A design
 review of the revision found that two transmitters firing in turn on one
 lane still lost blocks, since a block 0 held at the pick stopped its
@@ -63,13 +63,13 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 | Mutants caught, all modules and control logic | 27 of 30 and 18 of 20; survivors 3, 24, 25 and 92 in the queue and its hold report (no run catches them yet) and 100, the pair phase (argued equivalent, record section 3) | the same run |
 | Murphi models | 16 of 16 runs as expected: the three models pass and each of the 13 variants fails with its case | `make model` |
 | Capacity loads, scratch runs at seeds 1 to 60, and 270 runs of transmitter pairs | no block lost (d8c6d75: 13 of 20 seeds and 12 of 270 runs lost blocks) | scratch runs, record 2.24 |
-| Cells after synthesis | 184,777 (91,845 without buffers), 24,194 flops | flow synthesis of 6c995d4's RTL (trial R19, record 2.28); the hold at the pick that followed was not synthesized |
-| Starting utilisation, frozen outline | 56.7% against 52% (**miss**, listed) | `make floorplan-check` on that synthesis (record 2.28) |
+| Cells after synthesis | 184,016 (91,496 without buffers), 24,194 flops | flow synthesis in the CI run of b192aeb (R19, before the hold at the pick: 184,777 cells) |
+| Starting utilisation, frozen outline | 56.7% against 52% (**miss**, listed) | `make floorplan-check` in the same CI run, and on R19 (record 2.28) |
 | Setup and hold at global routing | setup +0.014 ns, hold +0.050 ns, no overflow (before the hold at the pick); R17 -0.071 ns, R15 -0.074 ns | trial R19 with the repair margins of `flow/repair.mk` (record 2.28) |
 | Setup and hold on the routed layout's extraction, before the ECO stage | setup -1.53 ns (the bank controller's write data to banks 0 and 1), hold -0.02 ns (**miss**) | trial R15 (record 2.26) |
 | Setup and hold after the ECO stage, own extraction | not reached: the trial's machine stopped during the stage's reroute; its repair ended at -0.207 ns on the layout before rerouting, after 381 slew and capacitance buffers and 7,236 changed cells | trial R15 (record 2.26) |
 | Same database with the signal layers at sign-off's corner factors in the repair after global routing | global routing -0.316 ns; routed extraction -1.561 ns setup, TNS -50.5 ns, 130 failing endpoints (R15: 189), the same worst paths; not adopted | trial R16 (record 2.26) |
-| CI (`.ci/run`, `make ci`) | passed on a clean clone of 9aca556 with an empty HOME in 25 min 58 s, beside two flow runs (bench, coverage and mutants as in record 2.27, the flow through global placement, `signoff run --early`, the floorplan check with its listed miss); later commits not yet run | CI |
+| CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss; the commit after it changes only documents | CI |
 
 ### Release 1.0
 
@@ -192,7 +192,11 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
   trial runs are in the run records: R14 (d8c6d75, the queue taken in
   order) reached -0.612 ns setup after the ECO stage, R15 (the queue change
   before its review fixes) -1.53 ns on its routed extraction, on the bank
-  controller's write data to the western banks (records 2.25, 2.26).
+  controller's write data to the western banks (records 2.25, 2.26). R17
+  and R19, with the repair margins of `flow/repair.mk`, reached global
+  routing at -0.071 ns and +0.014 ns and no routed extraction yet, and R18,
+  the bank controller fenced at the middle of the banks, was far worse at
+  placement (-1.548 ns) and was stopped (record 2.28).
 - Mutants 3, 24, 25 and 92, in the lane queue and merge's report of a
   held head, survive the sign-off mutant check, and the bench no longer
   reaches the queue's same-page rule (record 2.27).
