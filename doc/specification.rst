@@ -1386,6 +1386,14 @@ Page read held by the pending-write    latency   first word 40 cycles after the 
 list
 Exponent word of a page whose channel  hazards   page (12, 15) as the model gives it         103
 has its next block in the normaliser
+Direct block 0 held for about 40       hazards   pages, status and lost count as the model   25
+groups, 56-sample gates on its lane              gives them
+Two passes of one page held on one     hazards   the first pass abandoned, the second        3
+channel                                          stored, as the model gives them
+Notice after a held block 0 with       hazards   pages (2, 15) and (3, 15): 9 cycles after   24
+every channel of its lane busy                   the last sample at the packer input
+Notice order in a merged fire of       hazards   each lane's four pages in receiver order    92
+transmitter 15
 =====================================  ========  ==========================================  ========
 
 The notice comes one cycle later than the plan of section 13.5, whose table
@@ -1410,6 +1418,28 @@ frames first, three sample groups ahead of the other lanes, in a fire of
 transmitter 0, and receiver 12's direct page (0, 12) is the next block
 taken. It reaches the normaliser while page (12, 15) still waits to copy
 word 28, whose nibble 0 it must not replace.
+
+The last four checks belong to the held block 0 of section 8.1. In the
+direct hold, receiver 13's page (1, 13) waits on lane 3 while receiver 1's
+merged pass of the page is open, and the other three channels of the lane
+must pass the blocks that collect behind it. In the double hold, a second
+frame of transmitter 1 abandons receiver 9's first pass, so two block 0s of
+one page stand in lane 2's queue with the channel's marker between them,
+in entries 1 and 3, and the same-page rule of section 7 decides their
+order. The first is counted as abandoned when the row pass ends (section
+8.5). In that run lane 0's first late frame comes after the second
+announcement, which breaks the announcement rule of the interface
+specification (section 5) on that lane only and changes nothing, since
+both fires are of transmitter 1.
+
+The 9 cycles of the held-marks case are those of the RTL of release 2.0 in
+this run, as the 40 cycles above are, and a change of the queue's or the
+merge unit's timing must record them again. The mutant that it catches
+(24) leaves a channel's mark set from before the last clear and shows
+receiver 2's block one cycle sooner, so the check catches a change of
+timing, not a lost or wrong block. In the fire of transmitter 15 no block 0
+is held and no channel is marked, so each lane's queue is taken in the
+order in which its blocks came.
 
 15.4 Lane FIFO overrun
 ----------------------
@@ -1515,16 +1545,16 @@ the sender's wait again stopped every lane's reads. Block 0 now waits for
 those blocks at the pick (section 8.1), where the queue shows other heads
 meanwhile, and the loads lose no block (run records, section 2.27).
 
-The mutant check on this RTL leaves five survivors, by their numbers in
-sign-off's list. The pair-phase survivor of the front end (100) is
-equivalent in effect, as argued in the run records, section 3, without a
-proof tool. The other four lie in the queue logic of section 7 and in
-merge's report of a held head: an age bit held at 1 in the same-page rule
-of lane 2 (3), the mark clear held off in lane 0 (24), a bit of the channel
-compare inverted in lane 3's switch after a hold (25), and the hold of lane
-2 raised for a later block as well as block 0 (92). No run catches them
-yet. Since the read sender change the bench also no longer reaches the
-same-page rule of the queue (run records, section 2.27).
+The mutant check on this RTL leaves one survivor, by its number in
+sign-off's list: the pair phase of the front end (100), equivalent in
+effect as argued in the run records, section 3, without a proof tool. Four
+more, in the queue logic of section 7 and in merge's report of a held
+head, survived until the four checks of section 15.3 for a held block 0
+were added: an age bit held at 1 in the same-page rule of lane 2 (3), the
+mark clear held off in lane 0 (24), a bit of the channel compare inverted
+in lane 3's switch after a hold (25), and the hold of lane 2 raised for a
+later block as well as block 0 (92). The double hold also brings the bench
+back to the same-page rule of the queue (run records, section 2.29).
 
 16. Open points
 ===============

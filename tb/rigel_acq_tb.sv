@@ -77,6 +77,7 @@ module rigel_acq_tb;
   localparam int FRAME_SPACING  = 12;
   localparam int FRAME_FAR      = 1000000;
   localparam int MERGE_READ_CYCLES = 40;
+  localparam int MARK_NOTICE_CYCLES = 9;
 
   // ===========================================================================
   // Records
@@ -310,6 +311,7 @@ module rigel_acq_tb;
   bit         held_first  [16];
   int         held_block  [16][8];
   int         later_count [16];
+  int         held_abandoned [16] = '{default: -1};
   bit         later_last  [16];
   int         later_block [16][28][8];
   int         exponent    [16][28];
@@ -412,6 +414,7 @@ module rigel_acq_tb;
   int          packer_latency_max = -1;
   int          packer_latency_checked = 0;
   bit          measure_latency = 0;
+  int          packer_latency_of[PAGES];
   int          latest_notice_page    = -1;
   int          latest_packer_latency = -1;
   bit          order_check    = 0;
@@ -548,8 +551,13 @@ module rigel_acq_tb;
     gate_open[receiver]    = 0;
   endfunction
 
+  // A block 0 held at the pick is still taken ahead of its channel's
+  // marker once the other pass of its page ends, and the marker then
+  // abandons the page
   function automatic void abandon(int receiver);
     int page;
+    if (gate_armed[receiver] && held_first[receiver])
+      held_abandoned[receiver] = gate_page[receiver];
     if (gate_armed[receiver] && gate_open[receiver]) begin
       page = gate_page[receiver];
       page_valid[page] = 0;
@@ -580,6 +588,13 @@ module rigel_acq_tb;
   function automatic void release_held(int page);
     int later;
     bit ends;
+    for (int j = 0; j < 16; j++)
+      if (held_abandoned[j] == page) begin
+        held_abandoned[j] = -1;
+        page_valid[page]  = 0;
+        count_up(count_abandoned, 65535);
+        spoil_page(page);
+      end
     for (int j = 0; j < 16; j++)
       if (held_first[j] && gate_page[j] == page) begin
         held_first[j] = 0;
@@ -633,6 +648,7 @@ module rigel_acq_tb;
       if (gate_armed[j] && gate_open[j])
         spoil_page(gate_page[j]);
       clear_front_end(j);
+      held_abandoned[j] = -1;
     end
     foreach (completions[c])
       if (completions[c].done_time > $realtime - SETTLE_CYCLES * core_period)
@@ -660,6 +676,7 @@ module rigel_acq_tb;
     for (int c = 0; c < 4; c++) begin
       abandon(4 * lane + c);
       clear_front_end(4 * lane + c);
+      held_abandoned[4 * lane + c] = -1;
     end
     frame_distance[lane] = FRAME_FAR;
   endfunction
@@ -692,8 +709,10 @@ module rigel_acq_tb;
     count_abandoned = 0;
     count_lost      = 0;
     count_bad       = 0;
-    for (int j = 0; j < 16; j++)
+    for (int j = 0; j < 16; j++) begin
       abandon(j);
+      held_abandoned[j] = -1;
+    end
 
     // After a new window length the first frame comes at least 2^W + 1
     // samples of each channel after the packet
@@ -1399,6 +1418,7 @@ module rigel_acq_tb;
     // the notice. Both are counted from the edge that starts their cycle.
     latest_notice_page    = page;
     latest_packer_latency = int'(cycle - 1 - packer_cycle(completions[first]));
+    packer_latency_of[page] = latest_packer_latency;
     if (measure_latency) begin
       if (latest_packer_latency > packer_latency_max)
         packer_latency_max = latest_packer_latency;
@@ -2243,6 +2263,10 @@ module rigel_acq_tb;
     hazards_notice_groups();
     hazards_normaliser_hold();
     hazards_held_channel();
+    hazards_held_direct();
+    hazards_held_twice();
+    hazards_held_marks();
+    hazards_fire_order();
   endtask
 
   // Receiver 1's merged page (1, 15) has its block 0 held at the pick on
@@ -2283,6 +2307,216 @@ module rigel_acq_tb;
     end
     wait_reads(5000);
     check_status("after block 0 held with later blocks of its channel behind it");
+  endtask
+
+  // Receiver 13's direct page (1, 13) has its block 0 held at the pick on
+  // lane 3 while receiver 1's merged pass of the page, on lane 0, is open.
+  // Lane 0 frames 28 sample groups after the other lanes for transmitter
+  // 13, and lanes 1 to 3 frame for transmitter 1 about 35 groups after
+  // their own frames, so the block waits for some 40 groups. Every receiver
+  // of lane 3 has a 56-sample gate in that fire. Blocks of receiver 13
+  // collect behind its held block 0, and the other three channels of the
+  // lane must pass them without a lost block.
+  task automatic hazards_held_direct();
+    int starts [16];
+    int lengths[16];
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = 0;
+      lengths[i] = 8;
+    end
+    lengths[1] = 56;
+    configure(0, 3, starts, lengths);
+    read_on_notice  = 0;
+    ready_mode      = 0;
+    announce_spread = 0;
+    fire_spacing    = 64;
+    fire_margin     = 6;
+    fire(1);
+    announce(13);
+    wait_frame_allowed(-1, 1);
+    request_frames(1, 0, 28);
+    announce(1);
+    while (lane_group[1] < 35 || lane_group[2] < 35 || lane_group[3] < 35)
+      @(posedge core_clk);
+    request_frames(1, 0, 50);
+    announce_spread = 16;
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++) begin
+      send(read_packet(page_index(1, j)));
+      send(read_packet(page_index(j, 13)));
+    end
+    wait_reads(5000);
+    check_status("after a direct block 0 held with later blocks of its channel behind it");
+  endtask
+
+  // The fires of hazards_held_channel with 40-sample gates on receivers 0
+  // and 1 and 16-sample gates on receivers 2 and 3. Receivers 2 and 3 end
+  // their pages with block 1, in the sample group in which receiver 1's
+  // block 1 joins its held block 0. The marks were cleared while that block
+  // 0 was the only entry of the queue, so the queue first chooses receiver
+  // 1's block 1, keeps the shown block because both are of one channel, and
+  // marks the channel a cycle later before it shows receiver 2's block. The
+  // two notices then come MARK_NOTICE_CYCLES after the last samples at the
+  // packer input, the count of the RTL of revision 2.0 in this run, which a
+  // change of the queue's or merge's timing must record again. A mark left
+  // from before the clear would show receiver 2's block a cycle sooner.
+  task automatic hazards_held_marks();
+    int starts [16];
+    int lengths[16];
+    int page;
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = 0;
+      lengths[i] = 8;
+    end
+    lengths[0] = 40;
+    lengths[1] = 40;
+    lengths[2] = 16;
+    lengths[3] = 16;
+    configure(0, 3, starts, lengths);
+    read_on_notice  = 0;
+    ready_mode      = 0;
+    announce_spread = 0;
+    fire(15);
+    announce(1);
+    wait_frame_allowed(-1, 1);
+    request_frames(1, 3, 28);
+    announce(15);
+    for (int j = 2; j < 4; j++)
+      packer_latency_of[page_index(j, 15)] = -1;
+    while (lane_group[0] < 41 || lane_group[1] < 41 || lane_group[2] < 41)
+      @(posedge core_clk);
+    request_frames(1, 3, 28);
+    announce_spread = 16;
+    wait_notices(2000);
+    for (int j = 2; j < 4; j++) begin
+      page = page_index(j, 15);
+      if (packer_latency_of[page] != MARK_NOTICE_CYCLES)
+        fail($sformatf("notice for page %0d %0d cycles after its last sample at the packer input, expected %0d with receiver 1's block 0 held",
+                       page, packer_latency_of[page], MARK_NOTICE_CYCLES));
+    end
+    for (int j = 0; j < 16; j++) begin
+      send(read_packet(page_index(1, j)));
+      send(read_packet(page_index(j, 15)));
+    end
+    wait_reads(5000);
+    check_status("after block 0 held with every channel of its lane busy");
+  endtask
+
+  // Receiver 9's direct page (1, 9) has its block 0 held at the pick on
+  // lane 2 while receiver 1's merged pass of the page, on lane 0, is open.
+  // Lanes 1 to 3 then frame for two fires of transmitter 1, 12 sample
+  // groups apart, and lane 0 frames for both only once its gate has closed.
+  // The second frame abandons receiver 9's first pass, so two block 0s of
+  // the page wait in lane 2's queue with the marker between them. They are
+  // taken in order once the row pass ends, and the first is abandoned.
+  // With the least frame spacing the two block 0s take entries 1 and 3 of
+  // the queue. Lane 0's first late frame comes after the second
+  // announcement, which changes nothing, since both fires are of
+  // transmitter 1.
+  task automatic hazards_held_twice();
+    int starts [16];
+    int lengths[16];
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = 0;
+      lengths[i] = 8;
+    end
+    lengths[1] = 40;
+    configure(0, 3, starts, lengths);
+    read_on_notice  = 0;
+    ready_mode      = 0;
+    announce_spread = 0;
+    fire(1);
+    announce(9);
+    wait_frame_allowed(-1, 1);
+    request_frames(1, 0, 4);
+    announce(1);
+    frame_lanes(4'b1110, 14);
+    announce(1);
+    frame_lanes(4'b1110, 12);
+    frame_lanes(4'b0001, 41);
+    frame_lanes(4'b0001, 12);
+    announce_spread = 16;
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++) begin
+      send(read_packet(page_index(1, j)));
+      send(read_packet(page_index(j, 9)));
+    end
+    wait_reads(5000);
+    check_status("after two passes of a page held on one channel");
+  endtask
+
+  // The lanes in mask frame at raw index groups of their own previous frame
+  task automatic frame_lanes(bit [3:0] mask, int groups);
+    longint seen [4];
+    bit     requested [4];
+    bit     waiting;
+    frame_announced = 1;
+    for (int l = 0; l < 4; l++) begin
+      seen[l]      = lane_frames[l];
+      requested[l] = !mask[l];
+    end
+    forever begin
+      waiting = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (!requested[l] && lane_group[l] >= groups - 1) begin
+          requested[l]    = 1;
+          fire_request[l] = 1;
+        end
+        if (mask[l] && lane_frames[l] == seen[l])
+          waiting = 1;
+      end
+      if (!waiting)
+        break;
+      @(posedge core_clk);
+    end
+    last_frames_cycle = cycle;
+  endtask
+
+  // A fire of transmitter 15 with 12-sample gates after a direct pass of
+  // every page. Each block 1 is shown while the block 0 of its merged page
+  // still waits for its reads. No block 0 is held and no channel is
+  // marked, so every lane's queue is taken in the order in which the
+  // blocks came, and the four pages of a lane get their notices in
+  // receiver order.
+  task automatic hazards_fire_order();
+    int receiver [PAGES];
+    int previous [4];
+    int count    [PAGES];
+    int lane;
+    configure_all(0, 3, 0, 12);
+    read_on_notice = 0;
+    ready_mode     = 0;
+    for (int f = 0; f < 16; f++)
+      fire(f);
+    wait_notices(2000);
+    drained.delete();
+    order_check = 1;
+    fire(15);
+    wait_notices(2000);
+    wait_cycles(20);
+    order_check = 0;
+    for (int p = 0; p < PAGES; p++) begin
+      receiver[p] = -1;
+      count[p]    = 0;
+    end
+    for (int j = 0; j < 16; j++)
+      receiver[page_index(j, 15)] = j;
+    for (int l = 0; l < 4; l++)
+      previous[l] = -1;
+    foreach (drained[k]) begin
+      if (receiver[drained[k]] < 0)
+        continue;
+      count[drained[k]]++;
+      lane = receiver[drained[k]] / 4;
+      if (receiver[drained[k]] < previous[lane])
+        fail($sformatf("notice for page %0d of receiver %0d after receiver %0d's in a fire of transmitter 15",
+                       drained[k], receiver[drained[k]], previous[lane]));
+      previous[lane] = receiver[drained[k]];
+    end
+    for (int j = 0; j < 16; j++)
+      if (count[page_index(j, 15)] != 1)
+        fail($sformatf("%0d notices for page %0d in a fire of transmitter 15", count[page_index(j, 15)], page_index(j, 15)));
+    check_status("after a merged fire of transmitter 15 in queue order");
   endtask
 
   // Receiver 12 writes its merged page (12, 15) last in a fire of
@@ -3441,7 +3675,7 @@ module rigel_acq_tb;
       "decim2":       run_limit_us = 200.0;
       "decim4":       run_limit_us = 300.0;
       "gates":        run_limit_us = 300.0;
-      "hazards":      run_limit_us = 400.0;
+      "hazards":      run_limit_us = 500.0;
       "reset_lane":   begin run_limit_us = 320.0; in_spec = 0; end
       "reset_core":   begin run_limit_us = 120.0; in_spec = 0; end
       "reset_all":    begin run_limit_us = 320.0; in_spec = 0; end

@@ -57,10 +57,10 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 
 | Item | Result | Run |
 |---|---|---|
-| Testbench, twelve runs on the RTL | 12 of 12 pass, rtl_simulation_s 23.5 s | `signoff run --only lock,design,bench,coverage,mutants` on the working tree of this commit |
+| Testbench, twelve runs on the RTL | 12 of 12 pass, rtl_simulation_s 31.5 s with a flow run beside it (23.5 s alone before the checks of record 2.29) | `signoff run --only lock,design,bench,coverage,mutants -j 3`, run score4 (record 2.29) |
 | Capacity loads run alone (`make bench-misses`) | 14 of 14 pass, and each of the fourteen loads at seeds 1 to 20 (280 runs) loses no block | `make bench-misses` on this commit; the seeds with the same build (record 2.27) |
-| Coverage | 99.4% of lines, 98.1% of branches | the same sign-off run |
-| Mutants caught, all modules and control logic | 27 of 30 and 18 of 20; survivors 3, 24, 25 and 92 in the queue and its hold report (no run catches them yet) and 100, the pair phase (argued equivalent, record section 3) | the same run |
+| Coverage | 99.5% of lines, 98.4% of branches | the same sign-off run |
+| Mutants caught, all modules and control logic | 30 of 30 and 19 of 20; survivor 100, the pair phase (argued equivalent, record section 3); 3, 24, 25 and 92 caught by the held block 0 checks of record 2.29 | the same run |
 | Murphi models | 16 of 16 runs as expected: the three models pass and each of the 13 variants fails with its case | `make model` |
 | Capacity loads, scratch runs at seeds 1 to 60, and 270 runs of transmitter pairs | no block lost (d8c6d75: 13 of 20 seeds and 12 of 270 runs lost blocks) | scratch runs, record 2.24 |
 | Cells after synthesis | 184,016 (91,496 without buffers), 24,194 flops | flow synthesis in the CI run of b192aeb (R19, before the hold at the pick: 184,777 cells) |
@@ -197,9 +197,10 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
   routing at -0.071 ns and +0.014 ns and no routed extraction yet, and R18,
   the bank controller fenced at the middle of the banks, was far worse at
   placement (-1.548 ns) and was stopped (record 2.28).
-- Mutants 3, 24, 25 and 92, in the lane queue and merge's report of a
-  held head, survive the sign-off mutant check, and the bench no longer
-  reaches the queue's same-page rule (record 2.27).
+- The check that catches mutant 24 compares a notice's cycle count with
+  the count of the present RTL (9 cycles), not with a figure of the
+  specification, so it catches a change of timing and must be recorded
+  again after any change of the queue's or merge's timing (record 2.29).
 - Revision 2.0 starts at 56.7% utilisation on the outline frozen at
   release 1.0, against the 52% target (`make floorplan-check`, record 2.24,
   listed as floorplan_utilisation).
