@@ -39,11 +39,15 @@ $root_buffer setPlacementStatus PLACED
 # with more than 16 registers therefore gets clones with the same clock,
 # enable and test enable, each next to its own share of the registers, so
 # that every gated branch is one or two buffers deep. The registers are split
-# by halving their bounding box along its longer side.
-set clone_limit 16
+# by halving their bounding box along its longer side. A group of more than
+# 8 that spans over 150 um is split as well: the clone drives its leaves'
+# wire with a single cell size, and on R20 the merge unit's clones with two
+# leaves far apart had a 0.86 ns slew and the latest sinks of the tree.
+set clone_limit  16
+set ::clone_spread [expr {int(150 * $dbu)}]
 
 proc rigel_split {pins limit} {
-    if {[llength $pins] <= $limit} {
+    if {[llength $pins] <= $limit / 2} {
         return [list $pins]
     }
     set xs {}
@@ -55,6 +59,10 @@ proc rigel_split {pins limit} {
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
+    set extent [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+    if {[llength $pins] <= $limit && $extent <= $::clone_spread} {
+        return [list $pins]
+    }
     set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
     set keyed {}
     foreach pin $pins {
@@ -101,11 +109,11 @@ foreach gate $gates {
             lappend sinks $pin
         }
     }
-    if {[llength $sinks] <= $clone_limit} {
+    set parts [rigel_split $sinks $clone_limit]
+    if {[llength $parts] == 1} {
         continue
     }
 
-    set parts [rigel_split $sinks $clone_limit]
     $gate setLocation {*}[rigel_centre [lindex $parts 0]]
     set index 0
     foreach part [lrange $parts 1 end] {

@@ -47,11 +47,17 @@ of the flow times its own rerouted result with sign-off's set-up, repairs
 once more and keeps the better of its two rounds (records 2.22, 2.24),
 and every repair of the flow now uses the ECO stage's slew and capacitance
 margins, with a setup margin of 0.1 ns after the tree and at global
-routing (record 2.28). No trial with these margins has reached its routed
-extraction yet.
+routing (record 2.28). With these margins the routed extraction of R20
+read -0.15 ns, but the merge unit's clock gate clones, each over two leaf
+buffers far apart, put the core clock tree's latest sinks at 2.954 ns, and
+the run was stopped in its ECO stage (record 2.30). Gate clones are now
+also split by the spread of their registers; trial R22 with that rule
+reached global routing at +0.017 ns, and its routed tree is not yet
+measured.
 
 What has been run on revision 2.0 is listed below. Its release run, one
-uninterrupted `make signoff` in a fresh clone, has not been run, so no
+uninterrupted `make signoff` in a fresh clone, was started once (R20) and
+stopped in the ECO stage, so no
 layout figure of revision 2.0 is signed off and the hand-off views in
 `doc/handoff` are still release 1.0's.
 
@@ -66,8 +72,10 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 | Cells after synthesis | 184,016 (91,496 without buffers), 24,194 flops | flow synthesis in the CI run of b192aeb (R19, before the hold at the pick: 184,777 cells) |
 | Starting utilisation, frozen outline | 56.7% against 52% (**miss**, listed) | `make floorplan-check` in the same CI run, and on R19 (record 2.28) |
 | Setup and hold at global routing | setup +0.014 ns, hold +0.050 ns, no overflow (before the hold at the pick); R17 -0.071 ns, R15 -0.074 ns | trial R19 with the repair margins of `flow/repair.mk` (record 2.28) |
-| Setup and hold on the routed layout's extraction, before the ECO stage | setup -1.53 ns (the bank controller's write data to banks 0 and 1), hold -0.02 ns (**miss**) | trial R15 (record 2.26) |
-| Setup and hold after the ECO stage, own extraction | not reached: the trial's machine stopped during the stage's reroute; its repair ended at -0.207 ns on the layout before rerouting, after 381 slew and capacitance buffers and 7,236 changed cells | trial R15 (record 2.26) |
+| Setup and hold at global routing, gate clones split by spread | setup +0.017 ns, hold +0.050 ns, no overflow | trial R22 from R20's placement (record 2.30) |
+| Setup and hold on the routed layout's extraction, before the ECO stage | setup -0.15 ns, TNS -2.94 ns, hold -0.06 ns; R15 -1.53 ns | R20 at 7f8855f (record 2.30) |
+| Core clock tree on the routed extraction, slow corner | 1.819 to 2.954 ns before the ECO stage's balance, 2.190 to 2.887 ns after it (limits 2.7 ns and 0.6 ns, **miss**) | R20 (record 2.30) |
+| Setup and hold after the ECO stage, own extraction | not reached: R20 was stopped in the stage's reroute, with -0.091 ns and hold +0.08 ns on the layout before rerouting | R20 (record 2.30) |
 | Same database with the signal layers at sign-off's corner factors in the repair after global routing | global routing -0.316 ns; routed extraction -1.561 ns setup, TNS -50.5 ns, 130 failing endpoints (R15: 189), the same worst paths; not adopted | trial R16 (record 2.26) |
 | CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss; the commit after it changes only documents | CI |
 
@@ -188,8 +196,11 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 
 Each item stands in `signoff/pending` with its figure where it is a miss.
 
-- Revision 2.0 is not signed off. Its release run has not been run. The
-  trial runs are in the run records: R14 (d8c6d75, the queue taken in
+- Revision 2.0 is not signed off. Its first release run, R20, was stopped
+  in the ECO stage when the merge unit's gate clones put the core clock
+  tree over its insertion and skew limits (record 2.30). Trial R22, with
+  gate clones split by the spread of their registers, is not yet routed.
+  The earlier trial runs are in the run records: R14 (d8c6d75, the queue taken in
   order) reached -0.612 ns setup after the ECO stage, R15 (the queue change
   before its review fixes) -1.53 ns on its routed extraction, on the bank
   controller's write data to the western banks (records 2.25, 2.26). R17
