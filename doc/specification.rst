@@ -735,9 +735,12 @@ root     one buffer next to the core_clk pin                     sg13g2_buf_16
 1        leaf buffers over up to 8 register or SRAM clock pins   sg13g2_buf_8
 =======  ======================================================  ==============
 
-Every clock gate of more than 16 registers is cloned first, each clone next
-to its share of the registers and with the same clock, enable and test
-enable, so that a gate drives one or two leaf buffers. Each group is found
+Every clock gate of more than 16 registers, or of more than 8 that span
+over 150 um in x or y, is cloned first, each clone next to its share of
+the registers and with the same clock, enable and test enable, so that a
+gate drives one or two leaf buffers close to it. A gate cell has one size,
+and a clone whose two leaves stood far apart was the tree's latest branch
+on the routed layout of R20 (run records, record 2.30). Each group is found
 by splitting the bounding box of its nodes across its longer side into
 near-equal shares, and its buffer stands at the group's centre. A balancing
 step then times each leaf's sinks from placement, with clock wires at
