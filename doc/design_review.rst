@@ -534,8 +534,16 @@ reviews of the change, and the reviewer ran nothing.
        while its merged block 0 of another page reloads the register is not
        modelled.
      - medium
-     - Not fixed. Listed in section 14.4 as left out.
-     - none yet
+     - The channel hold model holds one channel with blocks of two pages
+       in merge and the hold as merge.sv has it. In its two passing runs
+       the read sender never holds a block 0's exponent reads. Without the
+       hold, with the hold over the slots only, or without the channel
+       term of ``pick_hit`` the sender waits, and with neither hold nor
+       guard a block is unpacked with the other page's exponent
+       (specification, section 14). Section 14.4 lists what the model
+       leaves out.
+     - make model (channel_hold, channel_hold_other_lanes, and the four
+       channel variants fail as expected)
    * - Y3
      - The new term of ``pick_hit`` never changes the pick, because the
        lane's head is new in the cycle after its own block was taken. It
@@ -543,7 +551,8 @@ reviews of the change, and the reviewer ran nothing.
      - low
      - Kept. It completes the registered compare for the block in the pick
        register.
-     - hazards, short_blocks
+     - hazards, short_blocks; make model (channel_pick_hit_page_only fails
+       without the term)
    * - Y4
      - Comments and sections 8.1, 8.3 and 16 describe the earlier hold, and
        section 15.3 asks for the page-read figure after any change of

@@ -1064,16 +1064,18 @@ at which the outline was sized.
 ==========================
 
 The ordering rules of the bank controller and of merge's page pipeline were
-checked with two rumur models before their RTL was written, and the order
-of a lane's block queue with a third model after its RTL. The models
+checked with two rumur models before their RTL was written, the order of a
+lane's block queue with a third model after its RTL, and the hold at the
+pick for a channel's older blocks (section 8.1) with a fourth. The models
 advance one core cycle per rule, with every input of that cycle chosen
 freely. ``make model`` runs them with a limit of 300 s a run. Each rule
 that a model found necessary is also run with the earlier rule in its
 place, and that run must fail with the recorded counterexample. The
 models, their traces and the run script are described in
 model/murphi/README.rst (Murphi models of the bank controller ordering),
-whose section 4 numbers the counterexamples 4.1 to 4.12. The design review
-lists the first eight as M1 to M8, and the lane queue model answers W10.
+whose section 4 numbers the counterexamples 4.1 to 4.16. The design review
+lists the first eight as M1 to M8, the lane queue model answers W10, and
+the channel hold model answers Y2.
 
 14.1 Models
 -----------
@@ -1117,6 +1119,19 @@ taken only after its own compare, that the age matrix matches the order
 of arrival, and that a free head of another channel waits at most 6
 cycles while no page is newly held.
 
+The channel hold model (``channel_hold.m``) holds one channel whose blocks
+of two pages can be in merge at once, each pass direct or a merge
+candidate. It follows merge from the pick to the reorder buffer as the RTL
+has it: the pick register, the registered compare with ``pick_hit``, three
+merge slots, the read sender with ``send_hazard``, the normaliser, the
+write stage, the channel's exponent register, the exponent buffer with the
+port rule of section 8.4.1, and one bank per page. A second run adds
+blocks of other lanes. It checks that the read sender never holds a block
+0's exponent reads, that a merged block is unpacked with the exponent of
+the pass that wrote its old word, that a last block's exponent words hold
+only its own pass's nibbles, that a settled valid page holds the pass that
+completed it, and that no reachable state is stuck.
+
 14.2 Results
 ------------
 
@@ -1141,6 +1156,14 @@ merge_hold_slots_only         list without the exponent   case 4.8    230,040   
                               buffer at the pick
 merge_no_host_hold            no page-read hold           case 4.6    657        0 s
 merge_no_flush                no capture-start flush      case 4.7    652        1 s
+channel_hold                  none                        pass        705,641    30 s
+channel_hold_other_lanes      none, other lanes added     pass        2,135,558  119 s
+channel_no_hold               no hold for the channel     case 4.13   912        0 s
+channel_hold_slots_only       hold over the slots only    case 4.14   22,978     1 s
+channel_pick_hit_page_only    ``pick_hit`` without the    case 4.15   5,952      0 s
+                              channel term
+channel_no_hold_no_guard      neither the hold nor the    case 4.16   42,906     1 s
+                              exponent-read guard
 lane_queue                    none                        pass        995,115    136 s
 queue_same_page_heads         same-page rule over heads   case 4.9    355,272    25 s
                               only
@@ -1151,6 +1174,12 @@ queue_switch_not_new          a head of another channel   case 4.11   15,016    
 queue_switch_own_channel      switch to the held          case 4.12   233        0 s
                               channel's own next entry
 ============================  ==========================  ==========  =========  ======
+
+The channel hold rows come from a later run of ``make model`` on 2
+threads (``MODEL_THREADS=2``), in which the request model took 271 s of its
+300 s limit and every other run ended as in the table. A second such run
+beside a routing run cut the lane queue model off at the limit, and that
+model passed alone on 4 threads (run records, section 2.31).
 
 In an earlier run, about 20 s of the merge model's 81 s were the search
 and the rest the liveness proof. The merge model also passed once with
@@ -1208,6 +1237,13 @@ Merge counts a head of another channel as new, so that it   found, 4.11     8.1
 is compared before it can be taken
 After a hold the queue switches only to an entry of         found, 4.12     7
 another channel
+A merge candidate's block 0 waits at the pick while an      found, 4.13     8.1
+older block of its channel is in a slot, the normaliser     to 4.15
+or the write stage, and ``pick_hit`` holds it while the
+pick register holds a block of its channel
+With that hold the exponent-read guard never acts, and      found, 4.16     8.3
+without either a block is unpacked with another page's
+exponent
 ==========================================================  ==============  ============
 
 Case 4.6 confirmed that a page read must be held while its page is on the
@@ -1253,15 +1289,30 @@ the row pass's last block to wait in its queue longer than the column
 receiver takes to fill its first block (about 37 core cycles at D = 1),
 which only entry-port backpressure can cause, and case 4.8 needs
 backpressure to hold the direct pass's exponent words in the buffer for as
-long. With one page the model does not show the wait of block 0's exponent
-reads for the channel's previous page, which matters because a channel's
-next pass is on another page. The model reads both exponent words for every
-merged pass and writes both for every last block. The pass that leaves
-word 29 alone (section 8.3) is not modelled. It is covered by the
-short_blocks and capacity runs only. With one page per channel, the model
-also leaves out the hold of a merge candidate's block 0 while an older
-block of its channel is between the pick and the write stage (section
-8.1), and the read sender's guard for the same case.
+long. With one page the model does not show a channel's next pass on
+another page, which the channel hold model covers. The model reads both
+exponent words for every merged pass and writes both for every last block.
+The pass that leaves word 29 alone (section 8.3) is not modelled. It is
+covered by the short_blocks and capacity runs only.
+
+The channel hold model has one channel with a lane of its own and a
+one-entry queue, two pages of two blocks written only by that channel, 3 of
+the 16 merge slots and a 4-entry reorder buffer in which each page has its
+own bank. The valid bits come from the channel's own direct passes or from
+the start state, so the hold for a page open on another channel and the
+queue's marks are left to the merge and lane queue models. Other lanes
+appear only in its second run, as one direct block at a time whose data is
+not followed and whose requests stay out of the modelled buffer, with a
+free input for a buffer filled by them. That run has a 3-entry buffer and a
+2-cycle read return, to keep it within the limit. Every merged pass reads
+and writes both exponent words, so the pass that ends by block 15 and the
+bypass of block 0's old word are left out, as are the request register,
+the arithmetic, notices, host reads, capture start and the resets.
+Deadlock is checked as a state that no rule can leave, in place of the
+merge model's liveness proof, which would take far longer at this size.
+Environment timing is free, and the shortest traces end the older pass
+with a frame's marker. The passing runs also reach the older page's last
+block in a slot while the candidate waits.
 
 The lane queue model has 3 of a lane's 4 channels, 4 of the 8 entries, 2
 pages and passes of one or two blocks. Other lanes and the rest of merge

@@ -11,6 +11,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${1:-$here/../../build/murphi}
+threads=${MODEL_THREADS:-4}
 limit=300
 status=0
 
@@ -32,7 +33,7 @@ check() {
   expect=$3
   log=$build/$name.log
 
-  if ! rumur --threads 4 --pack-state off --set-capacity 268435456 \
+  if ! rumur --threads "$threads" --pack-state off --set-capacity 268435456 \
       --colour off --output "$build/$name.c" "$source" >"$build/$name.rumur.log" 2>&1; then
     echo "FAIL  $name  rumur error (see $build/$name.rumur.log)"
     status=1
@@ -71,7 +72,8 @@ check() {
   fi
 }
 
-# Copy a model with one constant changed. The copy must differ from the source.
+# Copy a model with its constants changed. The copy must differ from the
+# source.
 variant() {
   name=$1
   source=$2
@@ -133,6 +135,34 @@ variant merge_no_host_hold "$merge" 's/^  HOST_HOLD : true;/  HOST_HOLD : false;
 variant merge_no_flush "$merge" 's/^  CAPTURE_FLUSH : true;/  CAPTURE_FLUSH : false;/' &&
   check merge_no_flush "$build/merge_no_flush.m" \
     'a pass of an earlier capture completes after capture start'
+
+# ----------------------------------------------------------------------------
+# Channel hold model
+# ----------------------------------------------------------------------------
+hold=$here/channel_hold.m
+check channel_hold "$hold" pass
+
+variant channel_hold_other_lanes "$hold" \
+    's/^  OTHER_LANES : false;/  OTHER_LANES : true;/;s/^  DEPTH    : 4;/  DEPTH    : 3;/;s/^  LATENCY  : 4;/  LATENCY  : 2;/' &&
+  check channel_hold_other_lanes "$build/channel_hold_other_lanes.m" pass
+
+variant channel_no_hold "$hold" 's/^  CHANNEL_HOLD : 2;/  CHANNEL_HOLD : 0;/' &&
+  check channel_no_hold "$build/channel_no_hold.m" \
+    'invariant "block 0'"'"'s exponent reads never wait at the read sender" failed'
+
+variant channel_hold_slots_only "$hold" 's/^  CHANNEL_HOLD : 2;/  CHANNEL_HOLD : 1;/' &&
+  check channel_hold_slots_only "$build/channel_hold_slots_only.m" \
+    'invariant "block 0'"'"'s exponent reads never wait at the read sender" failed'
+
+variant channel_pick_hit_page_only "$hold" \
+    's/^  PICK_HIT_CHANNEL : true;/  PICK_HIT_CHANNEL : false;/' &&
+  check channel_pick_hit_page_only "$build/channel_pick_hit_page_only.m" \
+    'invariant "block 0'"'"'s exponent reads never wait at the read sender" failed'
+
+variant channel_no_hold_no_guard "$hold" \
+    's/^  CHANNEL_HOLD : 2;/  CHANNEL_HOLD : 0;/;s/^  SEND_GUARD : true;/  SEND_GUARD : false;/' &&
+  check channel_no_hold_no_guard "$build/channel_no_hold_no_guard.m" \
+    'block unpacked with an exponent of another pass'
 
 # ----------------------------------------------------------------------------
 # Lane queue model

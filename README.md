@@ -67,7 +67,7 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 | Capacity loads run alone (`make bench-misses`) | 14 of 14 pass, and each of the fourteen loads at seeds 1 to 20 (280 runs) loses no block | `make bench-misses` on this commit; the seeds with the same build (record 2.27) |
 | Coverage | 99.5% of lines, 98.4% of branches | the same sign-off run |
 | Mutants caught, all modules and control logic | 30 of 30 and 19 of 20; survivor 100, the pair phase (argued equivalent, record section 3); 3, 24, 25 and 92 caught by the held block 0 checks of record 2.29 | the same run |
-| Murphi models | 16 of 16 runs as expected: the three models pass and each of the 13 variants fails with its case | `make model` |
+| Murphi models | 21 of 22 runs as expected on 2 threads beside a routing run: the four models and the channel hold model's second run pass, each of the 17 variants fails with its case, and lane_queue (unchanged) was cut off at the 300 s limit; run alone on 4 threads it passed in 149 s (995,115 states) | `MODEL_THREADS=2 make model` and lane_queue alone, record 2.31 |
 | Capacity loads, scratch runs at seeds 1 to 60, and 270 runs of transmitter pairs | no block lost (d8c6d75: 13 of 20 seeds and 12 of 270 runs lost blocks) | scratch runs, record 2.24 |
 | Cells after synthesis | 184,016 (91,496 without buffers), 24,194 flops | flow synthesis in the CI run of b192aeb (R19, before the hold at the pick: 184,777 cells) |
 | Starting utilisation, frozen outline | 56.7% against 52% (**miss**, listed) | `make floorplan-check` in the same CI run, and on R19 (record 2.28) |
@@ -163,7 +163,7 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on it and the floorplan and scan check |
 | `make bench` | the twelve testbench runs through `signoff` |
-| `make model` | the reference model's self-check and both Murphi models (about 5 minutes) |
+| `make model` | the reference model's self-check and the Murphi models with their failing variants (about 25 minutes on 4 threads; `MODEL_THREADS` sets the threads) |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `route`, `final` | the flow stages; `route` is the ECO stage on the routed layout; each saves its database under `build/flow/results` and is redone only when the content of its inputs changes |
 | `make signoff` | the whole flow, the chip-grid feed points from the final layout, a full `signoff run` with the kit's antenna deck and its stricter copy beside it, then the project's checks below and the hand-off views; `FLOW_CORES=8` sets the flow's threads (4 by default), `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, `HANDOFF_RUN_NAME` names the run in the views' manifest |
 | `make timing-checks` | core clock insertion, skew and latency histogram, lane capture margin table and lane path spread, and capture-mode hold, on sign-off's parasitics |
