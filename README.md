@@ -77,7 +77,7 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 | Core clock tree on the routed extraction, slow corner | 1.819 to 2.954 ns before the ECO stage's balance, 2.190 to 2.887 ns after it (limits 2.7 ns and 0.6 ns, **miss**) | R20 (record 2.30) |
 | Setup and hold after the ECO stage, own extraction | not reached: R20 was stopped in the stage's reroute, with -0.091 ns and hold +0.08 ns on the layout before rerouting | R20 (record 2.30) |
 | Same database with the signal layers at sign-off's corner factors in the repair after global routing | global routing -0.316 ns; routed extraction -1.561 ns setup, TNS -50.5 ns, 130 failing endpoints (R15: 189), the same worst paths; not adopted | trial R16 (record 2.26) |
-| CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss; the commit after it changes only documents | CI |
+| CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss. The later commits change the testbench, the Murphi models and `flow/pre_cts.tcl` (a stage after CI's global placement); their bench, coverage and mutants were run (score4), the whole of `.ci/run` was not | CI |
 
 ### Release 1.0
 
