@@ -52,8 +52,11 @@ read -0.15 ns, but the merge unit's clock gate clones, each over two leaf
 buffers far apart, put the core clock tree's latest sinks at 2.954 ns, and
 the run was stopped in its ECO stage (record 2.30). Gate clones are now
 also split by the spread of their registers; trial R22 with that rule
-reached global routing at +0.017 ns, and its routed tree is not yet
-measured.
+reached global routing at +0.017 ns. On its routed extraction the tree
+spans 1.820 to 2.508 ns before the ECO stage's balance and 2.046 to
+2.446 ns part-way through it, by the stage's own timer, with setup at
+-0.33 ns before the stage's repairs; the rest of that stage was not run
+(record 2.30).
 
 What has been run on revision 2.0 is listed below. Its release run, one
 uninterrupted `make signoff` in a fresh clone, was started once (R20) and
@@ -75,6 +78,7 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 | Setup and hold at global routing, gate clones split by spread | setup +0.017 ns, hold +0.050 ns, no overflow | trial R22 from R20's placement (record 2.30) |
 | Setup and hold on the routed layout's extraction, before the ECO stage | setup -0.15 ns, TNS -2.94 ns, hold -0.06 ns; R15 -1.53 ns | R20 at 7f8855f (record 2.30) |
 | Core clock tree on the routed extraction, slow corner | 1.819 to 2.954 ns before the ECO stage's balance, 2.190 to 2.887 ns after it (limits 2.7 ns and 0.6 ns, **miss**) | R20 (record 2.30) |
+| The same with gate clones split by spread | 1.820 to 2.508 ns before the balance, 2.046 to 2.446 ns after six of its levels (ECO stage's timer); routed setup -0.33 ns, hold -0.05 ns before the repairs | trial R22 (record 2.30) |
 | Setup and hold after the ECO stage, own extraction | not reached: R20 was stopped in the stage's reroute, with -0.091 ns and hold +0.08 ns on the layout before rerouting | R20 (record 2.30) |
 | Same database with the signal layers at sign-off's corner factors in the repair after global routing | global routing -0.316 ns; routed extraction -1.561 ns setup, TNS -50.5 ns, 130 failing endpoints (R15: 189), the same worst paths; not adopted | trial R16 (record 2.26) |
 | CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss. The later commits change the testbench, the Murphi models and `flow/pre_cts.tcl` (a stage after CI's global placement); their bench, coverage and mutants were run (score4), the whole of `.ci/run` was not | CI |
@@ -199,7 +203,10 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
 - Revision 2.0 is not signed off. Its first release run, R20, was stopped
   in the ECO stage when the merge unit's gate clones put the core clock
   tree over its insertion and skew limits (record 2.30). Trial R22, with
-  gate clones split by the spread of their registers, is not yet routed.
+  gate clones split by the spread of their registers, has its routed tree
+  inside the limits by the ECO stage's own timer (2.046 to 2.446 ns part-way
+  through the balance), but its repairs, sign-off and the clock tree check
+  on sign-off's parasitics were not run.
   The earlier trial runs are in the run records: R14 (d8c6d75, the queue taken in
   order) reached -0.612 ns setup after the ECO stage, R15 (the queue change
   before its review fixes) -1.53 ns on its routed extraction, on the bank
