@@ -175,6 +175,8 @@ transmit sequencer must keep the frame rule of the interface specification
 sign-off's set-up, repairs once more, and keeps the better of the two
 rounds' results (run records, sections 2.22 and 2.24).
 
-Revision 2.0 has this known limitation so far. No trial layout of
-revision 2.0 has met setup on its routed extraction (run records, sections
-2.25 to 2.28).
+Revision 2.0 has this known limitation so far. No layout of revision 2.0
+has met setup at sign-off. The release run R23 at 30082ba missed it by
+0.0437 ns at the slow corner in ``func`` on three endpoints, from the lane
+3 packer's shown-slot register to merge's pick samples (run records,
+sections 2.25 to 2.28 and 2.32).

@@ -55,12 +55,19 @@ also split by the spread of their registers; trial R22 with that rule
 reached global routing at +0.017 ns. On its routed extraction the tree
 spans 1.820 to 2.508 ns before the ECO stage's balance and 2.046 to
 2.446 ns part-way through it, by the stage's own timer, with setup at
--0.33 ns before the stage's repairs; the rest of that stage was not run
-(record 2.30).
+-0.33 ns before the stage's repairs (record 2.30). The second release
+run, R23 at 30082ba, repeated R22 and finished the ECO stage at -0.044 ns
+setup and +0.066 ns hold by the stage's own timer; sign-off's slack check
+on its final layout read -0.0437 ns on three endpoints, from the lane 3
+packer's shown-slot register to merge's pick samples, where the capture
+leaf under a pick gate clone is 0.437 ns earlier than the launch leaf
+(record 2.32). Sign-off ended in SIGNOFF FAIL with slack the only failed
+check; the project checks after it were ended with the session.
 
 What has been run on revision 2.0 is listed below. Its release run, one
-uninterrupted `make signoff` in a fresh clone, was started once (R20) and
-stopped in the ECO stage, so no
+uninterrupted `make signoff` in a fresh clone, was started twice: R20 was
+stopped in the ECO stage, and R23 ended in SIGNOFF FAIL on setup alone,
+so no
 layout figure of revision 2.0 is signed off and the hand-off views in
 `doc/handoff` are still release 1.0's.
 
@@ -80,6 +87,8 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 | Core clock tree on the routed extraction, slow corner | 1.819 to 2.954 ns before the ECO stage's balance, 2.190 to 2.887 ns after it (limits 2.7 ns and 0.6 ns, **miss**) | R20 (record 2.30) |
 | The same with gate clones split by spread | 1.820 to 2.508 ns before the balance, 2.046 to 2.446 ns after six of its levels (ECO stage's timer); routed setup -0.33 ns, hold -0.05 ns before the repairs | trial R22 (record 2.30) |
 | Setup and hold after the ECO stage, own extraction | not reached: R20 was stopped in the stage's reroute, with -0.091 ns and hold +0.08 ns on the layout before rerouting | R20 (record 2.30) |
+| Setup and hold after the ECO stage, own extraction | -0.044 ns (TNS -0.08 ns), hold +0.066 ns; the same on R22's layout taken through the stage on 3 threads | R23 at 30082ba (record 2.32) |
+| Sign-off on the final layout | SIGNOFF FAIL: slack fails, -0.0437 ns at the slow corner in func, 3 of 50,718 endpoints; the other 27 checks pass (bench 19 of 19, gatesim, equiv, clocks 34 of 34, drc, lvs, ir, goals among them); the project checks, antenna decks and views were ended unfinished | R23 (record 2.32) |
 | Same database with the signal layers at sign-off's corner factors in the repair after global routing | global routing -0.316 ns; routed extraction -1.561 ns setup, TNS -50.5 ns, 130 failing endpoints (R15: 189), the same worst paths; not adopted | trial R16 (record 2.26) |
 | CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss. The later commits change the testbench, the Murphi models and `flow/pre_cts.tcl` (a stage after CI's global placement); their bench, coverage and mutants were run (score4), the whole of `.ci/run` was not | CI |
 
@@ -200,7 +209,12 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 
 Each item stands in `signoff/pending` with its figure where it is a miss.
 
-- Revision 2.0 is not signed off. Its first release run, R20, was stopped
+- Revision 2.0 is not signed off. Its second release run, R23 at
+  30082ba, missed setup at sign-off by 0.0437 ns on three endpoints, the
+  lane 3 packer's shown slot to merge's pick samples, through 0.437 ns of
+  clock skew between a late launch leaf and an early pick gate clone leaf;
+  sign-off's other 27 checks passed (record 2.32).
+  Its first release run, R20, was stopped
   in the ECO stage when the merge unit's gate clones put the core clock
   tree over its insertion and skew limits (record 2.30). Trial R22, with
   gate clones split by the spread of their registers, has its routed tree
