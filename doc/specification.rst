@@ -772,6 +772,25 @@ the slow corner (skew 0.514 ns) and 0.849 to 1.072 ns at the fast corner
 (0.223 ns), with 141.7 ps of clock-pin slew at most at the typical
 corner.
 
+Resizing cannot slow a leaf that is already the smallest buffer, and on
+R23's routed layout the worst setup path was captured under such a leaf,
+below a clone of merge's pick gate, 0.437 ns before its launch (run
+records, record 2.32). The ECO stage's second round therefore moves the
+clocks of the endpoints under 0.10 ns of setup slack at the slow corner
+before it sizes their data paths (``flow/eco_skew.tcl``). For each such
+path it takes the tree cells below the branch point that launch and
+capture share, up to three on each side from the register: a capture-side
+buffer is made one size slower, down through ``sg13g2_buf_1`` to the kit's
+delay cells ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, and a launch-side
+buffer one size faster. The resized cell keeps its nets, so each step is
+timed on the extraction. A step is kept only if the sum of the shortfalls
+under 0.10 ns falls by 1 ps or more, the worst setup slack does not fall,
+the worst hold slack at the fast corner stays at or above the round's
+0.03 ns hold margin (or no worse, where it was under it), no sink under
+the cell moves past the tree's latest or earliest sink, and the slews stay
+within the balance's limits; otherwise the cell goes back to its size.
+The tree may so hold delay cells in its lowest three levels.
+
 The tree builder's own H-tree put a buffer at each branch point it kept.
 R9's register tree was 14 buffers deep, with nodes of 16 loads where four
 unbuffered levels met, which the ECO stage then split. Held to eight loads

@@ -43,6 +43,22 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 # hold at the fast one, which the log keeps as this round's start
 
 # ------------------------------------------------------------------------------
+# Clock-side repair
+# ------------------------------------------------------------------------------
+
+# The endpoints under 0.10 ns of setup slack have their clocks moved first by
+# resizing tree cells on either side of the path (eco_skew.tcl), since R23's
+# worst path missed through the skew that the balance left and sizing its
+# data path in this round gained 7 ps (run records, section 2.32)
+source [file join [file dirname [info script]] eco_skew.tcl]
+
+# Each resize leaves its nets marked for a new estimate, which the repairs
+# refuse (EST-0104). The nets and pins are unchanged, so the estimate and the
+# extraction are read again, as eco.tcl does after its balance.
+estimate_parasitics -placement
+eco_read_parasitics $stem $eco_corners
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
