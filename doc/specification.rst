@@ -1078,6 +1078,22 @@ RTL is frozen again at revision 2.0 with these changes. The outline stays as
 in the table, and the starting utilisation rises to 56.7% against the 52%
 at which the outline was sized.
 
+The project's four-state reset simulation (``make four-state``) compiles
+the RTL with Icarus Verilog, which revision 2.0's RTL did not pass: merge
+read twelve stage registers in the pick's hold before their declaration,
+and the packer indexed the outer dimension of its packed age and pair
+matrices with loop variables, which Icarus does not take (run records,
+record 2.34). Merge now declares those registers ahead of the hold, and
+the packer builds its pair matrices and the age matrix's rows in generate
+loops and reads the age and pair matrices in its choice function through
+flat copies. These are changes of text, not of function: an equivalence
+proof of each module against its form at 4f19f96 (Yosys ``equiv_make``,
+``equiv_simple`` and ``equiv_induct``) proved 4,110 and 8,619 equivalence
+points with none unproven. Synthesis maps the changed text differently:
+183,141 cells (91,176 without buffers), with the same 24,194 flops, where
+the text of 4f19f96 gave 184,016 (91,496). The RTL freeze stands with
+this change.
+
 
 14. Model-checking results
 ==========================

@@ -323,6 +323,21 @@ module merge (
     logic [3:0] stage_listed;
     logic [7:0] stage_page    [4];
 
+    // Registers of the later stages that the hold reads, declared here
+    // ahead of their first use (Icarus binds no name declared after it)
+    logic       normalise_valid_q;
+    logic [3:0] normalise_channel_q;
+    logic [7:0] normalise_page_q;
+    logic       normalise_last_q;
+    logic       write_valid_q;
+    logic [3:0] write_channel_q;
+    logic [7:0] write_page_q;
+    logic       write_last_q;
+    logic [7:0] exponent_page_q;
+    logic       exponent_pending;
+    logic       request_final_q;
+    logic [7:0] request_final_page_q;
+
     // A last block that has left its slot stays on the pending-write list
     // in the normaliser, the write stage, the exponent buffer and the
     // request register, until its exponent words are accepted
@@ -421,11 +436,6 @@ module merge (
     logic [1:0]           offer_count;
     logic                 send_done;
 
-    logic       normalise_valid_q;
-    logic [3:0] normalise_channel_q;
-    logic [7:0] normalise_page_q;
-    logic       write_valid_q;
-    logic [3:0] write_channel_q;
     logic [2:0] write_bank_q;
 
     // A direct block at the pointer sends nothing, so the slot after it is
@@ -569,19 +579,15 @@ module merge (
     // ------------------------------------------------------------------------
 
     logic                 request_free;
-    logic                 request_final_q;
-    logic [7:0]           request_final_page_q;
     logic [3:0]           outstanding_q;
     logic [1:0]           read_ports;
     logic [1:0]           read_budget;
     logic [1:0]           reads_sent;
 
-    logic                 write_last_q;
     logic                 write_merged_q;
     logic                 write_wide_q;
     logic [8:0]           write_base_q;
     logic [4:0]           write_index_q;
-    logic [7:0]           write_page_q;
     logic [63:0]          write_mantissa_q;
     logic                 write_leave;
     logic                 write_free;
@@ -592,9 +598,7 @@ module merge (
     logic                 exponent_high_q;
     logic [2:0]           exponent_bank_q;
     logic [8:0]           exponent_base_q;
-    logic [7:0]           exponent_page_q;
     logic [111:0]         exponent_words_q;
-    logic                 exponent_pending;
     logic                 exponent_both;
     logic                 mantissa_now;
     logic [1:0]           exponent_sent;
@@ -884,7 +888,6 @@ module merge (
     logic [103:0]         normalise_samples_q;
     logic [5:0]           normalise_shift_q;
     logic [4:0]           normalise_index_q;
-    logic                 normalise_last_q;
     logic                 normalise_merged_q;
     logic                 normalise_wide_q;
     logic [63:0]          normalise_mantissas;

@@ -312,7 +312,6 @@ module packer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_held  <= '0;
-            entry_older <= '0;
         end else if (flush) begin
             entry_held  <= '0;
         end else begin
@@ -323,10 +322,20 @@ module packer (
                     entry_held[index] <= 1'b0;
                 end
             end
-            if (move_grant) begin
-                for (int j = 0; j < QUEUE_DEPTH; j++) begin
-                    entry_older[j][write_slot] <= entry_held[j] & ~(queue_pop && shown_slot == 3'(j));
-                    entry_older[write_slot][j] <= 1'b0;
+        end
+    end
+
+    // One row a block, so that each row's index is a constant: Icarus takes
+    // no variable index on the outer dimension of a packed array
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_older
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_older[j] <= '0;
+            end else if (!flush && move_grant) begin
+                entry_older[j][write_slot] <= entry_held[j] & ~(queue_pop && shown_slot == 3'(j));
+                // The written entry's own row is cleared, its diagonal too
+                if (write_slot == 3'(j)) begin
+                    entry_older[j] <= '0;
                 end
             end
         end
@@ -375,13 +384,11 @@ module packer (
         assign shown_onehot[index]  = shown_valid_q & (shown_slot == 3'(index));
     end
 
-    always_comb begin
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-            for (int j = 0; j < QUEUE_DEPTH; j++) begin
-                entry_same_channel[j][i] = entry_older[j][i] & (entry_channel[j] == entry_channel[i]);
-                entry_same_page[j][i]    = entry_older[j][i] & entry_first[j] & entry_first[i] &
-                                           (entry_page[j] == entry_page[i]);
-            end
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_pair_column
+        for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_pair
+            assign entry_same_channel[j][i] = entry_older[j][i] & (entry_channel[j] == entry_channel[i]);
+            assign entry_same_page[j][i]    = entry_older[j][i] & entry_first[j] & entry_first[i] &
+                                              (entry_page[j] == entry_page[i]);
         end
     end
 
@@ -399,11 +406,19 @@ module packer (
         logic [QUEUE_DEPTH-1:0] eligible;
         logic [QUEUE_DEPTH-1:0] set;
         logic [4:0]             result;
+        // Flat copies: bit j * QUEUE_DEPTH + i is [j][i], since Icarus takes
+        // no variable index on the outer dimension of a packed array
+        logic [QUEUE_DEPTH*QUEUE_DEPTH-1:0] older_bits;
+        logic [QUEUE_DEPTH*QUEUE_DEPTH-1:0] same_channel_bits;
+        logic [QUEUE_DEPTH*QUEUE_DEPTH-1:0] same_page_bits;
 
+        older_bits        = older;
+        same_channel_bits = same_channel;
+        same_page_bits    = same_page;
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
             head[i] = held[i];
             for (int j = 0; j < QUEUE_DEPTH; j++) begin
-                if (held[j] && same_channel[j][i]) begin
+                if (held[j] && same_channel_bits[j*QUEUE_DEPTH + i]) begin
                     head[i] = 1'b0;
                 end
             end
@@ -411,7 +426,7 @@ module packer (
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
             shown_ok[i] = head[i];
             for (int j = 0; j < QUEUE_DEPTH; j++) begin
-                if (queued[j] && same_page[j][i]) begin
+                if (queued[j] && same_page_bits[j*QUEUE_DEPTH + i]) begin
                     shown_ok[i] = 1'b0;
                 end
             end
@@ -424,7 +439,7 @@ module packer (
             logic older_in_set;
             older_in_set = 1'b0;
             for (int j = 0; j < QUEUE_DEPTH; j++) begin
-                older_in_set = older_in_set | (set[j] & older[j][i]);
+                older_in_set = older_in_set | (set[j] & older_bits[j*QUEUE_DEPTH + i]);
             end
             if (set[i] && !older_in_set) begin
                 result = {|eligible, 1'b1, 3'(i)};
