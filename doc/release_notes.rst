@@ -173,10 +173,18 @@ starting utilisation (the CI run of b192aeb; run records, sections 2.21,
 transmit sequencer must keep the frame rule of the interface specification
 (section 5). The flow's ECO stage now times its own rerouted result with
 sign-off's set-up, repairs once more, and keeps the better of the two
-rounds' results (run records, sections 2.22 and 2.24).
+rounds' results (run records, sections 2.22 and 2.24). Before that
+repair it moves the clocks of the endpoints under 0.10 ns of setup slack
+by resizing tree cells, down to the kit's delay cells on the capture side
+(``flow/eco_skew.tcl``; run records, section 2.33).
 
 Revision 2.0 has this known limitation so far. No layout of revision 2.0
 has met setup at sign-off. The release run R23 at 30082ba missed it by
 0.0437 ns at the slow corner in ``func`` on three endpoints, from the lane
 3 packer's shown-slot register to merge's pick samples (run records,
-sections 2.25 to 2.28 and 2.32).
+sections 2.25 to 2.28 and 2.32). Trial R24, R23's first-round database taken
+through the second round with the clock-side repair, finishing and
+sign-off, met setup (+0.0429 ns) and hold (+0.0519 ns) with every
+sign-off check passed but the record check, which compares with release
+1.0's recorded figures (run records, section 2.33); no release run has
+been made with that change.

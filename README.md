@@ -62,24 +62,40 @@ on its final layout read -0.0437 ns on three endpoints, from the lane 3
 packer's shown-slot register to merge's pick samples, where the capture
 leaf under a pick gate clone is 0.437 ns earlier than the launch leaf
 (record 2.32). Sign-off ended in SIGNOFF FAIL with slack the only failed
-check; the project checks after it were ended with the session.
+check; the project checks after it were ended with the session. The ECO
+stage's second round now moves the clocks of the endpoints under 0.10 ns
+of setup slack before it sizes their paths, by resizing tree cells below
+the branch point that launch and capture share, down to the kit's delay
+cells on the capture side (`flow/eco_skew.tcl`, specification 12). Trial
+R24 took R23's first-round database through that round, finishing and
+`make signoff`: setup +0.0429 ns and hold +0.0519 ns at sign-off, and
+every sign-off check passed but the record check, which compares with
+release 1.0's figures in `runs/signoff.csv` unless the run writes them
+with `--record` (record 2.33). R24 is a trial on a copied database, not a
+release run. Of the project checks after it, all passed but the four-state
+simulation of the RTL, which Icarus could not compile. 30f8331 changes
+merge's and the packer's text for it without changing their function
+(proved by Yosys equivalence, record 2.34), but synthesis maps the new
+text to a different netlist (183,141 cells against 184,016), so R24's
+layout figures do not carry over to a release run at that commit.
 
 What has been run on revision 2.0 is listed below. Its release run, one
 uninterrupted `make signoff` in a fresh clone, was started twice: R20 was
-stopped in the ECO stage, and R23 ended in SIGNOFF FAIL on setup alone,
-so no
-layout figure of revision 2.0 is signed off and the hand-off views in
-`doc/handoff` are still release 1.0's.
+stopped in the ECO stage, and R23 ended in SIGNOFF FAIL on setup alone.
+A release run at a commit with the clock-side repair has not been
+started, so no layout figure of revision 2.0 is signed off and the
+hand-off views in `doc/handoff` are still release 1.0's.
 
 | Item | Result | Run |
 |---|---|---|
-| Testbench, twelve runs on the RTL | 12 of 12 pass, rtl_simulation_s 31.5 s with a flow run beside it (23.5 s alone before the checks of record 2.29) | `signoff run --only lock,design,bench,coverage,mutants -j 3`, run score4 (record 2.29) |
+| Testbench, twelve runs on the RTL | 12 of 12 pass (19 of 19 items), rtl_simulation_s 20.6 s | `signoff run --only lock,design,bench,coverage,mutants -j 6` at 30f8331, run score5 (record 2.34) |
 | Capacity loads run alone (`make bench-misses`) | 14 of 14 pass, and each of the fourteen loads at seeds 1 to 20 (280 runs) loses no block | `make bench-misses` on this commit; the seeds with the same build (record 2.27) |
-| Coverage | 99.5% of lines, 98.4% of branches | the same sign-off run |
-| Mutants caught, all modules and control logic | 30 of 30 and 19 of 20; survivor 100, the pair phase (argued equivalent, record section 3); 3, 24, 25 and 92 caught by the held block 0 checks of record 2.29 | the same run |
-| Murphi models | 21 of 22 runs as expected on 2 threads beside a routing run: the four models and the channel hold model's second run pass, each of the 17 variants fails with its case, and lane_queue (unchanged) was cut off at the 300 s limit; run alone on 4 threads it passed in 149 s (995,115 states) | `MODEL_THREADS=2 make model` and lane_queue alone, record 2.31 |
+| Coverage | 99.5% of lines, 98.4% of branches | the same run |
+| Mutants caught, all modules and control logic | 29 of 30 and 19 of 20; survivor 100, the pair phase (argued equivalent, record section 3), and survivor 0, lane 1's held entry 1 in the packer's choice function, drawn new by 30f8331's text and not yet reached by the bench (**open**, listed) | the same run (record 2.34) |
+| Murphi models | 22 of 22 runs as expected on 4 threads in 19 min 7 s, beside a flow run (the machine was not idle): the four models and the channel hold model's second run pass, and each of the 17 variants fails with its case; lane_queue 155 s | `MODEL_THREADS=4 make model` on the model files of 4f19f96, record 2.33 |
 | Capacity loads, scratch runs at seeds 1 to 60, and 270 runs of transmitter pairs | no block lost (d8c6d75: 13 of 20 seeds and 12 of 270 runs lost blocks) | scratch runs, record 2.24 |
-| Cells after synthesis | 184,016 (91,496 without buffers), 24,194 flops | flow synthesis in the CI run of b192aeb (R19, before the hold at the pick: 184,777 cells) |
+| Cells after synthesis | 183,141 (91,176 without buffers), 24,194 flops; 184,016 before the RTL text change of 30f8331 | flow synthesis of 30f8331 in a scratch build (record 2.34) |
+| Four-state reset simulation of the RTL (`make four-state-rtl`) | failed on revision 2.0 before 30f8331 (Icarus could not compile merge's and the packer's text); passes at 30f8331, whose text change the Yosys equivalence proof of record 2.34 shows to keep the function | R24's project checks, then `make four-state-rtl` (record 2.34) |
 | Starting utilisation, frozen outline | 56.7% against 52% (**miss**, listed) | `make floorplan-check` in the same CI run, and on R19 (record 2.28) |
 | Setup and hold at global routing | setup +0.014 ns, hold +0.050 ns, no overflow (before the hold at the pick); R17 -0.071 ns, R15 -0.074 ns | trial R19 with the repair margins of `flow/repair.mk` (record 2.28) |
 | Setup and hold at global routing, gate clones split by spread | setup +0.017 ns, hold +0.050 ns, no overflow | trial R22 from R20's placement (record 2.30) |
@@ -89,8 +105,10 @@ layout figure of revision 2.0 is signed off and the hand-off views in
 | Setup and hold after the ECO stage, own extraction | not reached: R20 was stopped in the stage's reroute, with -0.091 ns and hold +0.08 ns on the layout before rerouting | R20 (record 2.30) |
 | Setup and hold after the ECO stage, own extraction | -0.044 ns (TNS -0.08 ns), hold +0.066 ns; the same on R22's layout taken through the stage on 3 threads | R23 at 30082ba (record 2.32) |
 | Sign-off on the final layout | SIGNOFF FAIL: slack fails, -0.0437 ns at the slow corner in func, 3 of 50,718 endpoints; the other 27 checks pass (bench 19 of 19, gatesim, equiv, clocks 34 of 34, drc, lvs, ir, goals among them); the project checks, antenna decks and views were ended unfinished | R23 (record 2.32) |
+| ECO stage's second round with the clock-side repair (`flow/eco_skew.tcl`), own extraction | +0.043 ns setup, TNS 0, hold +0.052 ns: 10 steps on 9 tree cells (the pick gate clone's leaf to `sg13g2_dlygate4sd2_1`), then no violation for the sizing repair | trial R24, R23's first-round database with 4f19f96's second round (record 2.33) |
+| Sign-off on R24's final layout | 28 checks pass, slack among them: +0.0429 ns setup at the slow corner in func, +0.0519 ns hold at the fast corner, clocks 34 of 34, bench 19 of 19, gatesim, equiv, rtl, drc, lvs, ir; the record check fails, since `runs/signoff.csv` still holds release 1.0's figures and the run had no `--record` | `make signoff` on R24, no `--record` (record 2.33) |
 | Same database with the signal layers at sign-off's corner factors in the repair after global routing | global routing -0.316 ns; routed extraction -1.561 ns setup, TNS -50.5 ns, 130 failing endpoints (R15: 189), the same worst paths; not adopted | trial R16 (record 2.26) |
-| CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss. The later commits change the testbench, the Murphi models and `flow/pre_cts.tcl` (a stage after CI's global placement); their bench, coverage and mutants were run (score4), the whole of `.ci/run` was not | CI |
+| CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss. The later commits change the testbench, the Murphi models, `flow/pre_cts.tcl` and the ECO stage's second round (`flow/eco_round.tcl`, `flow/eco_skew.tcl`), stages after CI's global placement; their bench, coverage and mutants were run (score4), the whole of `.ci/run` was not | CI |
 
 ### Release 1.0
 
