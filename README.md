@@ -99,6 +99,7 @@ hand-off views in `doc/handoff` are still release 1.0's.
 | Starting utilisation, frozen outline | 56.7% against 52% (**miss**, listed) | `make floorplan-check` in the same CI run, and on R19 (record 2.28) |
 | Setup and hold at global routing | setup +0.014 ns, hold +0.050 ns, no overflow (before the hold at the pick); R17 -0.071 ns, R15 -0.074 ns | trial R19 with the repair margins of `flow/repair.mk` (record 2.28) |
 | Setup and hold at global routing, gate clones split by spread | setup +0.017 ns, hold +0.050 ns, no overflow | trial R22 from R20's placement (record 2.30) |
+| Setup and hold at global routing, 30f8331's netlist | setup -0.002 ns (1 endpoint, a pick sample register), hold +0.050 ns, no overflow; detailed routing and later stages not run | trial R25 (record 2.34) |
 | Setup and hold on the routed layout's extraction, before the ECO stage | setup -0.15 ns, TNS -2.94 ns, hold -0.06 ns; R15 -1.53 ns | R20 at 7f8855f (record 2.30) |
 | Core clock tree on the routed extraction, slow corner | 1.819 to 2.954 ns before the ECO stage's balance, 2.190 to 2.887 ns after it (limits 2.7 ns and 0.6 ns, **miss**) | R20 (record 2.30) |
 | The same with gate clones split by spread | 1.820 to 2.508 ns before the balance, 2.046 to 2.446 ns after six of its levels (ECO stage's timer); routed setup -0.33 ns, hold -0.05 ns before the repairs | trial R22 (record 2.30) |
