@@ -1383,7 +1383,8 @@ gates         random gates, stray frames, bad packets and window changes
 hazards       page reads that meet merges, a held output, short gates at the
               least frame spacing, frames dropped as too soon, two passes of
               one page open at once, the normaliser hold, a block 0 held at
-              the pick with later blocks of its channel behind it
+              the pick with later blocks of its channel behind it, two
+              block 0s of one page on two channels of one lane
 reset_lane    lane resets in mid-traffic, frames soon after a lane reset,
               capture starts behind direct pages
 reset_core    a core reset in mid-traffic, frames soon after a core reset,
@@ -1483,6 +1484,9 @@ Notice after a held block 0 with       hazards   pages (2, 15) and (3, 15): 9 cy
 every channel of its lane busy                   the last sample at the packer input
 Notice order in a merged fire of       hazards   each lane's four pages in receiver order    92
 transmitter 15
+Two block 0s of one page on two        hazards   page (4, 7) merged in the model's order,    0 (at
+channels of lane 1, one behind a held            notices and status as the model gives them  30f8331)
+block 0
 =====================================  ========  ==========================================  ========
 
 The notice comes one cycle later than the plan of section 13.5, whose table
@@ -1529,6 +1533,18 @@ receiver 2's block one cycle sooner, so the check catches a change of
 timing, not a lost or wrong block. In the fire of transmitter 15 no block 0
 is held and no channel is marked, so each lane's queue is taken in the
 order in which its blocks came.
+
+In the last hazards phase, receiver 7's block 0 of page (1, 7) is held on
+lane 1 while receiver 1's merged pass of the page is open. Lane 1 alone
+then frames for transmitters 4 and 7, so receiver 7's block 0 of page
+(4, 7) waits behind the held block, and receiver 4's block 0 of the same
+page comes in with its last block one group behind it. That last block is
+not a head of its channel while its block 0 waits for the older block 0
+of the page. The entry in which receiver 4's block 0 lands depends on the
+lane clock phases, so the phase runs with lane 1's first frame 14, 15 and
+16 groups after the frame of transmitter 1, and one of these puts it in
+entry 1, which the mutant (0 in the list drawn from 30f8331's text)
+changes.
 
 15.4 Lane FIFO overrun
 ----------------------

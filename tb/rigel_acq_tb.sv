@@ -2267,6 +2267,7 @@ module rigel_acq_tb;
     hazards_held_twice();
     hazards_held_marks();
     hazards_fire_order();
+    hazards_held_pair();
   endtask
 
   // Receiver 1's merged page (1, 15) has its block 0 held at the pick on
@@ -2443,6 +2444,53 @@ module rigel_acq_tb;
     end
     wait_reads(5000);
     check_status("after two passes of a page held on one channel");
+  endtask
+
+  // Receiver 7's direct page (1, 7) has its block 0 held at the pick on
+  // lane 1 while receiver 1's merged pass of the page, on lane 0, is open.
+  // Lane 1 alone then frames for transmitters 4 and 7. Receiver 7's block 0
+  // of page (4, 7) waits in the queue behind its held block 0 and marker,
+  // and receiver 4's block 0 of the same page arrives with its last block
+  // one group behind it. The last block is not a head while its block 0
+  // waits for the older block 0 of the page, so the page is merged in the
+  // model's order once the row pass ends. Where the second block 0 lands
+  // in the queue depends on the lane clock phases, so the fires are
+  // repeated with lane 1's first frame 14, 15 and 16 groups after the
+  // frame for transmitter 1, and one of them puts it in entry 1.
+  task automatic hazards_held_pair();
+    int starts [16];
+    int lengths[16];
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = 0;
+      lengths[i] = 8;
+    end
+    lengths[1] = 56;
+    lengths[4] = 9;
+    configure(0, 3, starts, lengths);
+    read_on_notice  = 0;
+    ready_mode      = 0;
+    for (int groups = 14; groups <= 16; groups++) begin
+      announce_spread = 0;
+      fire(1);
+      announce(7);
+      wait_frame_allowed(-1, 1);
+      request_frames(1, 0, 4);
+      announce(1);
+      frame_lanes(4'b1110, 14);
+      announce(4);
+      frame_lanes(4'b0010, groups);
+      announce(7);
+      frame_lanes(4'b0010, 12);
+      announce_spread = 16;
+      wait_notices(2000);
+      for (int j = 0; j < 16; j++) begin
+        send(read_packet(page_index(1, j)));
+        send(read_packet(page_index(j, 7)));
+        send(read_packet(page_index(4, j)));
+      end
+      wait_reads(5000);
+      check_status("after two block 0s of one page on two channels of lane 1");
+    end
   endtask
 
   // The lanes in mask frame at raw index groups of their own previous frame

@@ -88,10 +88,10 @@ hand-off views in `doc/handoff` are still release 1.0's.
 
 | Item | Result | Run |
 |---|---|---|
-| Testbench, twelve runs on the RTL | 12 of 12 pass (19 of 19 items), rtl_simulation_s 20.6 s | `signoff run --only lock,design,bench,coverage,mutants -j 6` at 30f8331, run score5 (record 2.34) |
+| Testbench, twelve runs on the RTL | 12 of 12 pass (19 of 19 items), rtl_simulation_s 29.5 s with the new last hazards phase (20.6 s before it, run score5) | `signoff run --only lock,design,bench,coverage,mutants -j 8`, run score6 on this commit's bench (record 2.34) |
 | Capacity loads run alone (`make bench-misses`) | 14 of 14 pass, and each of the fourteen loads at seeds 1 to 20 (280 runs) loses no block | `make bench-misses` on this commit; the seeds with the same build (record 2.27) |
 | Coverage | 99.5% of lines, 98.4% of branches | the same run |
-| Mutants caught, all modules and control logic | 29 of 30 and 19 of 20; survivor 100, the pair phase (argued equivalent, record section 3), and survivor 0, lane 1's held entry 1 in the packer's choice function, drawn new by 30f8331's text and not yet reached by the bench (**open**, listed) | the same run (record 2.34) |
+| Mutants caught, all modules and control logic | 29 of 30 and 19 of 20; survivor 100, the pair phase (argued equivalent, record section 3), and survivor 0, lane 1's held entry 1 in the packer's choice function, drawn new by 30f8331's text; a new hazards phase catches the same change made in every lane (`tests/cases/packer_choose_held_term.patch`) but not yet the lane 1 mutant (**open**, listed) | runs score5 and score6 (record 2.34) |
 | Murphi models | 22 of 22 runs as expected on 4 threads in 19 min 7 s, beside a flow run (the machine was not idle): the four models and the channel hold model's second run pass, and each of the 17 variants fails with its case; lane_queue 155 s | `MODEL_THREADS=4 make model` on the model files of 4f19f96, record 2.33 |
 | Capacity loads, scratch runs at seeds 1 to 60, and 270 runs of transmitter pairs | no block lost (d8c6d75: 13 of 20 seeds and 12 of 270 runs lost blocks) | scratch runs, record 2.24 |
 | Cells after synthesis | 183,141 (91,176 without buffers), 24,194 flops; 184,016 before the RTL text change of 30f8331 | flow synthesis of 30f8331 in a scratch build (record 2.34) |
