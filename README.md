@@ -109,7 +109,7 @@ hand-off views in `doc/handoff` are still release 1.0's.
 | ECO stage's second round with the clock-side repair (`flow/eco_skew.tcl`), own extraction | +0.043 ns setup, TNS 0, hold +0.052 ns: 10 steps on 9 tree cells (the pick gate clone's leaf to `sg13g2_dlygate4sd2_1`), then no violation for the sizing repair | trial R24, R23's first-round database with 4f19f96's second round (record 2.33) |
 | Sign-off on R24's final layout | 28 checks pass, slack among them: +0.0429 ns setup at the slow corner in func, +0.0519 ns hold at the fast corner, clocks 34 of 34, bench 19 of 19, gatesim, equiv, rtl, drc, lvs, ir; the record check fails, since `runs/signoff.csv` still holds release 1.0's figures and the run had no `--record` | `make signoff` on R24, no `--record` (record 2.33) |
 | Same database with the signal layers at sign-off's corner factors in the repair after global routing | global routing -0.316 ns; routed extraction -1.561 ns setup, TNS -50.5 ns, 130 failing endpoints (R15: 189), the same worst paths; not adopted | trial R16 (record 2.26) |
-| CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss. The later commits change the testbench, the Murphi models, `flow/pre_cts.tcl` and the ECO stage's second round (`flow/eco_round.tcl`, `flow/eco_skew.tcl`), stages after CI's global placement; their bench, coverage and mutants were run (score4), the whole of `.ci/run` was not | CI |
+| CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss. The later commits change the testbench, the Murphi models, the text of `rtl/merge.sv` and `rtl/packer.sv` (30f8331), `flow/pre_cts.tcl` and the ECO stage's second round (`flow/eco_round.tcl`, `flow/eco_skew.tcl`), stages after CI's global placement; their bench, coverage and mutants were run (score4, and score5 and score6 for the RTL text and the new hazards phase), the whole of `.ci/run` was not | CI |
 
 ### Release 1.0
 
