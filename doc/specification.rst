@@ -1384,7 +1384,8 @@ hazards       page reads that meet merges, a held output, short gates at the
               least frame spacing, frames dropped as too soon, two passes of
               one page open at once, the normaliser hold, a block 0 held at
               the pick with later blocks of its channel behind it, two
-              block 0s of one page on two channels of one lane
+              block 0s of one page on two channels of one lane, also in set
+              queue entries with a marker behind the later one
 reset_lane    lane resets in mid-traffic, frames soon after a lane reset,
               capture starts behind direct pages
 reset_core    a core reset in mid-traffic, frames soon after a core reset,
@@ -1484,9 +1485,11 @@ Notice after a held block 0 with       hazards   pages (2, 15) and (3, 15): 9 cy
 every channel of its lane busy                   the last sample at the packer input
 Notice order in a merged fire of       hazards   each lane's four pages in receiver order    92
 transmitter 15
-Two block 0s of one page on two        hazards   page (4, 7) merged in the model's order,    0 (at
-channels of lane 1, one behind a held            notices and status as the model gives them  30f8331)
+Two block 0s of one page on two        hazards   page (4, 7) merged in the model's order,    none
+channels of lane 1, one behind a held            notices and status as the model gives them
 block 0
+Marker in entry 5 of lane 1 behind     hazards   page (4, 5) abandoned once, notices and     0 (at
+its channel's block 0 in entry 1                 status as the model gives them              30f8331)
 =====================================  ========  ==========================================  ========
 
 The notice comes one cycle later than the plan of section 13.5, whose table
@@ -1534,17 +1537,39 @@ timing, not a lost or wrong block. In the fire of transmitter 15 no block 0
 is held and no channel is marked, so each lane's queue is taken in the
 order in which its blocks came.
 
-In the last hazards phase, receiver 7's block 0 of page (1, 7) is held on
-lane 1 while receiver 1's merged pass of the page is open. Lane 1 alone
-then frames for transmitters 4 and 7, so receiver 7's block 0 of page
-(4, 7) waits behind the held block, and receiver 4's block 0 of the same
-page comes in with its last block one group behind it. That last block is
-not a head of its channel while its block 0 waits for the older block 0
-of the page. The entry in which receiver 4's block 0 lands depends on the
-lane clock phases, so the phase runs with lane 1's first frame 14, 15 and
-16 groups after the frame of transmitter 1, and one of these puts it in
-entry 1, which the mutant (0 in the list drawn from 30f8331's text)
-changes.
+In the hazards phase of two block 0s of one page, receiver 7's block 0 of
+page (1, 7) is held on lane 1 while receiver 1's merged pass of the page
+is open. Lane 1 alone then frames for transmitters 4 and 7, so receiver
+7's block 0 of page (4, 7) waits behind the held block, and receiver 4's
+block 0 of the same page comes in with its last block one group behind
+it. That last block is not a head of its channel while its block 0 waits
+for the older block 0 of the page. The phase runs with lane 1's first
+frame 14, 15 and 16 groups after the frame of transmitter 1, which puts
+receiver 4's block 0 in entries 2, 1 and 0 and its last block in entries
+3, 2 and 7 at the run's own lane clock phases.
+
+Mutant 0 (in the list drawn from 30f8331's text) removes one term of lane
+1's head rule, so that entry 1 no longer keeps entry 5 of the same channel
+from being a head. Every other pair of entries keeps its term. The mutant
+can change the order only while entry 1 holds a block 0 that waits for an
+older block 0 of its page and entry 5 holds the next entry of its channel,
+which the phase above never gives. The last hazards phase sets up that
+case. The packer writes each entry into its lowest free one, and the phase
+is built so that this rule alone, not the lane clock phases, places every
+entry that stays in the queue. Receiver 5's block 0 of page (5, 8) is held
+at the pick on lane 1 while receiver 8's 64-sample direct pass of the page
+is open on lane 2. It comes alone into the empty queue and takes entry 0.
+Lane 1 alone then frames for transmitters 4 and 5. Each later entry of
+receiver 5 up to its last block of page (4, 5) comes one cycle after an
+entry of receiver 4 from the same sample pair, which takes the lowest free
+entry and leaves before the next one, so receiver 5's marker takes entry
+2, and its block 0 and last block of page (4, 5) take entries 3 and 4.
+Receiver 4's block 0 of page (4, 5), first in its sample group, takes
+entry 1 and waits for the older block 0. A frame 10 groups later is
+dropped and abandons receiver 4's pass, and its marker takes entry 5. The
+marker must stay behind the block 0 until that block is taken. Taken
+first, it finds no open page and is discarded, and the status word shows
+one abandoned page fewer than the model.
 
 15.4 Lane FIFO overrun
 ----------------------

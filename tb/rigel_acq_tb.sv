@@ -2268,6 +2268,7 @@ module rigel_acq_tb;
     hazards_held_marks();
     hazards_fire_order();
     hazards_held_pair();
+    hazards_held_entries();
   endtask
 
   // Receiver 1's merged page (1, 15) has its block 0 held at the pick on
@@ -2491,6 +2492,57 @@ module rigel_acq_tb;
       wait_reads(5000);
       check_status("after two block 0s of one page on two channels of lane 1");
     end
+  endtask
+
+  // Receiver 5's block 0 of page (5, 8) is held at the pick on lane 1 while
+  // receiver 8's 64-sample direct pass of the page on lane 2 is open. Lane 1
+  // alone then frames for transmitters 4 and 5, and once more 10 groups later,
+  // a frame that is dropped but abandons the open gates. The queue entries
+  // follow from the rule that a block takes the lowest free entry, not from the
+  // lane clock phases: the held block comes alone into the empty queue, and
+  // each later entry of receiver 5 up to its last block of page (4, 5) comes
+  // one cycle after an entry of receiver 4 from the same sample pair, which
+  // takes the lowest free entry and has left before the next. Receiver 5's held
+  // block takes entry 0, its marker entry 2, and its block 0 and last block of
+  // page (4, 5) entries 3 and 4. Receiver 4's block 0 of page (4, 5) then takes
+  // entry 1, where it waits for the older block 0 of the page, and the dropped
+  // frame's marker behind it takes entry 5. Taken ahead of the block 0, that
+  // marker would leave the page uncounted in abandoned_pages.
+  task automatic hazards_held_entries();
+    int starts [16];
+    int lengths[16];
+    for (int i = 0; i < 16; i++) begin
+      starts[i]  = 0;
+      lengths[i] = 8;
+    end
+    lengths[4] = 16;
+    starts[5]  = 4;
+    lengths[5] = 64;
+    lengths[6] = 1;
+    lengths[7] = 1;
+    configure(0, 3, starts, lengths);
+    read_on_notice  = 0;
+    ready_mode      = 0;
+    announce_spread = 0;
+    announce(5);
+    wait_frame_allowed(-1, 1);
+    frame_lanes(4'b0100, 0);
+    announce(8);
+    frame_lanes(4'b0010, 0);
+    announce(4);
+    frame_lanes(4'b0010, 13);
+    announce(5);
+    frame_lanes(4'b0010, 18);
+    announce(5);
+    frame_lanes(4'b0010, 10);
+    announce_spread = 16;
+    wait_notices(2000);
+    for (int j = 0; j < 16; j++) begin
+      send(read_packet(page_index(4, j)));
+      send(read_packet(page_index(5, j)));
+    end
+    wait_reads(5000);
+    check_status("after a marker in entry 5 of lane 1 behind its block 0 in entry 1");
   endtask
 
   // The lanes in mask frame at raw index groups of their own previous frame
