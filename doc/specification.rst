@@ -1465,9 +1465,11 @@ for all 32 notices.
 15.3 Checks for the mutant survivors
 ------------------------------------
 
-The checks in the table were written for the survivors of sign-off's mutant
-check. Each is listed with the mutants, by their number in sign-off's list
-at release 2.0, that it catches.
+The checks in the table were written for the survivors of sign-off's
+mutant check. Each is listed with the mutants that it catches, by their
+number in the list of the run that found them (run records, sections 3,
+2.29 and 2.35). The list is drawn from the RTL text, so the numbers change
+with it.
 
 =====================================  ========  ==========================================  ========
 Check                                  Run       Expected                                    Mutant
@@ -1481,8 +1483,9 @@ Direct block 0 held for about 40       hazards   pages, status and lost count as
 groups, 56-sample gates on its lane              gives them
 Two passes of one page held on one     hazards   the first pass abandoned, the second        3
 channel                                          stored, as the model gives them
-Notice after a held block 0 with       hazards   pages (2, 15) and (3, 15): 9 cycles after   24
-every channel of its lane busy                   the last sample at the packer input
+Notice after a held block 0 with       hazards   pages (2, 15) and (3, 15): 11 and 12        24
+every channel of its lane busy                   cycles after receiver 1's sample of their
+                                                 last group at the packer input
 Notice order in a merged fire of       hazards   each lane's four pages in receiver order    92
 transmitter 15
 Two block 0s of one page on two        hazards   page (4, 7) merged in the model's order,    none
@@ -1528,14 +1531,18 @@ announcement, which breaks the announcement rule of the interface
 specification (section 5) on that lane only and changes nothing, since
 both fires are of transmitter 1.
 
-The 9 cycles of the held-marks case are those of the RTL of release 2.0 in
-this run, as the 40 cycles above are, and a change of the queue's or the
-merge unit's timing must record them again. The mutant that it catches
-(24) leaves a channel's mark set from before the last clear and shows
-receiver 2's block one cycle sooner, so the check catches a change of
-timing, not a lost or wrong block. In the fire of transmitter 15 no block 0
-is held and no channel is marked, so each lane's queue is taken in the
-order in which its blocks came.
+The held-marks case times both notices from receiver 1's sample of the
+pages' last group, not from their last sample. Lane 0's pairs reach the
+front end 2 or 3 core cycles apart, so the last sample comes 1 or 2 cycles
+after receiver 1's with the lane clock phase, while the notice comes a
+fixed 11 cycles after it. The 11 and 12 cycles are those of the RTL of
+release 2.0 in this run, as the 40 cycles above are, and a change of the
+queue's or the merge unit's timing must record them again. The mutant that
+it catches (24) leaves a channel's mark set from before the last clear and
+shows receiver 2's block one cycle sooner, so the check catches a change
+of timing, not a lost or wrong block. In the fire of transmitter 15 no
+block 0 is held and no channel is marked, so each lane's queue is taken in
+the order in which its blocks came.
 
 In the hazards phase of two block 0s of one page, receiver 7's block 0 of
 page (1, 7) is held on lane 1 while receiver 1's merged pass of the page

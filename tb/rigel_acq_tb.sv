@@ -77,7 +77,7 @@ module rigel_acq_tb;
   localparam int FRAME_SPACING  = 12;
   localparam int FRAME_FAR      = 1000000;
   localparam int MERGE_READ_CYCLES = 40;
-  localparam int MARK_NOTICE_CYCLES = 9;
+  localparam int MARK_NOTICE_CYCLES = 11;
 
   // ===========================================================================
   // Records
@@ -414,7 +414,7 @@ module rigel_acq_tb;
   int          packer_latency_max = -1;
   int          packer_latency_checked = 0;
   bit          measure_latency = 0;
-  int          packer_latency_of[PAGES];
+  int          pair_before_latency_of[PAGES];
   int          latest_notice_page    = -1;
   int          latest_packer_latency = -1;
   bit          order_check    = 0;
@@ -1418,7 +1418,8 @@ module rigel_acq_tb;
     // the notice. Both are counted from the edge that starts their cycle.
     latest_notice_page    = page;
     latest_packer_latency = int'(cycle - 1 - packer_cycle(completions[first]));
-    packer_latency_of[page] = latest_packer_latency;
+    // From the falling sample of the pair before, receiver 1's in hazards
+    pair_before_latency_of[page] = int'(cycle - 1 - pair_load[completions[first].lane][(completions[first].pair + 63) % 64] - 8);
     if (measure_latency) begin
       if (latest_packer_latency > packer_latency_max)
         packer_latency_max = latest_packer_latency;
@@ -2358,10 +2359,13 @@ module rigel_acq_tb;
   // 0 was the only entry of the queue, so the queue first chooses receiver
   // 1's block 1, keeps the shown block because both are of one channel, and
   // marks the channel a cycle later before it shows receiver 2's block. The
-  // two notices then come MARK_NOTICE_CYCLES after the last samples at the
-  // packer input, the count of the RTL of revision 2.0 in this run, which a
-  // change of the queue's or merge's timing must record again. A mark left
-  // from before the clear would show receiver 2's block a cycle sooner.
+  // notices are timed from receiver 1's sample at the packer input in that
+  // group, because the pair register's idle cycle may fall before or after
+  // receivers 2 and 3 with the lane clock phase. Page (2, 15) is noticed
+  // MARK_NOTICE_CYCLES later and page (3, 15) a cycle after it, the count
+  // of the RTL of revision 2.0, which a change of the queue's or merge's
+  // timing must record again. A mark left from before the clear would show
+  // receiver 2's block a cycle sooner.
   task automatic hazards_held_marks();
     int starts [16];
     int lengths[16];
@@ -2384,7 +2388,7 @@ module rigel_acq_tb;
     request_frames(1, 3, 28);
     announce(15);
     for (int j = 2; j < 4; j++)
-      packer_latency_of[page_index(j, 15)] = -1;
+      pair_before_latency_of[page_index(j, 15)] = -1;
     while (lane_group[0] < 41 || lane_group[1] < 41 || lane_group[2] < 41)
       @(posedge core_clk);
     request_frames(1, 3, 28);
@@ -2392,9 +2396,9 @@ module rigel_acq_tb;
     wait_notices(2000);
     for (int j = 2; j < 4; j++) begin
       page = page_index(j, 15);
-      if (packer_latency_of[page] != MARK_NOTICE_CYCLES)
-        fail($sformatf("notice for page %0d %0d cycles after its last sample at the packer input, expected %0d with receiver 1's block 0 held",
-                       page, packer_latency_of[page], MARK_NOTICE_CYCLES));
+      if (pair_before_latency_of[page] != MARK_NOTICE_CYCLES + j - 2)
+        fail($sformatf("notice for page %0d %0d cycles after receiver 1's sample at the packer input, expected %0d with its block 0 held",
+                       page, pair_before_latency_of[page], MARK_NOTICE_CYCLES + j - 2));
     end
     for (int j = 0; j < 16; j++) begin
       send(read_packet(page_index(1, j)));
