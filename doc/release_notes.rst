@@ -130,18 +130,30 @@ its own, it ended in SIGNOFF PASS in 34 minutes: 29 checks passed, the
 record check among them (20 figures within 2% of ``runs/signoff.csv``),
 and lock, frozen, rebuilt, levels and faults had nothing to judge.
 
-6. Revision 2.0
-===============
+6. Release 2.0
+==============
 
-Revision 2.0 changes the RTL because release 1.0 loses blocks at loads that
-the specification counts as sustained (section 4). It is not released yet:
-its layout has not been built to sign-off, and the release run, one
-``make signoff`` in a fresh clone, has not been run. The changes are listed
-in the table. The diff of ``rtl/`` between bd98fa0 and d8c6d75 adds 289
-lines and removes 116 in four files, and the change to the block queue
-that followed adds 200 lines and removes 20 in three. In merge, the change
-to the read sender adds 8 lines and removes 20, and the hold at the pick
-that followed adds 32 and removes 13.
+Release 2.0 delivers revision 2.0 of ``rigel_acq`` on the outline, pins
+and pin order frozen at release 1.0. It changes the RTL because release
+1.0 loses blocks at loads that the specification counts as sustained
+(section 4). Release 2.0 is run R26 (run records, section 2.36): one
+uninterrupted ``make signoff FLOW_CORES=14 SIGNOFF_ARGS=--record`` in a
+fresh clone of 5471409 with an empty build folder and an empty HOME, which
+ended in SIGNOFF PASS with every project check passed. The commits after
+5471409 change the testbench and documents and no input of any flow
+stage, and ``signoff run --release`` at b1316a0 on R26's layout ended in
+SIGNOFF PASS.
+
+6.1 Changes
+-----------
+
+The changes of revision 2.0 are listed in the table. The diff of
+``rtl/`` between bd98fa0 and d8c6d75 adds 289 lines and removes 116 in
+four files, and the change to the block queue that followed adds 200 lines
+and removes 20 in three. In merge, the change to the read sender adds 8
+lines and removes 20, and the hold at the pick that followed adds 32 and
+removes 13. The text change of 30f8331 keeps the function (Yosys
+equivalence, run records, section 2.34).
 
 ==========================  ===============================================================
 Unit                        Change
@@ -166,25 +178,98 @@ rigel_acq                   the request for service from each packer to merge, a
                             report of a held head to each packer
 ==========================  ===============================================================
 
-Flow synthesis gives 184,016 cells (91,496 without buffers) with 24,194
-flops, 2,936 more than release 1.0, on the frozen outline at 56.7%
-starting utilisation (the CI run of b192aeb; run records, sections 2.21,
-2.24 and 2.28). The
-transmit sequencer must keep the frame rule of the interface specification
-(section 5). The flow's ECO stage now times its own rerouted result with
-sign-off's set-up, repairs once more, and keeps the better of the two
-rounds' results (run records, sections 2.22 and 2.24). Before that
-repair it moves the clocks of the endpoints under 0.10 ns of setup slack
-by resizing tree cells, down to the kit's delay cells on the capture side
-(``flow/eco_skew.tcl``; run records, section 2.33).
+Synthesis gives 183,141 cells (91,125 without buffers and ties) with
+24,194 flops, 2,936 more than release 1.0 (13.8%), so the change was made
+as an RTL revision with the whole flow run again, not as an ECO on the
+routed layout (run records, section 2.21). The transmit sequencer must
+keep the frame rule of the interface specification (section 5). The
+flow's ECO stage times its own rerouted result with sign-off's set-up,
+repairs once more, and before that repair moves the clocks of the
+endpoints under 0.10 ns of setup slack by resizing tree cells (run
+records, sections 2.22, 2.24 and 2.33).
 
-Revision 2.0 has this known limitation so far. No layout of revision 2.0
-has met setup at sign-off. The release run R23 at 30082ba missed it by
-0.0437 ns at the slow corner in ``func`` on three endpoints, from the lane
-3 packer's shown-slot register to merge's pick samples (run records,
-sections 2.25 to 2.28 and 2.32). Trial R24, R23's first-round database taken
-through the second round with the clock-side repair, finishing and
-sign-off, met setup (+0.0429 ns) and hold (+0.0519 ns) with every
-sign-off check passed but the record check, which compares with release
-1.0's recorded figures (run records, section 2.33); no release run has
-been made with that change.
+6.2 Contents
+------------
+
+The release contains the views and documents of section 2, written from
+R26's final database by ``make signoff HANDOFF_RUN_NAME='R26, make signoff
+at 5471409'``. The manifest in ``doc/handoff`` names that run and its
+commit, with the note that ``runs/signoff.csv`` was changed in the clone
+by ``--record``. The GDS is 182.9 MB and the netlist 21.4 MB.
+
+6.3 Results
+-----------
+
+The results of R26 against the specification's targets are given in the
+table (run records, section 2.36).
+
+==========================================  ======================  ==========================================
+Target                                      Limit                   R26
+==========================================  ======================  ==========================================
+Setup, both modes, slow corner              met                     +0.1148 ns func, +2.077 ns shift
+Hold, both modes, all corners               met                     +0.036 ns shift, +0.048 ns func, fast
+Capture hold, lane to core, both corners    met                     +0.196 ns slow, +0.028 ns fast
+Core clock insertion, slow corner           at most 2.7 ns          2.462 ns
+Core clock skew, slow corner                at most 0.6 ns          0.512 ns
+Core clock skew, fast corner                at most 0.6 ns          0.245 ns
+Clock-pin slew, typical corner              at most 150 ps          135.7 ps
+core_clk position                           within 80 um of middle  x = 2,510.88 um, at the middle
+Lane capture margin, both corners           inside the window       setup 1.340 ns, hold 1.075 ns or more
+Lane data path spread                       at most 1.0 ns          0.123 ns
+Static IR drop, each rail                   at most 3%              0.081% on VDD (typical corner, estimate)
+Throughput, capacity run                    at least 3.96           3.9977 samples per core cycle
+Notice latency, uncontended                 at most 18 core cycles  18 from the pins, 8 from the packer input
+Short and wide gates at capacity            no lost block           none lost (make bench-misses, 14 loads)
+Line and branch coverage                    at least 90%            99.5% and 98.4%
+Mutants, all modules and control logic      85% and 70%             30 of 30 and 19 of 20 (release check)
+DRC, the kit's main decks                   clean                   no marker
+Kit's antenna deck on the GDS               no marker               no marker in 31 rule sections (2,846 s)
+Stricter copy of the antenna deck           within a tenth over     no marker in 31 rule sections (2,589 s)
+LVS, routing, sign-off antenna check        clean                   pass
+SRAM pin antenna areas in the database      on every pin            284 of 284 inputs, 64 of 64 outputs
+Scan shift, all chains                      every chain flushes     12 chains, 24,194 flops, pass
+Scan chain description                      matches the layout      12 chains, pass
+Power, typical corner                       none                    139.5 mW (estimate, no glitch power)
+==========================================  ======================  ==========================================
+
+6.4 Known limitations
+---------------------
+
+The limitations below stand in this release. Each miss is also listed in
+``signoff/pending``.
+
+* The starting utilisation is 56.7% on the frozen outline, against the
+  52% target, and the routed layout is at 63.0% with decap aside.
+* The core clock skew at the slow corner is 0.512 ns, within the
+  specification's 0.6 ns but 12 ps over the 0.50 ns aimed at for the
+  spread between runs.
+* Hold at the fast corner has 36 ps to spare in ``shift`` and capture-mode
+  hold 28 ps, on a lane data input, which the chip's skew of the tester
+  clock between the five pins in the test modes must not use up.
+* The release run was made at 5471409. The testbench changes after it were
+  run through sign-off's function checks and ``signoff run --release`` on
+  R26's layout, not through another whole ``make signoff``.
+* One mutant (the front end's pair phase) survives the testbench and is
+  argued equivalent (run records, section 3).
+* The GDS has no metal fill. The density rules and the kit's extra DRC
+  rule decks were not run on the block and must be run on the chip.
+* The power and IR-drop figures rest on the typical corner and the
+  testbench's activity, so they are estimates.
+* Capture-mode hold is checked by the project's ``make capture-hold``,
+  since the sign-off command does not accept a third mode with the locked
+  limits, and no view is written for that mode.
+
+6.5 Checks of the release run
+-----------------------------
+
+``make signoff`` ran the checks described in section 5 on R26, and every
+one passed: sign-off with 28 checks passed, the core clock tree check at
+both corners, the lane table, capture hold, scan shift, four-state, the
+hand-off views with their manifest, the scan chain description, the SRAM
+pin antenna areas and both antenna decks (run records, section 2.36).
+``signoff run --release`` at b1316a0 on a copy of R26's build folder, with
+an output folder of its own and run alone once ``make signoff`` had
+ended, ended in SIGNOFF PASS in 24 minutes: 29 checks passed, the record
+check among them (20 figures within 2% of ``runs/signoff.csv``), and
+lock, frozen, rebuilt, levels and faults had nothing to judge. It ran
+b1316a0's testbench on the RTL and on both netlists.

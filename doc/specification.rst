@@ -767,10 +767,12 @@ resized buffers' nets are routed again with the ECO's other changes, so
 the table's cells are those before this step. No buffer is added or moved
 by it. Signoff holds the clock-pin slew to 150 ps at the typical corner,
 so the sinks under a resized buffer are held to 0.20 ns at the slow corner
-(run records, record 2.16). On R11 and R12 the tree spans 1.895 to 2.409 ns at
-the slow corner (skew 0.514 ns) and 0.849 to 1.072 ns at the fast corner
-(0.223 ns), with 141.7 ps of clock-pin slew at most at the typical
-corner.
+(run records, record 2.16). On R11 and R12, release 1.0, the tree spans
+1.895 to 2.409 ns at the slow corner (skew 0.514 ns) and 0.849 to 1.072 ns
+at the fast corner (0.223 ns), with 141.7 ps of clock-pin slew at most at
+the typical corner. On R26, release 2.0, it spans 1.950 to 2.462 ns at the
+slow corner (0.512 ns) and 0.911 to 1.156 ns at the fast corner (0.245
+ns), with 135.7 ps of clock-pin slew at most (run records, record 2.36).
 
 Resizing cannot slow a leaf that is already the smallest buffer, and on
 R23's routed layout the worst setup path was captured under such a leaf,

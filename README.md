@@ -11,105 +11,85 @@ block is implemented flat in IHP SG13G2 with a 115 MHz core clock.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of run R12 (`runs/README.rst`, record
-2.19) with only its clock nets drawn: the lane pins on the west edge, one
-SRAM column west of the channel and three east of it, core_clk entering at
-the middle of the south edge (x = 2,510.88 um), and the logic band between
-the SRAM rows. `doc/placement_units.png` shows R10's placement, which R11
-and R12 repeat, coloured by unit.
+The picture is the routed layout of run R26 (`runs/README.rst`, record
+2.36), release 2.0, with only its clock nets drawn (`make layout-picture`):
+the lane pins on the west edge, one SRAM column west of the channel and
+three east of it, core_clk entering at the middle of the south edge, and
+the logic band between the SRAM rows. `doc/placement_units.png` shows
+R10's placement of release 1.0, coloured by unit.
 
 ## Status
 
-The RTL in `rtl/` is **revision 2.0**, which is **not signed off**. Release
-1.0, the signed-off release described further below, was built from the
-RTL at a26e143. Release 1.0 loses blocks at capacity loads that the
-specification counts as sustained (12 and 13-sample gates back to back,
-129-sample gates nearly so) and leaves some page passes without a notice.
-The cause was traced on the RTL (`runs/README.rst`, record 2.20), and
-revision 2.0 gives each lane a block queue of eight entries, the merge unit
-a write-back that keeps both request ports busy, 16 merge slots and 15
-outstanding reads, and the transmit port a frame rule of 12 sample groups
-(`doc/release_notes.rst`, section 6). That was 2,656 more flops (12.5%)
-in its first form and is 2,936 (13.8%) now, so the change is an RTL revision with the whole flow run again on the
-frozen outline, not an ECO on the routed layout (record 2.21). A design
-review of the revision found that two transmitters firing in turn on one
-lane still lost blocks, since a block 0 held at the pick stopped its
-lane's whole queue. The queue now keeps each channel's order and shows
-the other channels' heads while one is held (record 2.24). With frames at
-exactly the least spacing of 12 sample groups the same two transmitters
-then still lost blocks, because merge's read sender held a channel's
-exponent reads while the words of its previous page waited in the
-exponent buffer. It no longer does, and a merge candidate's block 0 now
-waits at the pick, not at the read sender, while an older block of its
-channel is still in merge, which three transmitters in turn at that
-spacing needed (record 2.27). The ECO stage
-of the flow times its own rerouted result with sign-off's set-up, repairs
-once more and keeps the better of its two rounds (records 2.22, 2.24),
-and every repair of the flow now uses the ECO stage's slew and capacitance
-margins, with a setup margin of 0.1 ns after the tree and at global
-routing (record 2.28). With these margins the routed extraction of R20
-read -0.15 ns, but the merge unit's clock gate clones, each over two leaf
-buffers far apart, put the core clock tree's latest sinks at 2.954 ns, and
-the run was stopped in its ECO stage (record 2.30). Gate clones are now
-also split by the spread of their registers; trial R22 with that rule
-reached global routing at +0.017 ns. On its routed extraction the tree
-spans 1.820 to 2.508 ns before the ECO stage's balance and 2.046 to
-2.446 ns part-way through it, by the stage's own timer, with setup at
--0.33 ns before the stage's repairs (record 2.30). The second release
-run, R23 at 30082ba, repeated R22 and finished the ECO stage at -0.044 ns
-setup and +0.066 ns hold by the stage's own timer; sign-off's slack check
-on its final layout read -0.0437 ns on three endpoints, from the lane 3
-packer's shown-slot register to merge's pick samples, where the capture
-leaf under a pick gate clone is 0.437 ns earlier than the launch leaf
-(record 2.32). Sign-off ended in SIGNOFF FAIL with slack the only failed
-check; the project checks after it were ended with the session. The ECO
-stage's second round now moves the clocks of the endpoints under 0.10 ns
-of setup slack before it sizes their paths, by resizing tree cells below
-the branch point that launch and capture share, down to the kit's delay
-cells on the capture side (`flow/eco_skew.tcl`, specification 12). Trial
-R24 took R23's first-round database through that round, finishing and
-`make signoff`: setup +0.0429 ns and hold +0.0519 ns at sign-off, and
-every sign-off check passed but the record check, which compares with
-release 1.0's figures in `runs/signoff.csv` unless the run writes them
-with `--record` (record 2.33). R24 is a trial on a copied database, not a
-release run. Of the project checks after it, all passed but the four-state
-simulation of the RTL, which Icarus could not compile. 30f8331 changes
-merge's and the packer's text for it without changing their function
-(proved by Yosys equivalence, record 2.34), but synthesis maps the new
-text to a different netlist (183,141 cells against 184,016), so R24's
-layout figures do not carry over to a release run at that commit.
+The RTL in `rtl/` is **revision 2.0**, released as **release 2.0** from
+run R26 (`runs/README.rst`, record 2.36). Release 1.0, described further
+below, loses blocks at capacity loads that the specification counts as
+sustained (12 and 13-sample gates back to back, 129-sample gates nearly
+so) and leaves some page passes without a notice. The cause was traced on
+the RTL (record 2.20). Revision 2.0 gives each lane a block queue of eight
+entries that keeps each channel's order and shows the other channels'
+heads while one is held at merge's pick, gives the merge unit a
+write-back that keeps both request ports busy, 16 merge slots and 15
+outstanding reads, and gives the transmit port a frame rule of 12 sample
+groups (`doc/release_notes.rst`, section 6). That is 2,936 more flops
+(13.8%), so the change is an RTL revision with the whole flow run again on
+the frozen outline, not an ECO on the routed layout (record 2.21). The
+trial runs and fixes on the way (R13 to R25) are in records 2.21 to 2.34.
 
-What has been run on revision 2.0 is listed below. Its release run, one
-uninterrupted `make signoff` in a fresh clone, was started twice: R20 was
-stopped in the ECO stage, and R23 ended in SIGNOFF FAIL on setup alone.
-A release run at a commit with the clock-side repair has not been
-started, so no layout figure of revision 2.0 is signed off and the
-hand-off views in `doc/handoff` are still release 1.0's.
+R26 is one uninterrupted `make signoff FLOW_CORES=14
+SIGNOFF_ARGS=--record` in a fresh clone of 5471409 with an empty build
+folder and an empty HOME, started at 21:06 on 2026-12-28. Sign-off ended
+in **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels,
+faults and record had nothing to judge), every project check passed, and
+`make signoff` ended at 00:22 with no error from make. The setup slack at the slow corner in
+`func` is +0.1148 ns and the hold slack +0.036 ns at the fast corner in
+`shift`. `runs/signoff.csv` holds the figures that `--record` wrote.
 
-| Item | Result | Run |
-|---|---|---|
-| Testbench, twelve runs on the RTL | 12 of 12 pass (19 of 19 items), rtl_simulation_s 29.5 s with the new last hazards phase (20.6 s before it, run score5) | `signoff run --only lock,design,bench,coverage,mutants -j 8`, run score6 on this commit's bench (record 2.34) |
-| Capacity loads run alone (`make bench-misses`) | 14 of 14 pass, and each of the fourteen loads at seeds 1 to 20 (280 runs) loses no block | `make bench-misses` on this commit; the seeds with the same build (record 2.27) |
-| Coverage | 99.5% of lines, 98.4% of branches | the same run |
-| Mutants caught, all modules and control logic | 29 of 30 and 19 of 20; survivor 100, the pair phase (argued equivalent, record section 3), and survivor 0, lane 1's held entry 1 in the packer's choice function, drawn new by 30f8331's text; a new hazards phase catches the same change made in every lane (`tests/cases/packer_choose_held_term.patch`) but not yet the lane 1 mutant (**open**, listed) | runs score5 and score6 (record 2.34) |
-| Murphi models | 22 of 22 runs as expected on 4 threads in 19 min 7 s, beside a flow run (the machine was not idle): the four models and the channel hold model's second run pass, and each of the 17 variants fails with its case; lane_queue 155 s | `MODEL_THREADS=4 make model` on the model files of 4f19f96, record 2.33 |
-| Capacity loads, scratch runs at seeds 1 to 60, and 270 runs of transmitter pairs | no block lost (d8c6d75: 13 of 20 seeds and 12 of 270 runs lost blocks) | scratch runs, record 2.24 |
-| Cells after synthesis | 183,141 (91,176 without buffers), 24,194 flops; 184,016 before the RTL text change of 30f8331 | flow synthesis of 30f8331 in a scratch build (record 2.34) |
-| Four-state reset simulation of the RTL (`make four-state-rtl`) | failed on revision 2.0 before 30f8331 (Icarus could not compile merge's and the packer's text); passes at 30f8331, whose text change the Yosys equivalence proof of record 2.34 shows to keep the function | R24's project checks, then `make four-state-rtl` (record 2.34) |
-| Starting utilisation, frozen outline | 56.7% against 52% (**miss**, listed) | `make floorplan-check` in the same CI run, and on R19 (record 2.28) |
-| Setup and hold at global routing | setup +0.014 ns, hold +0.050 ns, no overflow (before the hold at the pick); R17 -0.071 ns, R15 -0.074 ns | trial R19 with the repair margins of `flow/repair.mk` (record 2.28) |
-| Setup and hold at global routing, gate clones split by spread | setup +0.017 ns, hold +0.050 ns, no overflow | trial R22 from R20's placement (record 2.30) |
-| Setup and hold at global routing, 30f8331's netlist | setup -0.002 ns (1 endpoint, a pick sample register), hold +0.050 ns, no overflow; detailed routing and later stages not run | trial R25 (record 2.34) |
-| Setup and hold on the routed layout's extraction, before the ECO stage | setup -0.15 ns, TNS -2.94 ns, hold -0.06 ns; R15 -1.53 ns | R20 at 7f8855f (record 2.30) |
-| Core clock tree on the routed extraction, slow corner | 1.819 to 2.954 ns before the ECO stage's balance, 2.190 to 2.887 ns after it (limits 2.7 ns and 0.6 ns, **miss**) | R20 (record 2.30) |
-| The same with gate clones split by spread | 1.820 to 2.508 ns before the balance, 2.046 to 2.446 ns after six of its levels (ECO stage's timer); routed setup -0.33 ns, hold -0.05 ns before the repairs | trial R22 (record 2.30) |
-| Setup and hold after the ECO stage, own extraction | not reached: R20 was stopped in the stage's reroute, with -0.091 ns and hold +0.08 ns on the layout before rerouting | R20 (record 2.30) |
-| Setup and hold after the ECO stage, own extraction | -0.044 ns (TNS -0.08 ns), hold +0.066 ns; the same on R22's layout taken through the stage on 3 threads | R23 at 30082ba (record 2.32) |
-| Sign-off on the final layout | SIGNOFF FAIL: slack fails, -0.0437 ns at the slow corner in func, 3 of 50,718 endpoints; the other 27 checks pass (bench 19 of 19, gatesim, equiv, clocks 34 of 34, drc, lvs, ir, goals among them); the project checks, antenna decks and views were ended unfinished | R23 (record 2.32) |
-| ECO stage's second round with the clock-side repair (`flow/eco_skew.tcl`), own extraction | +0.043 ns setup, TNS 0, hold +0.052 ns: 10 steps on 9 tree cells (the pick gate clone's leaf to `sg13g2_dlygate4sd2_1`), then no violation for the sizing repair | trial R24, R23's first-round database with 4f19f96's second round (record 2.33) |
-| Sign-off on R24's final layout | 28 checks pass, slack among them: +0.0429 ns setup at the slow corner in func, +0.0519 ns hold at the fast corner, clocks 34 of 34, bench 19 of 19, gatesim, equiv, rtl, drc, lvs, ir; the record check fails, since `runs/signoff.csv` still holds release 1.0's figures and the run had no `--record` | `make signoff` on R24, no `--record` (record 2.33) |
-| Same database with the signal layers at sign-off's corner factors in the repair after global routing | global routing -0.316 ns; routed extraction -1.561 ns setup, TNS -50.5 ns, 130 failing endpoints (R15: 189), the same worst paths; not adopted | trial R16 (record 2.26) |
-| CI (`.ci/run`, `make ci`) | passed on a clean clone of b192aeb with an empty HOME in 22 min 52 s, beside one flow run: bench 12 of 12, coverage and mutants with the survivors of record 2.27, the flow through global placement, `signoff run --early` (sdc, constrained, exceptions), the floorplan check with its listed miss. The later commits change the testbench, the Murphi models, the text of `rtl/merge.sv` and `rtl/packer.sv` (30f8331), `flow/pre_cts.tcl` and the ECO stage's second round (`flow/eco_round.tcl`, `flow/eco_skew.tcl`), stages after CI's global placement; their bench, coverage and mutants were run (score4, and score5 and score6 for the RTL text and the new hazards phase), the whole of `.ci/run` was not | CI |
+The commits after 5471409 change the testbench, the documents and the
+figures in `runs/signoff.csv`, and no input of any flow stage. The
+testbench got a last hazards phase that kills mutant survivor 0 and a
+notice-latency check that no longer depends on the lane clock phases
+(record 2.35). Their bench, coverage and mutants
+were scored by runs score7 and score8, and `signoff run --release` at
+b1316a0 on R26's layout, which also reruns the bench on the netlists, ended
+in **SIGNOFF PASS** (29 checks passed, the record check among them with
+20 of 20 figures as recorded; lock, frozen, rebuilt, levels and faults had
+nothing to judge) in 24 minutes (record 2.36).
+
+The table compares the specification's targets with release 2.0. Each
+figure names the run that made it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, capacity run | at least 3.96 samples per core cycle | 3.9977 | sign-off R26 (goals) |
+| Lost samples, every in-spec run | 0 | 0 in every run | sign-off R26 (goals) |
+| Notice latency, uncontended | at most 18 core cycles | 18 from the pins, 8 from the packer input | sign-off R26 (goals, figures) |
+| Short and wide gates at capacity (section 13.4) | no lost block | none lost in the fourteen loads of `make bench-misses` and at seeds 1 to 20 of each (280 runs) | `make bench-misses` on revision 2.0 (record 2.27) |
+| Bench runs passing | 19 of 19 | 19 of 19, and all on the synthesized and final netlists | sign-off R26 (bench, gatesim); score8 at b1316a0 |
+| Line and branch coverage | at least 90% | 99.5% and 98.4% | sign-off R26; score8 |
+| Mutants caught, all modules and control logic | 85% and 70% | 30 of 30 (100%) and 19 of 20 (95%) at b1316a0; 29 of 30 at 5471409 | score8; sign-off R26 |
+| RTL against the final netlist | equal | proved equal (sign-off's rtl check, 7 of 7 items) | sign-off R26 (rtl) |
+| Cells after synthesis | (plan: about 79,000 before revision 2.0) | 91,125 without buffers and ties (183,141 with), 24,194 flops | sign-off R26 (size) |
+| Outline | 52%, 4:1, frozen | 5,021.76 x 1,258.74 um (6,321,090 um2), as release 1.0; 56.7% at the start (**miss**, listed) and 63.0% after routing, decap aside | sign-off R26; `make floorplan-check` (record 2.28) |
+| core_clk entry and pins | middle of the south edge, pins as release 1.0 | x = 2,510.88 um; every pin at release 1.0's position and layer | `doc/handoff/rigel_acq_pins.csv` from R26 |
+| Setup, every corner, both modes | met | +0.1148 ns at the slow corner in func mode, +2.077 ns in shift mode | sign-off R26 |
+| Hold, every corner, both modes | met | +0.036 ns at the fast corner in shift mode, +0.048 ns in func mode, +0.196 ns at the slow corner | sign-off R26 |
+| Core clock insertion and skew, slow corner | at most 2.7 ns and 0.6 ns | insertion 2.462 ns, skew 0.512 ns over registers and SRAM clock pins (aim 0.50 ns, listed); fast corner 1.156 ns and 0.245 ns | `make clock-tree-check`, R26 |
+| Clock-pin slew, typical corner | at most 150 ps (sign-off) | 135.7 ps | sign-off R26 (clocks) |
+| Lane capture window, both corners | inside 1.8 ns either side of each edge | setup margin 1.340 ns or more, hold margin 1.075 ns or more, every lane and edge | `make lane-timing`, R26 |
+| Lane data path spread | at most 1.0 ns | 0.123 ns at most (lane 2, slow corner) | `make lane-timing`, R26 |
+| Capture hold, lane to core, both corners | met | +0.196 ns slow, +0.028 ns fast, no endpoint below 0 | `make capture-hold`, R26 |
+| Scan shift through all 12 chains | every chain flushes | 12 chains, 24,194 flops, no mismatch | `make scan-shift`, R26 |
+| Control outputs after reset (four-state) | never unknown | known, RTL and synthesized netlist | `make four-state`, R26 |
+| Scan chain description against the layout | matches the scan shift run | 12 chains, 24,194 flops, order as simulated | `make scan-chains-check`, R26 |
+| Kit's antenna deck on the final GDS | no marker | no marker in 31 rule sections (2,846 s) | `make antenna-check`, R26 |
+| Stricter copy of the antenna deck | no marker over a tenth above its limit | no marker in 31 rule sections (2,589 s) | `make antenna-strict-check`, R26 |
+| Antenna areas of the SRAM pins in the final database | on every pin | 284 of 284 inputs, 64 of 64 outputs, 8 SRAMs | `make sram-pin-antenna-check`, R26 |
+| Static IR drop, chip-grid feed points | at most 3% per rail | 0.081% (0.97 mV) worst, on VDD | sign-off R26 |
+| Power, typical corner | (estimate) | 139.5 mW from the bench's activity (clock network 32.7 mW), glitch power left out | sign-off R26 |
+| DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R26 |
+| LVS, routing, antennas | clean | pass, no open net, 0 router violations | sign-off R26 |
+| Murphi models | every model passes, every variant fails | 22 of 22 runs as expected on 4 threads (not on an idle machine) | `make model` on the model files of 4f19f96 (record 2.33) |
+| CI (`.ci/run`, `make ci`) | passes | passed at 5471409 in 1,106 s (the landing's CI run) | CI |
 
 ### Release 1.0
 
@@ -228,60 +208,39 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 
 Each item stands in `signoff/pending` with its figure where it is a miss.
 
-- Revision 2.0 is not signed off. Its second release run, R23 at
-  30082ba, missed setup at sign-off by 0.0437 ns on three endpoints, the
-  lane 3 packer's shown slot to merge's pick samples, through 0.437 ns of
-  clock skew between a late launch leaf and an early pick gate clone leaf;
-  sign-off's other 27 checks passed (record 2.32).
-  Its first release run, R20, was stopped
-  in the ECO stage when the merge unit's gate clones put the core clock
-  tree over its insertion and skew limits (record 2.30). Trial R22, with
-  gate clones split by the spread of their registers, has its routed tree
-  inside the limits by the ECO stage's own timer (2.046 to 2.446 ns part-way
-  through the balance), but its repairs, sign-off and the clock tree check
-  on sign-off's parasitics were not run.
-  The earlier trial runs are in the run records: R14 (d8c6d75, the queue taken in
-  order) reached -0.612 ns setup after the ECO stage, R15 (the queue change
-  before its review fixes) -1.53 ns on its routed extraction, on the bank
-  controller's write data to the western banks (records 2.25, 2.26). R17
-  and R19, with the repair margins of `flow/repair.mk`, reached global
-  routing at -0.071 ns and +0.014 ns and no routed extraction yet, and R18,
-  the bank controller fenced at the middle of the banks, was far worse at
-  placement (-1.548 ns) and was stopped (record 2.28).
-- The check that catches mutant 24 compares a notice's cycle count with
-  the count of the present RTL (9 cycles), not with a figure of the
-  specification, so it catches a change of timing and must be recorded
-  again after any change of the queue's or merge's timing (record 2.29).
 - Revision 2.0 starts at 56.7% utilisation on the outline frozen at
-  release 1.0, against the 52% target (`make floorplan-check`, record 2.24,
-  listed as floorplan_utilisation).
+  release 1.0, against the 52% target (`make floorplan-check`, record 2.28,
+  listed as floorplan_utilisation). The routed layout of R26 is at 63.0%,
+  decap aside, and met every sign-off check.
+- The core clock tree meets its limits on R26 (slow corner: skew 0.512 ns
+  against 0.6 ns, insertion 2.462 ns against 2.7 ns) but not the aim of
+  0.50 ns skew that leaves room for the spread between runs (12 ps over,
+  listed as core_clock_skew_aim). The ECO stage's balance left 0.418 ns by
+  its own timer, and its rerouting and sign-off's extraction add the rest
+  (record 2.36).
+- The hold slack at the fast corner is +0.036 ns in `shift` on R26, on a
+  lane data input to its capture flop, and capture-mode hold +0.028 ns on
+  the same path (`make capture-hold`). The chip's skew of the tester clock
+  between the five pins in the test modes must not use it up.
+- The release run R26 was made at 5471409. The two later testbench changes
+  (records 2.35, 2.36) were scored by runs score7 and score8 and by
+  `signoff run --release` at b1316a0 on R26's layout; a whole `make
+  signoff` at the later commit has not been run.
 - Five capacity runs with short or wide gates, loads that section 13.4 of
-  the specification counts as sustained, lose blocks on release 1.0. They
-  pass on revision 2.0 as phases of the short_blocks run.
-- The core clock tree meets its limits (R12, as R11: skew 0.514 ns against
-  0.6 ns at the slow corner) but not the aim of 0.50 ns that would leave
-  room for another run's spread: the ECO stage's rerouting adds about 30 ps
-  to what its balance leaves, and the balance itself stops at 0.486 ns,
-  where the early sinks sit under clock gates whose leaf buffers the
-  150 ps clock-pin slew limit holds at their size (run records, 2.16 and
-  2.17). Three attempts are recorded (R9, R10, R11).
-- The bank controller is placed by the placer near the east end of the band,
-  not at the channel (specification, section 12.1). Its longest paths, to
-  the bank write data registers, set the setup slack, which is thin on
-  R12 as on R11: +0.010 ns at sign-off, where the ECO stage's own timer read
-  +0.18 ns after its repairs. That figure was the layout before the
-  stage's own rerouting; the stage now times its rerouted result and
-  repairs once more (run records, 2.22).
-- The SRAM pin antenna item is closed. The earlier pending row said that
-  the SRAM abstracts carry no antenna values and that sign-off's antenna
-  check cannot see the SRAM pin nets. That was wrong: the kit's abstract of
-  RM_IHPSG13_1P_512x64_c2_bm_bist states a gate area of 0.20085 um2 on
-  each of its 284 inputs and a diffusion area on its 64 outputs, and the final
-  databases of R11 and R12 carry these gate areas for all 284 inputs (run
-  records, 2.18 and 2.19). Sign-off's antenna check reads the database and so holds the SRAM
-  pin nets to the rule. Every such net still carries a diode, and
-  `make signoff` still runs the kit's own antenna deck and its stricter
-  copy on the final GDS as project checks (results in the table).
+  the specification counts as sustained, lose blocks on release 1.0
+  (`make bench-misses` on the frozen RTL). They pass on revision 2.0 as
+  phases of the short_blocks run.
+- The checks of record 2.29 that catch mutant 25 (formerly 24) and of the
+  latency run compare cycle counts with the counts of the present RTL, not
+  with figures of the specification, so a change of the queue's or merge's
+  timing must record them again.
+- In the hazards run, lane 0's first late frame of the two-passes phase
+  comes after the second announcement, which breaks the announcement rule
+  of the interface specification (section 5) on that lane and changes
+  nothing there, since both fires are of transmitter 1.
+- `tests/cases/packer_page_order.patch` named short_blocks as the run that
+  catches it; it no longer does, and since when is not known (record
+  2.34). hazards catches it.
 - Capture-mode hold is timed by the project's `make capture-hold`, because
   the sign-off command does not accept a third mode with the locked limits.
   `shift`, which sign-off does time, leaves scan_en free and covers the
@@ -289,9 +248,18 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
 - DRC ran the kit's main decks only. The extra rule decks are left out, as
   sign-off leaves them out at a release of over 10,000 cells. The GDS has no
   metal fill, and the density rules were not run.
-- The pair-phase mutant survives and is argued equivalent in the run
+- The pair-phase mutant (100) survives and is argued equivalent in the run
   records (section 3); no proof was run.
+- Sign-off's rtl check proved 24,229 of 24,301 registers' next states equal
+  to the RTL; the other 72, bits of the front end's gate parameter pages,
+  rest on 64 random runs of 20,000 cycles with no difference, so that
+  check is not a full proof.
+- The Murphi models were last run on 4 threads beside a flow run (22 of 22
+  as expected, record 2.33), not on an idle machine.
 - The power figure rests on the typical corner and the bench's activity
   without cell delays, so it is an estimate. The decap figure (1,000 pF)
   rests on the cells' schematic capacitance at the typical corner.
-- Release 1.0 carries the items above as known limitations (`doc/release_notes.rst`, section 4). In the release run's clone the lock check had no locked copy beside it to compare, so it had nothing to judge there; `signoff lock` in the working checkout passes.
+- Release 1.0 carries its own known limitations (`doc/release_notes.rst`,
+  section 4). In the release runs' clones the lock check had no locked
+  copy beside it to compare, so it had nothing to judge there; `signoff
+  lock` in the working checkout passes.
