@@ -88,7 +88,7 @@ figure names the run that made it.
 | Power, typical corner | (estimate) | 139.5 mW from the bench's activity (clock network 32.7 mW), glitch power left out | sign-off R26 |
 | DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R26 |
 | LVS, routing, antennas | clean | pass, no open net, 0 router violations | sign-off R26 |
-| Murphi models | every model passes, every variant fails | 22 of 22 runs as expected on 4 threads (not on an idle machine) | `make model` on the model files of 4f19f96 (record 2.33) |
+| Murphi models | every model passes, every variant fails | 22 of 22 runs as expected, and the reference model's self-check (728 checks), in 6 min 36 s on 8 threads of the idle machine | `MODEL_THREADS=8 make model` at 12fe773 (record 2.36) |
 | CI (`.ci/run`, `make ci`) | passes | passed at 5471409 in 1,106 s (the landing's CI run) | CI |
 
 ### Release 1.0
@@ -175,7 +175,7 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on it and the floorplan and scan check |
 | `make bench` | the twelve testbench runs through `signoff` |
-| `make model` | the reference model's self-check and the Murphi models with their failing variants (about 25 minutes on 4 threads; `MODEL_THREADS` sets the threads) |
+| `make model` | the reference model's self-check and the Murphi models with their failing variants (about 7 minutes on 8 threads of an idle machine; `MODEL_THREADS` sets the threads) |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `route`, `final` | the flow stages; `route` is the ECO stage on the routed layout; each saves its database under `build/flow/results` and is redone only when the content of its inputs changes |
 | `make signoff` | the whole flow, the chip-grid feed points from the final layout, a full `signoff run` with the kit's antenna deck and its stricter copy beside it, then the project's checks below and the hand-off views; `FLOW_CORES=8` sets the flow's threads (4 by default), `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, `HANDOFF_RUN_NAME` names the run in the views' manifest |
 | `make timing-checks` | core clock insertion, skew and latency histogram, lane capture margin table and lane path spread, and capture-mode hold, on sign-off's parasitics |
@@ -254,8 +254,6 @@ Each item stands in `signoff/pending` with its figure where it is a miss.
   to the RTL; the other 72, bits of the front end's gate parameter pages,
   rest on 64 random runs of 20,000 cycles with no difference, so that
   check is not a full proof.
-- The Murphi models were last run on 4 threads beside a flow run (22 of 22
-  as expected, record 2.33), not on an idle machine.
 - The power figure rests on the typical corner and the bench's activity
   without cell delays, so it is an estimate. The decap figure (1,000 pF)
   rests on the cells' schematic capacitance at the typical corner.
