@@ -66,8 +66,8 @@ figure names the run that made it.
 | Short and wide gates at capacity (section 13.4) | no lost block | none lost in the fourteen loads of `make bench-misses` and at seeds 1 to 20 of each (280 runs) | `make bench-misses` on revision 2.0 (record 2.27) |
 | Bench runs passing | 19 of 19 | 19 of 19, and all on the synthesized and final netlists | sign-off R26 (bench, gatesim); score8 at b1316a0 |
 | Line and branch coverage | at least 90% | 99.5% and 98.4% | sign-off R26; score8 |
-| Mutants caught, all modules and control logic | 85% and 70% | 30 of 30 (100%) and 19 of 20 (95%) at b1316a0; 29 of 30 at 5471409 | score8; sign-off R26 |
-| RTL against the final netlist | equal | proved equal (sign-off's rtl check, 7 of 7 items) | sign-off R26 (rtl) |
+| Mutants caught, all modules and control logic | 85% and 70% | 30 of 30 (100%) and 19 of 20 (95%) at b1316a0, survivor 100 argued equivalent; 29 of 30 at 5471409 | score8 and `signoff run --release` at b1316a0; sign-off R26 |
+| RTL against the final netlist | equal | 69 of 69 outputs, 24,229 of 24,301 registers' next states, clocks, resets and 2,272 macro inputs proved equal; the other 72 registers (front-end gate parameter page bits) rest on 64 random runs of 20,000 cycles with no difference, so not a full proof | sign-off R26 (rtl) |
 | Cells after synthesis | (plan: about 79,000 before revision 2.0) | 91,125 without buffers and ties (183,141 with), 24,194 flops | sign-off R26 (size) |
 | Outline | 52%, 4:1, frozen | 5,021.76 x 1,258.74 um (6,321,090 um2), as release 1.0; 56.7% at the start (**miss**, listed) and 63.0% after routing, decap aside | sign-off R26; `make floorplan-check` (record 2.28) |
 | core_clk entry and pins | middle of the south edge, pins as release 1.0 | x = 2,510.88 um; every pin at release 1.0's position and layer | `doc/handoff/rigel_acq_pins.csv` from R26 |
@@ -89,7 +89,7 @@ figure names the run that made it.
 | DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R26 |
 | LVS, routing, antennas | clean | pass, no open net, 0 router violations | sign-off R26 |
 | Murphi models | every model passes, every variant fails | 22 of 22 runs as expected, and the reference model's self-check (728 checks), in 6 min 36 s on 8 threads of the idle machine | `MODEL_THREADS=8 make model` at 12fe773 (record 2.36) |
-| CI (`.ci/run`, `make ci`) | passes | passed at 5471409 in 1,106 s (the landing's CI run) | CI |
+| CI (`.ci/run`, `make ci`) | passes | passed on a clean clone of 917c006 with an empty HOME in 13 min 19 s on the idle machine: bench 19 of 19, coverage, mutants 30 of 30 and 19 of 20, the flow through global placement, `signoff run --early`, and the floorplan check with its listed utilisation miss; the landing's CI run passed at 5471409 in 1,106 s | `.ci/run` in a scratch clone; CI |
 
 ### Release 1.0
 
