@@ -63,9 +63,10 @@ ci-flow:
 # run stops if they cannot be, because sign-off's IR drop reads them. The
 # kit's antenna deck and its stricter copy read only the GDS and run beside
 # the sign-off command, which comes before the other checks, since the timing
-# checks and the views read its extracted parasitics. Every project check
-# runs even when one before it fails, and the target fails if any did.
-PROJECT_CHECKS = timing-checks scan-shift four-state handoff scan-chains-check sram-pin-antenna-check
+# checks and the views read its extracted parasitics. The floorplan and scan
+# check reads the floorplan and placed databases. Every project check runs
+# even when one before it fails, and the target fails if any did.
+PROJECT_CHECKS = floorplan-check timing-checks scan-shift four-state handoff scan-chains-check sram-pin-antenna-check
 
 signoff: final
 	$(MAKE) --no-print-directory power-sources

@@ -20,9 +20,14 @@ SRAM_LEF     = os.path.join(PLATFORM_DIR, "lef", SRAM + ".lef")
 # Targets
 # ------------------------------------------------------------------------------
 
-UTILISATION  = 0.52      # cells and macros over the core, at the first RTL freeze
+UTILISATION  = 0.52      # cells and macros over the core, at the RTL freeze
 ASPECT       = 4.0       # die width over height
-FROZEN_DIE   = (5021.76, 1258.74)
+# Outline of the RTL freeze of revision 2.0: the outline that this script
+# derives for UTILISATION and ASPECT from the flow's synthesis of revision 2.0
+# (2,293,224 um2 of cells with scan and ties, 1,200,819 um2 of SRAMs), with the
+# core snapped up to the site and row grid. Release 1.0's outline,
+# 5,021.76 x 1,258.74 um, was sized for the first freeze and is replaced.
+FROZEN_DIE   = (5239.68, 1311.66)
 SITE_WIDTH   = 0.48
 ROW_HEIGHT   = 3.78
 MARGIN_X     = 20 * SITE_WIDTH
@@ -168,19 +173,24 @@ def snap(value, grid, up=True):
 # Outline and SRAM rows
 # ------------------------------------------------------------------------------
 
-# The outline was sized for the utilisation target at the first RTL freeze
-# and is frozen since. A later netlist keeps it, so its utilisation rises,
-# and the outline that the target would give now is only reported.
+# The outline is sized for the utilisation target at the RTL freeze and is
+# frozen since. A later netlist keeps it, so its utilisation moves, and the
+# outline that the target would give now is only reported.
 def outline(cells_area, sram_size, sram_count):
     sram_area = sram_count * sram_size[0] * sram_size[1]
     core_area = (cells_area + sram_area) / UTILISATION
 
-    # (ASPECT * h - 2 mx)(h - 2 my) = core_area, h the die height
+    # (ASPECT * h - 2 mx)(h - 2 my) = core_area, h the die height, and the
+    # core snapped up to the site and row grid
     a = ASPECT
     b = -(2 * MARGIN_X + 2 * ASPECT * MARGIN_Y)
     c = 4 * MARGIN_X * MARGIN_Y - core_area
     height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    print("floorplan: the utilisation target would give a %.0f x %.0f um outline" % (ASPECT * height, height))
+    core_width = snap(ASPECT * height - 2 * MARGIN_X, SITE_WIDTH)
+    core_height = snap(height - 2 * MARGIN_Y, ROW_HEIGHT)
+    target = (round(core_width + 2 * MARGIN_X, 3), round(core_height + 2 * MARGIN_Y, 3))
+    print("floorplan: the utilisation target would give a %.2f x %.2f um outline (frozen: %.2f x %.2f um)"
+          % (target + FROZEN_DIE))
 
     die = (0.0, 0.0) + FROZEN_DIE
     core = (MARGIN_X, MARGIN_Y, round(FROZEN_DIE[0] - MARGIN_X, 3), round(FROZEN_DIE[1] - MARGIN_Y, 3))

@@ -23,7 +23,7 @@ SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # ------------------------------------------------------------------------------
 
 UTILISATION     = 52.0           # percent, cells and macros over the core
-UTILISATION_TOL = 2.0
+UTILISATION_TOL = 0.5            # points, at the floorplan of the RTL freeze
 ASPECT          = 4.0
 ASPECT_TOL      = 0.02
 HALO            = 40.0

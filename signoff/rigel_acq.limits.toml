@@ -76,7 +76,9 @@ max    = 0
 figure = "bench_max_notice_latency_cycles" # latency run, without contention
 max    = 18
 
-# Outline frozen at RTL freeze: 5,021.76 x 1,258.74 um, 52% starting utilization, 4:1
+# Outline of the RTL freeze of revision 2.0: 52% starting utilization, 4:1,
+# about 5,239 x 1,310 um on the site and row grid (release 1.0's outline,
+# 5,021.76 x 1,258.74 um, was sized for the smaller first freeze)
 [[goal]]
 figure = "die_area_um2"
-max    = 6321100
+max    = 6875000
