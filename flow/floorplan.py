@@ -33,8 +33,13 @@ ROW_HEIGHT   = 3.78
 MARGIN_X     = 20 * SITE_WIDTH
 MARGIN_Y     = 3 * ROW_HEIGHT
 HALO         = 40.0
-PAIR_GAP     = 20.0      # between neighbouring SRAM columns east of the channel
+PAIR_GAP     = 20.0      # least gap between neighbouring SRAM columns east of the channel
 CHANNEL      = 160.0     # least width of the channel, between the first and second column
+# Width of the channel, release 2.0's routed channel. On the outline of
+# revision 2.0 the channel that the east columns 20 um apart left was
+# 431 um wide, which took the bank controller's paths to banks 0 and 1
+# 218 um further and gave -0.63 ns at placement (run R27, run records 2.37)
+CHANNEL_WIDTH = 213.12
 WEST_MINIMUM = 200.0     # lane receivers, FIFOs and first front-end stages
 
 # Pin tracks: Metal3 across the west edge, Metal2 up the south and north edges
@@ -202,19 +207,21 @@ def sram_slots(die, core, sram_size):
     width, height = sram_size
     core_lx, core_ly, core_ux, core_uy = core
 
-    # Three columns flush with the east edge, then the channel centred on the
-    # middle of the die, then one column west of it.
+    # The channel of CHANNEL_WIDTH centred on the middle of the die, one
+    # column west of it, and three east of it: the first at the channel, the
+    # last flush with the east edge, the middle one halfway between them.
     # place_macro moves a macro by up to a track to align its pins
     middle = (die[0] + die[2]) / 2
-    east = snap(core_ux - width - 2 * SITE_WIDTH, SITE_WIDTH, up=False)
-    columns = [east]
-    for _ in range(2):
-        columns.insert(0, snap(columns[0] - PAIR_GAP - width, SITE_WIDTH, up=False))
-    channel_west = snap(2 * middle - columns[0], SITE_WIDTH, up=False)
-    channel = (channel_west, columns[0])
+    channel = (snap(middle - CHANNEL_WIDTH / 2, SITE_WIDTH, up=False),
+               snap(middle + CHANNEL_WIDTH / 2, SITE_WIDTH))
     if channel[1] - channel[0] < CHANNEL:
         sys.exit("floorplan.py: the channel is only %.1f um wide" % (channel[1] - channel[0]))
-    columns.insert(0, snap(channel_west - width, SITE_WIDTH, up=False))
+    east = snap(core_ux - width - 2 * SITE_WIDTH, SITE_WIDTH, up=False)
+    columns = [channel[1], snap((channel[1] + east) / 2, SITE_WIDTH, up=False), east]
+    gaps = [columns[k + 1] - columns[k] - width for k in range(2)]
+    if min(gaps) < PAIR_GAP:
+        sys.exit("floorplan.py: only %.1f um between the east columns" % min(gaps))
+    columns.insert(0, snap(channel[0] - width, SITE_WIDTH, up=False))
     west_width = columns[0] - HALO - core_lx
     if west_width < WEST_MINIMUM:
         sys.exit("floorplan.py: only %.1f um left west of the SRAMs" % west_width)
