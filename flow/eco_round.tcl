@@ -14,7 +14,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 
 set block [ord::get_db_block]
-set setup_margin 0.03
+# The sizing repair below aims at 0.12 ns of setup slack, release 2.0's
+# +0.115 ns rounded up. At 0.03 ns it left R28's two worst endpoints, the
+# enables of a bank controller payload entry's clock gate clones, at +0.083
+# ns at sign-off after the clock-side repair, their data paths still
+# running through two sg13g2_buf_1 fanout buffers of about 1.0 ns each with
+# slews of 0.9 to 1.2 ns. The same round at 0.12 ns on a copy of R28's
+# layout resized three cells up and gave +0.130 ns after its rerouting by
+# the stage's own extraction, hold unchanged at +0.057 ns (run records,
+# record 2.38).
+set setup_margin 0.12
 set hold_margin  0.03
 
 array set ::master_before {}
