@@ -315,7 +315,8 @@ that fixed the losses at the least frame spacing (specification, section
 of the second as W1 to W7, of the third as W8 to W15, of the fourth as
 X1 to X5 and of the fifth, of the hold at the pick for a channel's older
 blocks that followed it, as Y1 to Y8. The fourth and fifth were desk
-reviews of the change, and the reviewer ran nothing.
+reviews of the change, and the reviewer ran nothing. Release 2.0 was reviewed after
+its release run (R26), and its cases are Q1 to Q3; Q2 and Q3 are open.
 
 .. list-table::
    :header-rows: 1
@@ -585,3 +586,35 @@ reviews of the change, and the reviewer ran nothing.
      - low
      - Declared with ``page_hit``.
      - synthesis
+   * - Q1
+     - Revision 2.0 adds 2,936 flops (13.8%) and was frozen again on release
+       1.0's outline, so the floorplan check gives 56.7% starting
+       utilisation against the 52% target.
+     - medium
+     - The outline of revision 2.0's freeze, 5,239.68 x 1,311.66 um, as
+       ``flow/floorplan.py`` derives it for 52% and 4:1 from the flow's
+       synthesis; the locked die area at most 6,875,000 um2; the check's
+       tolerance 0.5 points; the channel kept at release 2.0's 213.12 um
+       (run records, records 2.37 and 2.38). Released as 2.1.
+     - make floorplan-check in the release run of 2.1 (R29, 52.1%); the
+       check fails on release 2.0's floorplan (record 2.37)
+   * - Q2
+     - The bank controller's queue to bank 1's write data sets the worst
+       setup path (+0.115 ns on R26).
+     - low
+     - Open. The controller's issue registers split by SRAM column, each
+       copy placed by its column, are the next change to try, judged at
+       placement. On revision 2.0's outline the controller's paths again
+       set the worst setup path (R28: ``m_ready`` to a payload clock
+       gate's enable, +0.083 ns; run records, record 2.38).
+     - open
+   * - Q3
+     - In the test modes the lane-to-core capture paths hold by 28 ps at
+       the fast corner (R26), which leaves almost nothing for the skew of
+       the tester clock between the five clock pins.
+     - low
+     - Open. A stated test-mode skew budget between the lane and core clock
+       pins, held by the capture and shift constraints as inter-clock hold
+       uncertainty and met by hold repair. The integration notes give the
+       released figure.
+     - open

@@ -11,7 +11,10 @@ long strip between the transmit sequencer to the north and the host and
 storage controller to the south, with the AFE pad bank to the west. Its
 outline is 4:1 with the long side east-west. The outline is written by
 ``flow/floorplan.py`` from the synthesized netlist and was frozen with the
-RTL (specification, section 13.7).
+RTL of revision 2.0 (specification, section 13.7). From release 2.1 the
+outline is revision 2.0's own, 217.92 um longer and 52.92 um taller than
+the outline of releases 1.0 and 2.0 (5,021.76 x 1,258.74 um), so every pin
+and SRAM has moved from its place in those releases.
 
 Signals route on Metal2 to Metal5. The power grid uses Metal1, Metal5 and
 TopMetal1, and the TopMetal1 straps are the block's supply pins. TopMetal2
@@ -21,8 +24,8 @@ The outline is given in the table.
 =====================  ==========================================
 Item                   Value
 =====================  ==========================================
-Die                    5,021.76 x 1,258.74 um, origin at (0, 0)
-Core                   (9.60, 11.34) to (5,012.16, 1,247.40) um
+Die                    5,239.68 x 1,311.66 um, origin at (0, 0)
+Core                   (9.60, 11.34) to (5,230.08, 1,300.32) um
 Signal layers          Metal2 to Metal5
 Supply layers          Metal1 rails, Metal5 over the SRAMs,
                        TopMetal1 straps and supply pins
@@ -30,11 +33,9 @@ Layer left to the      TopMetal2
 chip
 =====================  ==========================================
 
-Every figure below names the run that gave it. The clock, timing and IR
-figures of this revision come from run R12 (run records, section 2.19),
-the release run, which repeats the layout and figures of R11 (section
-2.17). Where a figure is still R9's (run records, section 2.12),
-it says so.
+Every figure below names the run that gave it. The figures of release
+2.1 come from run R29 (run records, record 2.39), its release run at
+caf084c. Where a figure is still an earlier run's, it says so.
 
 2. Pins
 =======
@@ -73,12 +74,44 @@ check of the flow holds the placed order to the specification's.
 --------------------
 
 ``core_clk`` enters at the middle of the south edge, where the clock tree's
-root buffer stands, and must lie within 80 um of x = 2,510.88 um, the
-middle of the 5,021.76 um edge. The chip's clock route to the block ends
+root buffer stands, and must lie within 80 um of x = 2,619.84 um, the
+middle of the 5,239.68 um edge. The chip's clock route to the block ends
 there. The line below the table of section 2.1 gives the pin's position
-in the run that wrote it, read from the database. On R10 the pin's centre
-lies at x = 2,510.88 um, in a 213 um channel between the first and second
-SRAM column. R9 still had it at x = 3,318.24 um, outside that window.
+in the run that wrote it, read from the database. On R29 the pin's centre
+lies at x = 2,619.84 um, in a 213 um channel between the first and second
+SRAM column. Releases 1.0 and 2.0 had it at x = 2,510.88 um, the middle
+of their shorter edge.
+
+2.4 SRAM positions
+------------------
+
+The eight SRAMs stand in two rows of four columns, the north row in R0
+and the south row in MX, so that their pins face the logic band between
+the rows. Each SRAM is 784.48 x 191.34 um. The placed origins of the
+instances ``u_bank_ctrl.bank[N].interface_unit.memory.macro``, read from
+R29's final database, are given in the table. The north row's origin lies
+at y = 1,107.54 um and the south row's at y = 11.34 um, each row's outer
+edge on the core's edge.
+
+=======  ==========  ==========  ==========================
+Column   North (R0)  South (MX)  x (um), both rows
+=======  ==========  ==========  ==========================
+0        bank 0      bank 1      1,728.90 to 2,513.38
+1        bank 2      bank 3      2,726.82 to 3,511.30
+2        bank 4      bank 5      3,585.54 to 4,370.02
+3        bank 6      bank 7      4,444.74 to 5,229.22
+=======  ==========  ==========  ==========================
+
+``flow/floorplan.py`` asks for each column 0.42 um further west (for
+column 0, x = 1,728.48 um), and the macro placement moves each SRAM by up
+to a track to align its pins, as on every earlier release.
+
+Releases 1.0 and 2.0 had the columns' origins at x = 1,619.94, 2,617.86,
+3,422.34 and 4,226.82 um and the north row's at y = 1,054.62 um (the
+floorplan stage at a87d4c7, release 2.0's commit, run once more for the
+floorplan check's failing run, run records, record 2.37). The chip's routing
+over the block is not affected, since the abstract obstructs Metal1 to
+TopMetal1 over the whole block (section 7).
 
 3. Clocks
 =========
@@ -100,21 +133,23 @@ laneN_clk   west   the middle of lane N's pin group     20 ns, DDR, duty     40 
 ==========  =====  ===================================  ===================  ==========
 
 The insertion delay of the core tree, from the pin to every register and
-SRAM clock pin, was measured by ``make clock-tree-check`` on R12 with
+SRAM clock pin, was measured by ``make clock-tree-check`` on R29 with
 sign-off's extracted parasitics. The results are given in the table.
 
 ======  ==========  ============  ==========  =====================================
 Corner  Earliest    Latest        Skew        Against the limits
 ======  ==========  ============  ==========  =====================================
-slow    1.895 ns    2.409 ns      0.514 ns    passes (2.7 ns and 0.6 ns)
-fast    0.849 ns    1.072 ns      0.223 ns    passes
+slow    1.937 ns    2.335 ns      0.398 ns    passes (2.7 ns and 0.6 ns)
+fast    0.918 ns    1.099 ns      0.181 ns    passes
 ======  ==========  ============  ==========  =====================================
 
-Sign-off's clocks check on R12 gave a mean core insertion of 2.108 ns at
-the slow corner and 0.928 ns at the fast corner, and a clock-pin slew of
-141.7 ps at most at the typical corner (limit 150 ps). The lane trees are
-local to the west edge, with a mean insertion of 0.909 to 0.961 ns at the
-slow corner and 0.399 to 0.417 ns at the fast corner over the four lanes.
+Sign-off's clocks check on R29 gave a mean core insertion of 2.084 ns at
+the slow corner and 0.967 ns at the fast corner, and a clock-pin slew of
+137.0 ps at most at the typical corner (limit 150 ps). The lane trees are
+local to the west edge, with a mean insertion of 0.913 to 0.937 ns at the
+slow corner and 0.400 to 0.410 ns at the fast corner over the four lanes.
+Release 1.0's tree (R12) spanned 1.895 to 2.409 ns at the slow corner,
+and release 2.0's (R26) 1.950 to 2.462 ns.
 
 The timing models (section 7) include the insertion delay of the block's
 own trees, so the chip times the block from its clock pins.
@@ -186,7 +221,7 @@ constraints of the run that its header names.
 
 Scan uses mux-D flops (``sg13g2_sdfrbpq``) in 12 chains, each inside one
 clock domain, so no lockup latch is needed. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The chains of R9, traced in its final
+``scan_in[n]`` to ``scan_out[n]``. The chains of R29, traced in its final
 database, are given in the table.
 
 =========  ==========================  =====  ============  ============  ================
@@ -195,8 +230,8 @@ Chains     Clock in test modes         Flops  Shift cycles  Edges         Conten
 0 to 3     lane0_clk to lane3_clk      245    244           rise 1,       the whole domain
                                                             fall 12,      of lane 0 to 3
                                                             rise 232
-4 and 8    core_clk                    2,534  2,534         rise          the core domain
-5 to 7,    core_clk                    2,535  2,535         rise          the core domain
+4 and 8    core_clk                    2,901  2,901         rise          the core domain
+5 to 7,    core_clk                    2,902  2,902         rise          the core domain
 9 to 11
 =========  ==========================  =====  ============  ============  ================
 
@@ -210,8 +245,10 @@ sequence, length, shift cycles and end flops) and the flop order of every
 chain (``rigel_acq_scan_order.csv`` in the views, position 1 next to
 ``scan_in``). ``make scan-chains-check`` holds both to the scan shift
 simulation of the same database: the order traced in the simulated netlist
-and the number of shift cycles each chain took. On R9 the check passed for
-all 12 chains and 21,258 flops.
+and the number of shift cycles each chain took. On R29 the check passed for
+all 12 chains and 24,194 flops. Release 1.0's chains held 21,258 flops;
+revision 2.0's 2,936 more flops are all in the core domain, and its lane
+chains are unchanged.
 
 5.2 Test protocol
 -----------------
@@ -253,9 +290,16 @@ after the lane flops capture and the core-to-lane paths have no hold risk.
 Sign-off's hold figures in ``shift`` assume that the tester clock reaches
 the five pins at the same time. The chip must balance the tester clock to
 the five pins, because skew between them adds directly to the lane-to-core
-hold. The worst hold slack in ``shift`` over all paths was +0.033 ns at
-the fast corner on R12, which the chip's tester clock skew to the five
-pins must stay below.
+hold. The worst hold slack in ``shift`` over all paths was +0.057 ns at
+the fast corner on R29 (sign-off), on a bank controller payload register
+to merge's exponent words, and the worst lane data input to its capture
+flop +0.057 ns (``lane1_data[8]``). In ``capture`` (``make capture-hold``
+on sign-off's parasitics) the worst hold slack was +0.057 ns at the fast
+corner on the same core path, and +0.062 ns on a lane input
+(``lane0_frame``), with no endpoint below 0; at the slow corner it was
++0.161 ns. The chip's tester clock skew to the five pins must stay below
+these figures. Release 1.0 gave +0.033 ns (R12) and release 2.0 +0.028 ns
+in capture (R26).
 
 6. Power grid
 =============
@@ -290,7 +334,7 @@ straps, and drop onto each strap of their own net with TopVia2 where they
 cross it. The block's IR-drop analysis assumes that each net is fed in this
 way every 150 um along every strap, with the VDD and VSS lines alternating
 75 um apart and centred on the strap length. At that pitch sign-off gave a
-static drop of 0.083% (1.00 mV) on VDD and 0.065% (0.78 mV) on VSS on R12, at the
+static drop of 0.083% (0.995 mV) on VDD and 0.072% (0.858 mV) on VSS on R29, at the
 typical corner (1.20 V) and the testbench's activity, against the
 specification's 3% per rail. The figure rests on the typical corner only,
 so it is an estimate.
@@ -419,6 +463,10 @@ missing report or report section, or on a crash. The deck reads the drawn
 layers (datatype 0). The flow's GDS carries its pins on the pin datatype
 (2) with labels on datatype 25, and every pin shape of R9 lies inside drawn
 metal of the same layer, so the pins add no metal that the deck misses.
+On R29's GDS a one-off KLayout script, which is not among the project's
+checks, found all 196 signal pin shapes and the 138 supply pin shapes
+inside drawn metal of their layer; on a small test layout it flagged a
+pin shape drawn half outside its metal.
 
 The deck takes a diode as protecting a gate even where only a higher
 metal joins them. ``make antenna-strict-check`` therefore also runs a
@@ -436,5 +484,10 @@ in 45 minutes, and the stricter copy none in 46 minutes, run by hand
 (run records, section 4). On R11's GDS, run by ``make signoff`` beside the
 sign-off run, the kit's deck wrote no marker in its 31 rule sections in
 3,423 s, and the stricter copy none in 3,393 s; on R12's GDS the same
-decks wrote no marker in 3,815 s and 3,801 s. The chip's own antenna check must still cover
-the nets that cross the block's edge.
+decks wrote no marker in 3,815 s and 3,801 s. On R29's GDS, run by ``make signoff`` beside the sign-off
+run, the kit's deck wrote no marker in its 31 rule sections in 3,255 s.
+The stricter copy wrote 18 markers in 3,102 s, all at a ratio of 203.5
+against its limit of 200 (within the tenth it allows), in the rules of
+Metal3 to TopMetal2 at (3,629.49, 269.18) um and (3,602.64, 868.18) um, which the
+kit's deck does not mark. The chip's own
+antenna check must still cover the nets that cross the block's edge.

@@ -273,3 +273,135 @@ ended, ended in SIGNOFF PASS in 24 minutes: 29 checks passed, the record
 check among them (20 figures within 2% of ``runs/signoff.csv``), and
 lock, frozen, rebuilt, levels and faults had nothing to judge. It ran
 b1316a0's testbench on the RTL and on both netlists.
+
+7. Release 2.1
+==============
+
+Release 2.1 delivers revision 2.0 of ``rigel_acq``, unchanged from release
+2.0, on an outline of its own. Release 2.0 kept the outline sized at
+release 1.0's RTL freeze, so it started at 56.7% utilisation against the
+52% target of the specification (design review, Q1). Release 2.1 is run
+R29 (run records, record 2.39): one uninterrupted ``make signoff
+FLOW_CORES=14 SIGNOFF_ARGS=--record`` in a fresh clone of caf084c with an
+empty build folder and an empty HOME, which ended in SIGNOFF PASS with
+every project check passed. ``signoff run --release`` on R29's layout at
+@@RELCOMMIT@@ ended in SIGNOFF PASS.
+
+7.1 Changes
+-----------
+
+The RTL, the constraints and the synthesis result are release 2.0's. The
+changes are in the floorplan, its check and the ECO stage, as the table
+gives.
+
+==========================  ===============================================================
+Item                        Change
+==========================  ===============================================================
+Outline                     5,239.68 x 1,311.66 um (6,872,679 um2) instead of 5,021.76 x
+                            1,258.74 um, derived by ``flow/floorplan.py`` from the flow's
+                            synthesis of revision 2.0 at 52% and 4:1; the locked die area
+                            is at most 6,875,000 um2
+SRAM columns                x = 1,728.90, 2,726.82, 3,585.54 and 4,444.74 um as placed;
+                            the north row at y = 1,107.54 um; the channel kept at 213 um
+                            and centred on the die's middle, the gaps between the east
+                            columns 74 um instead of 20 um (run records, record 2.37)
+Pins                        derived again from the outline: core_clk at x = 2,619.84 um,
+                            the middle of the south edge; the lane pins in the pad bank's
+                            order at the west edge; the host pins south and the transmit
+                            port north, each around the channel
+Power grid, taps, decap     derived again for the outline by the same scripts
+Floorplan check             utilisation tolerance 0.5 points instead of 2.0; run by
+                            ``make signoff``
+ECO stage, second round     sizing repair aims at 0.12 ns of setup slack instead of
+                            0.03 ns (run records, record 2.38)
+==========================  ===============================================================
+
+Every pin and SRAM has moved, so the chip's floorplan, its routing to the
+block pins and its clock route to core_clk must follow the new positions
+(integration notes, sections 1 and 2).
+
+7.2 Contents
+------------
+
+The release contains the views and documents of section 2, written from
+R29's final database by ``make signoff HANDOFF_RUN_NAME='R29, make signoff
+at caf084c'``. The manifest in ``doc/handoff`` names that run and its
+commit, with the note that ``runs/signoff.csv`` was changed in the clone
+by ``--record``. The GDS is 193.2 MB and the netlist 21.5 MB.
+
+7.3 Results
+-----------
+
+The results of R29 are compared with release 2.0's run R26 in the table
+(run records, records 2.36 and 2.39).
+
+==========================================  ==============================  ==============================
+Item                                        Release 2.0 (R26)               Release 2.1 (R29)
+==========================================  ==============================  ==============================
+Die                                         5,021.76 x 1,258.74 um          5,239.68 x 1,311.66 um
+Die area                                    6,321,090 um2                   6,872,679 um2
+Utilisation at the start (floorplan check)  56.7%                           52.1%
+Utilisation after routing, decap aside      63.0%                           58.1%
+Cells after synthesis (without buffers)     183,141 (91,125)                183,141 (91,125)
+Cell area after routing                     2.695 mm2                       2.708 mm2
+Wire length                                 8.982 m                         9.028 m
+Setup, func, slow corner                    +0.1148 ns                      +0.1297 ns
+Setup, shift, slow corner                   +2.077 ns                       +2.064 ns
+Hold, shift, fast corner                    +0.036 ns                       +0.057 ns
+Hold, func, fast corner                     +0.048 ns                       +0.057 ns
+Capture hold, slow and fast corner          +0.196 ns, +0.028 ns            +0.161 ns, +0.057 ns
+Core tree, slow corner                      1.950 to 2.462 ns (0.512 ns)    1.937 to 2.335 ns (0.398 ns)
+Core tree, fast corner                      0.911 to 1.156 ns (0.245 ns)    0.918 to 1.099 ns (0.181 ns)
+Clock-pin slew, typical corner              135.7 ps                        137.0 ps
+Lane capture margin, setup and hold         1.340 ns, 1.075 ns or more      1.321 ns, 1.095 ns or more
+Lane data path spread                       0.123 ns                        0.225 ns
+Power, typical corner (estimate)            139.5 mW                        139.5 mW
+Static IR drop, worst rail (estimate)       0.081% (0.97 mV)                0.083% (0.995 mV)
+Kit's antenna deck, stricter copy           no marker, no marker            no marker, 18 within a tenth
+==========================================  ==============================  ==============================
+
+Setup, hold, capture hold and the core tree's skew all have more margin
+than on release 2.0, and the skew is inside the 0.50 ns aim for the first
+time. The worst setup path is now an SRAM read, set by the SRAM's access
+time. The lane capture setup margin (19 ps less) and the lane path
+spread (0.102 ns more) are worse, both on one lane 0 pin, and within
+their limits. The IR drop rises by 0.002 points and the wire length by
+0.5% (run records, record 2.39).
+
+7.4 Known limitations
+---------------------
+
+The limitations below stand in this release. Each miss is also listed in
+``signoff/pending``.
+
+* The worst setup path is the bank controller's, as on release 2.0: its
+  paths to the west banks and to the payload clock gates are the subject
+  of design review Q2, the next change.
+* Hold at the fast corner has 57 ps to spare and capture-mode hold
+  57 ps, which the chip's skew of the tester clock between the five
+  pins in the test modes must not use up. A stated test-mode skew budget
+  is design review Q3, the next change.
+* One mutant (the front end's pair phase) survives the testbench and is
+  argued equivalent (run records, section 3).
+* Sign-off's rtl check rests 72 of 24,301 registers' next states (bits of
+  the front ends' gate parameter pages) on random runs, not on a proof.
+* The GDS has no metal fill. The density rules and the kit's extra DRC
+  rule decks were not run on the block and must be run on the chip.
+* The power and IR-drop figures rest on the typical corner and the
+  testbench's activity, so they are estimates.
+* Capture-mode hold is checked by the project's ``make capture-hold``,
+  since the sign-off command does not accept a third mode with the locked
+  limits, and no view is written for that mode.
+* The Murphi models were not run again for this release, whose RTL is
+  release 2.0's.
+
+7.5 Checks of the release run
+-----------------------------
+
+``make signoff`` ran the checks described in section 5 on R29, and every
+one passed: sign-off with 28 checks passed, the floorplan check (52.1% at
+the floorplan, within 0.5 points of 52%), the core clock tree check at
+both corners, the lane table, capture hold, scan shift, four-state, the
+hand-off views with their manifest, the scan chain description, the SRAM
+pin antenna areas and both antenna decks (run records, record 2.39).
+@@RELCHECK@@

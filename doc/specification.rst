@@ -640,27 +640,44 @@ section 2.1.
 12.1 Floorplan
 --------------
 
-The outline is 4:1 with the long side east-west. The SRAMs form two rows of
-four. The north row is placed in R0 with its pins facing south, the south row
-in MX with its pins facing north, so all SRAM pins face the logic band
-between them. With 40 um halos the band is 1,236.06 - 2 x 191.34 - 2 x 40 =
-773 um high in the frozen outline. A channel crosses both rows at the middle
-of the strip, with one SRAM column west of it and three east of it, so that
-core_clk enters at the middle of the south edge. The three east columns are
-flush with the core's east edge and 20 um apart, which leaves a channel of
-213 um, centred on the die's middle, and a west end of 1,570 um. The column
-positions are given in the table.
+The outline is 4:1 with the long side east-west, sized at the RTL freeze
+of revision 2.0 (section 13.7). The SRAMs form two rows of four. The north
+row is placed in R0 with its pins facing south, the south row in MX with
+its pins facing north, so all SRAM pins face the logic band between them.
+With 40 um halos the band is 1,288.98 - 2 x 191.34 - 2 x 40 = 826 um high.
+A channel crosses both rows at the middle of the strip, with one SRAM
+column west of it and three east of it, so that core_clk enters at the
+middle of the south edge. The channel is 213 um wide and centred on the
+die's middle. The first east column stands at the channel, the last is
+flush with the core's east edge, and the middle one halfway between them,
+which leaves gaps of 74 um between the east columns and a west end of
+1,679 um. The column positions are given in the table.
 
 =========  ======================  ===========================================
 Column     x (um)                  Content
 =========  ======================  ===========================================
-west end   9.60 to 1,579.52        lane pins, lane_rx, lane_fifo, chan_fe, packer
-0          1,619.52 to 2,404.00    banks 0 (north) and 1 (south)
-channel    2,404.00 to 2,617.44    core_clk at x = 2,510.88, host, test and scan pins
-1          2,617.44 to 3,401.92    banks 2 and 3
-2          3,421.92 to 4,206.40    banks 4 and 5
-3          4,226.40 to 5,010.88    banks 6 and 7
+west end   9.60 to 1,688.48        lane pins, lane_rx, lane_fifo, chan_fe, packer
+0          1,728.48 to 2,512.96    banks 0 (north) and 1 (south)
+channel    2,512.96 to 2,726.40    core_clk at x = 2,619.84, host, test and scan pins
+1          2,726.40 to 3,510.88    banks 2 and 3
+2          3,585.12 to 4,369.60    banks 4 and 5
+3          4,444.32 to 5,228.80    banks 6 and 7
 =========  ======================  ===========================================
+
+The table gives the positions that ``flow/floorplan.py`` asks for. The
+macro placement moves each SRAM by up to a track to align its pins, which
+on this outline is 0.42 um east for every column (x = 1,728.90, 2,726.82,
+3,585.54 and 4,444.74 um in the final database of R29, the release run of
+release 2.1), so the channel between the SRAMs is 213.44 um wide.
+
+On release 1.0's outline, 5,021.76 um long, the east columns stood 20 um
+apart and the channel was what they left, 213 um. On revision 2.0's
+outline the same rule left a channel of 431 um, which moved the east
+columns 218 um east while the west column stayed, and the bank
+controller's paths to banks 0 and 1 then set a placed slack of -0.63 ns
+(run R27, run records, record 2.37). The channel therefore keeps its
+width of 213.12 um, and the gaps between the east columns take the
+outline's extra width.
 
 Every bank carries the same share of the traffic, because page p lies in
 bank p mod 8 and the pages of a fire have consecutive indices. The banks are
@@ -773,6 +790,9 @@ at the fast corner (0.223 ns), with 141.7 ps of clock-pin slew at most at
 the typical corner. On R26, release 2.0, it spans 1.950 to 2.462 ns at the
 slow corner (0.512 ns) and 0.911 to 1.156 ns at the fast corner (0.245
 ns), with 135.7 ps of clock-pin slew at most (run records, record 2.36).
+On R29, release 2.1, it spans 1.937 to 2.335 ns at the slow corner (0.398
+ns) and 0.918 to 1.099 ns at the fast corner (0.181 ns), with 137.0 ps of
+clock-pin slew at most (run records, record 2.39).
 
 Resizing cannot slow a leaf that is already the smallest buffer, and on
 R23's routed layout the worst setup path was captured under such a leaf,
@@ -791,7 +811,10 @@ the worst hold slack at the fast corner stays at or above the round's
 0.03 ns hold margin (or no worse, where it was under it), no sink under
 the cell moves past the tree's latest or earliest sink, and the slews stay
 within the balance's limits; otherwise the cell goes back to its size.
-The tree may so hold delay cells in its lowest three levels.
+The tree may so hold delay cells in its lowest three levels. The round's
+sizing repair then aims at 0.12 ns of setup slack, since at 0.03 ns it
+left the two worst endpoints of R28 on weak fanout buffers (run records,
+record 2.38).
 
 The tree builder's own H-tree put a buffer at each branch point it kept.
 R9's register tree was 14 buffers deep, with nodes of 16 loads where four
@@ -1055,15 +1078,9 @@ bench_fix and covmut_fix). Its synthesis (run R9) gives 156,158 cells, or
 The floorplan counts the scan flops and the tie cells of the flops without
 a reset and leaves the synthesis buffers out. At 52% starting utilization
 on a 4:1 outline, with the die and core snapped to the site and row grid,
-this gives the frozen outline in the table.
-
-=====================  ==========================================
-Item                   Value
-=====================  ==========================================
-Die                    5,021.76 x 1,258.74 um
-Die area               6,321,090 um2
-Core                   5,002.56 x 1,236.06 um at (9.60, 11.34) um
-=====================  ==========================================
+this gave the outline of releases 1.0 and 2.0: a die of 5,021.76 x
+1,258.74 um (6,321,090 um2) with a core of 5,002.56 x 1,236.06 um at
+(9.60, 11.34) um.
 
 Revision 2.0 changes the RTL of the packer, the merge unit, the channel
 front end and the top (sections 7, 8.4 and 13.4, and the frame rule of the
@@ -1076,9 +1093,9 @@ cells, or 91,496 without buffers, of which 24,194 are flops, 2,936 more
 than at release 1.0. That is over a tenth of the
 registers, so the change is made in the RTL and the whole flow, not as an
 ECO on the routed layout (run records, sections 2.21, 2.24 and 2.28). The
-RTL is frozen again at revision 2.0 with these changes. The outline stays as
-in the table, and the starting utilisation rises to 56.7% against the 52%
-at which the outline was sized.
+RTL is frozen again at revision 2.0 with these changes. Release 2.0 kept
+release 1.0's outline, so its starting utilisation rose to 56.7% against
+the 52% at which that outline was sized (run records, record 2.28).
 
 The project's four-state reset simulation (``make four-state``) compiles
 the RTL with Icarus Verilog, which revision 2.0's RTL did not pass: merge
@@ -1095,6 +1112,22 @@ points with none unproven. Synthesis maps the changed text differently:
 183,141 cells (91,176 without buffers), with the same 24,194 flops, where
 the text of 4f19f96 gave 184,016 (91,496). The RTL freeze stands with
 this change.
+
+Since the outline is sized at the RTL freeze, release 2.1 lays revision
+2.0 out on an outline of its own, derived by ``flow/floorplan.py`` in the
+same way from the flow's synthesis of this text: 2,293,224 um2 of cells
+with the scan flops and the tie cells, and 1,200,819 um2 of SRAMs, at 52%
+on a 4:1 outline snapped to the site and row grid. The outline is given in
+the table, and the locked die area is at most 6,875,000 um2.
+
+=====================  ==========================================
+Item                   Value
+=====================  ==========================================
+Die                    5,239.68 x 1,311.66 um
+Die area               6,872,679 um2
+Core                   5,220.48 x 1,288.98 um at (9.60, 11.34) um
+Starting utilisation   51.9% (``flow/floorplan.py``), 52.1% (floorplan check, R29)
+=====================  ==========================================
 
 
 14. Model-checking results

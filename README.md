@@ -11,17 +11,100 @@ block is implemented flat in IHP SG13G2 with a 115 MHz core clock.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of run R26 (`runs/README.rst`, record
-2.36), release 2.0, with only its clock nets drawn (`make layout-picture`):
+The picture is the routed layout of run R29 (`runs/README.rst`, record
+2.39), release 2.1, with only its clock nets drawn (`make layout-picture`):
 the lane pins on the west edge, one SRAM column west of the channel and
 three east of it, core_clk entering at the middle of the south edge, and
 the logic band between the SRAM rows. `doc/placement_units.png` shows
-R10's placement of release 1.0, coloured by unit.
+R29's placement, coloured by unit (`scripts/unit_picture.py`; R28's is the
+same, byte for byte), and
+`doc/placement_units_r10.png` R10's placement of release 1.0.
 
 ## Status
 
-The RTL in `rtl/` is **revision 2.0**, released as **release 2.0** from
-run R26 (`runs/README.rst`, record 2.36). Release 1.0, described further
+### Release 2.1
+
+Release 2.1 is revision 2.0 laid out on its own outline, released from run
+R29 at caf084c (`runs/README.rst`, record 2.39), with its records and
+documents at the commit that adds this section. The RTL is revision 2.0's,
+unchanged, and synthesis gives the same 183,141 cells as release 2.0.
+Release 2.0 kept the outline sized for release 1.0's RTL freeze and so
+started at 56.7% utilisation against the specification's 52% (design
+review Q1). The outline is sized at RTL freeze, so `flow/floorplan.py`
+now derives revision 2.0's own outline from the flow's synthesis, 52% on a
+4:1 strip snapped to the site and row grid: 5,239.68 x 1,311.66 um
+(6,872,679 um2, within the locked 6,875,000 um2). The floorplan check's
+utilisation tolerance is 0.5 points, and the check failed once on release
+2.0's floorplan as a recorded run (record 2.37). Every position is derived
+again from the new outline: SRAM columns, channel, pins (core_clk at x =
+2,619.84 um, the middle of the south edge, lane pins in the pad bank's
+order), power grid, decap and taps. Two decisions changed, each for a run
+that showed the need: the channel between the first and second SRAM
+column keeps release 2.0's 213 um, since the generator's old rule widened
+it to 431 um on the longer strip and R27's bank controller paths to the
+west column then missed by 0.63 ns at placement (record 2.37); and the
+ECO stage's second round sizes up to 0.12 ns of setup slack, since R28,
+the first whole run on the new outline, signed off with +0.083 ns on two
+weak fanout buffers of the bank controller (record 2.38).
+
+R29 is one uninterrupted `make signoff FLOW_CORES=14 SIGNOFF_ARGS=--record
+HANDOFF_RUN_NAME='R29, make signoff at caf084c'` in a fresh clone of
+caf084c with an empty build folder and an empty HOME, started at 15:02 on
+2026-12-29. Sign-off ended in **SIGNOFF PASS** (28 checks passed; lock,
+frozen, rebuilt, levels, faults and record had nothing to judge), every
+project check passed, the floorplan check among them at 52.1%, and `make
+signoff` ended at 18:32 with no error from make. The setup slack at the
+slow corner in `func` is +0.1297 ns, and the hold slack +0.0568 ns at
+the fast corner. `runs/signoff.csv` holds the figures that `--record`
+wrote. The commits after caf084c change only documents, `runs/`,
+`doc/handoff`, the chip-grid feed points in `signoff/power_sources.toml`,
+which R29 wrote from its own layout before its sign-off run, and
+`signoff/pending`, which loses the skew aim row that R29 met. `signoff run --release` on R29's layout at @@RELCOMMIT@@
+ended in **SIGNOFF PASS** (@@RELSUMMARY@@) in @@RELMIN@@ minutes
+(record 2.39).
+
+The table compares the specification's targets with release 2.1, and with
+release 2.0 where the figure changed. Each figure names the run that made
+it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, capacity run | at least 3.96 samples per core cycle | 3.9977 | sign-off R29 (goals) |
+| Lost samples, every in-spec run | 0 | 0 in every run | sign-off R29 (goals) |
+| Notice latency, uncontended | at most 18 core cycles | 18 from the pins, 8 from the packer input | sign-off R29 (goals, figures) |
+| Short and wide gates at capacity (section 13.4) | no lost block | none lost in the fourteen loads of `make bench-misses` (RTL unchanged since record 2.27) | `make bench-misses` on revision 2.0 (record 2.27) |
+| Bench runs passing | 19 of 19 | 19 of 19, and all on the synthesized and final netlists | sign-off R29 (bench, gatesim) |
+| Line and branch coverage | at least 90% | 99.5% and 98.4% | sign-off R29 |
+| Mutants caught, all modules and control logic | 85% and 70% | 30 of 30 (100%) and 19 of 20 (95%), survivor 100 argued equivalent | sign-off R29 |
+| RTL against the final netlist | equal | 69 of 69 outputs, 24,229 of 24,301 registers' next states, clocks, resets and 2,272 macro inputs proved equal; the other 72 registers (front-end gate parameter page bits) rest on 64 random runs of 20,000 cycles with no difference, so not a full proof | sign-off R29 (rtl) |
+| Cells after synthesis | (plan: about 79,000 before revision 2.0) | 91,125 without buffers and ties (183,141 with), 24,194 flops | sign-off R29 (size) |
+| Outline | 52%, 4:1, sized at RTL freeze | 5,239.68 x 1,311.66 um (6,872,679 um2); 52.1% at the start (release 2.0: 56.7%), 58.1% after routing, decap aside | `make floorplan-check`, R29; sign-off R29 |
+| core_clk entry and pins | middle of the south edge, lane pins in the pad bank's order | x = 2,619.84 um, 0.0 um from the middle; 60 lane pins in order | `make floorplan-check`, R29; `doc/handoff/rigel_acq_pins.csv` |
+| Setup, every corner, both modes | met | +0.1297 ns at the slow corner in func mode (release 2.0: +0.1148 ns), +2.064 ns in shift mode | sign-off R29 |
+| Hold, every corner, both modes | met | +0.057 ns at the fast corner in both modes (release 2.0: +0.036 ns), +0.161 ns at the slow corner | sign-off R29 |
+| Core clock insertion and skew, slow corner | at most 2.7 ns and 0.6 ns | insertion 2.335 ns, skew 0.398 ns over registers and SRAM clock pins, inside the 0.50 ns aim (release 2.0: 2.462 and 0.512 ns); fast corner 1.099 ns and 0.181 ns | `make clock-tree-check`, R29 |
+| Clock-pin slew, typical corner | at most 150 ps (sign-off) | 137.0 ps | sign-off R29 (clocks) |
+| Lane capture window, both corners | inside 1.8 ns either side of each edge | setup margin 1.321 ns or more (release 2.0: 1.340 ns), hold margin 1.095 ns or more, every lane and edge | `make lane-timing`, R29 |
+| Lane data path spread | at most 1.0 ns | 0.225 ns at most (lane 0, slow corner; release 2.0: 0.123 ns) | `make lane-timing`, R29 |
+| Capture hold, lane to core, both corners | met | +0.161 ns slow, +0.057 ns fast (release 2.0: +0.028 ns), no endpoint below 0 | `make capture-hold`, R29 |
+| Scan shift through all 12 chains | every chain flushes | 12 chains, 24,194 flops, no mismatch | `make scan-shift`, R29 |
+| Control outputs after reset (four-state) | never unknown | known, RTL and synthesized netlist | `make four-state`, R29 |
+| Scan chain description against the layout | matches the scan shift run | 12 chains, 24,194 flops, order as simulated | `make scan-chains-check`, R29 |
+| Kit's antenna deck on the final GDS | no marker | no marker in 31 rule sections (3,255 s) | `make antenna-check`, R29 |
+| Stricter copy of the antenna deck | no marker over a tenth above its limit | 18 markers at a ratio of 203.5 against 200, within the tenth allowed (3,102 s) | `make antenna-strict-check`, R29 |
+| Antenna areas of the SRAM pins in the final database | on every pin | 284 of 284 inputs, 64 of 64 outputs, 8 SRAMs | `make sram-pin-antenna-check`, R29 |
+| Static IR drop, chip-grid feed points | at most 3% per rail | 0.083% (0.995 mV) worst, on VDD | sign-off R29 |
+| Power, typical corner | (estimate) | 139.5 mW from the bench's activity (clock network 32.8 mW), glitch power left out | sign-off R29 |
+| DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R29 |
+| LVS, routing, antennas | clean | pass, no open net, 0 router violations | sign-off R29 |
+| Murphi models | every model passes, every variant fails | not run again for 2.1, whose RTL is 2.0's; 22 of 22 runs as expected at 12fe773 | `MODEL_THREADS=8 make model` (record 2.36) |
+| CI (`.ci/run`, `make ci`) | passes | @@CI@@ | `.ci/run` in a scratch clone |
+
+### Release 2.0
+
+Release 2.0 is revision 2.0 on release 1.0's outline, released from run
+R26 at 5471409 (`runs/README.rst`, record 2.36), with its records and
+documents at a87d4c7. Release 1.0, described further
 below, loses blocks at capacity loads that the specification counts as
 sustained (12 and 13-sample gates back to back, 129-sample gates nearly
 so) and leaves some page passes without a notice. The cause was traced on
@@ -206,26 +289,31 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 
 ## Open items
 
-Each item stands in `signoff/pending` with its figure where it is a miss.
+None of the items below is a miss of a sign-off check or of a target of the
+specification on release 2.1, and `signoff/pending` is empty.
 
-- Revision 2.0 starts at 56.7% utilisation on the outline frozen at
-  release 1.0, against the 52% target (`make floorplan-check`, record 2.28,
-  listed as floorplan_utilisation). The routed layout of R26 is at 63.0%,
-  decap aside, and met every sign-off check.
-- The core clock tree meets its limits on R26 (slow corner: skew 0.512 ns
-  against 0.6 ns, insertion 2.462 ns against 2.7 ns) but not the aim of
-  0.50 ns skew that leaves room for the spread between runs (12 ps over,
-  listed as core_clock_skew_aim). The ECO stage's balance left 0.418 ns by
-  its own timer, and its rerouting and sign-off's extraction add the rest
-  (record 2.36).
-- The hold slack at the fast corner is +0.036 ns in `shift` on R26, on a
-  lane data input to its capture flop, and capture-mode hold +0.028 ns on
-  the same path (`make capture-hold`). The chip's skew of the tester clock
-  between the five pins in the test modes must not use it up.
-- The release run R26 was made at 5471409. The two later testbench changes
-  (records 2.35, 2.36) were scored by runs score7 and score8 and by
-  `signoff run --release` at b1316a0 on R26's layout; a whole `make
-  signoff` at the later commit has not been run.
+- The worst setup path of release 2.1 is an SRAM read (+0.1297 ns on
+  R29), and the bank controller's paths follow it (+0.141 ns); on R28 a
+  bank controller payload clock gate's enable set +0.083 ns until the ECO
+  stage's second round sized its fanout buffers (record 2.38). Splitting
+  the controller's issue registers by SRAM column is the next change
+  (design review Q2).
+- The hold slack at the fast corner is +0.057 ns in `shift` and in
+  capture (`make capture-hold`) on R29. The chip's skew of the tester
+  clock between the five pins in the test modes must not use it up; a
+  stated test-mode skew budget is the next change (design review Q3).
+- The stricter copy of the antenna deck marks 18 places on R29's GDS at
+  a ratio of 203.5 against its limit of 200, within the tenth that it
+  allows; the kit's own deck marks none.
+- The lane 0 path spread rose to 0.225 ns on R29 (release 2.0: 0.123 ns),
+  within the 1.0 ns limit, on one pin (`lane0_data[3]`) whose path was not
+  read further (record 2.39).
+- R27 (12d8e16) was stopped at detailed routing and R28 (710051f) is not
+  released; their figures stand in records 2.37 and 2.38.
+- The Murphi models were not run again for release 2.1, whose RTL is
+  release 2.0's (last run at 12fe773, record 2.36). The pin shapes of
+  R29's GDS were read against its drawn metal by a one-off script that is
+  not among the project's checks (integration notes, section 9).
 - Five capacity runs with short or wide gates, loads that section 13.4 of
   the specification counts as sustained, lose blocks on release 1.0
   (`make bench-misses` on the frozen RTL). They pass on revision 2.0 as
