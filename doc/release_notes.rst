@@ -285,7 +285,7 @@ R29 (run records, record 2.39): one uninterrupted ``make signoff
 FLOW_CORES=14 SIGNOFF_ARGS=--record`` in a fresh clone of caf084c with an
 empty build folder and an empty HOME, which ended in SIGNOFF PASS with
 every project check passed. ``signoff run --release`` on R29's layout at
-@@RELCOMMIT@@ ended in SIGNOFF PASS.
+5582553 ended in SIGNOFF PASS.
 
 7.1 Changes
 -----------
@@ -404,4 +404,9 @@ the floorplan, within 0.5 points of 52%), the core clock tree check at
 both corners, the lane table, capture hold, scan shift, four-state, the
 hand-off views with their manifest, the scan chain description, the SRAM
 pin antenna areas and both antenna decks (run records, record 2.39).
-@@RELCHECK@@
+``signoff run --release`` at 5582553 on a copy of R29's build folder,
+with an output folder of its own, ended in SIGNOFF PASS in 35 minutes: 29
+checks passed, the record check among them (20 figures as recorded in
+``runs/signoff.csv``), and lock, frozen, rebuilt, levels and faults had
+nothing to judge. It ran the testbench on the RTL and on both netlists.
+CI (``.ci/run``) passed on a clean clone of 5582553 with an empty HOME.

@@ -59,8 +59,8 @@ the fast corner. `runs/signoff.csv` holds the figures that `--record`
 wrote. The commits after caf084c change only documents, `runs/`,
 `doc/handoff`, the chip-grid feed points in `signoff/power_sources.toml`,
 which R29 wrote from its own layout before its sign-off run, and
-`signoff/pending`, which loses the skew aim row that R29 met. `signoff run --release` on R29's layout at @@RELCOMMIT@@
-ended in **SIGNOFF PASS** (@@RELSUMMARY@@) in @@RELMIN@@ minutes
+`signoff/pending`, which loses the skew aim row that R29 met. `signoff run --release` on R29's layout at 5582553
+ended in **SIGNOFF PASS** (29 checks passed, the record check among them with 20 of 20 figures as recorded; lock, frozen, rebuilt, levels and faults had nothing to judge) in 35 minutes
 (record 2.39).
 
 The table compares the specification's targets with release 2.1, and with
@@ -98,7 +98,7 @@ it.
 | DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R29 |
 | LVS, routing, antennas | clean | pass, no open net, 0 router violations | sign-off R29 |
 | Murphi models | every model passes, every variant fails | not run again for 2.1, whose RTL is 2.0's; 22 of 22 runs as expected at 12fe773 | `MODEL_THREADS=8 make model` (record 2.36) |
-| CI (`.ci/run`, `make ci`) | passes | @@CI@@ | `.ci/run` in a scratch clone |
+| CI (`.ci/run`, `make ci`) | passes | passed on a clean clone of 5582553 with an empty HOME in 15 min 33 s, beside the release check: model self-check (728 checks), bench 19 of 19, coverage, mutants (survivor 100 alone), the flow through global placement, `signoff run --early`, and the floorplan check at 52.1% with no miss | `.ci/run` in a scratch clone |
 
 ### Release 2.0
 
