@@ -113,9 +113,11 @@ proc scan_stitch::q_net {inst} {
     return $net
 }
 
-# A synchronizer's first stage must not drive a scan output
+# A flop that takes an asynchronous signal, a synchronizer's first stage or
+# the lane FIFO write enable, must not drive a scan output
 proc scan_stitch::may_end {inst} {
-    return [expr {![string match -nocase *sync* [$inst getName]]}]
+    set name [$inst getName]
+    return [expr {![string match -nocase *sync* $name] && ![string match *pair_valid* $name]}]
 }
 
 # ------------------------------------------------------------------------------

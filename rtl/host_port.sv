@@ -26,6 +26,7 @@ module host_port (
     output logic [1:0]        cfg_decim,
     output logic [1:0]        cfg_window,
     output logic              capture_start,
+    output logic              capture_decode,
 
     // Working gate of the latest announced transmitter
     input  logic [3:0]        tx_latest,
@@ -225,6 +226,11 @@ module host_port (
             capture_start <= command_capture;
         end
     end
+
+    // The transmit index flag is cleared in the decode cycle, at the first
+    // edge after the transfer, so that an announcement at that edge or later
+    // counts for the new capture. capture_start comes one edge later.
+    assign capture_decode = command_capture;
 
     // One lookup serves every lane, since all lanes take the same index
     always_ff @(posedge clk or negedge rst_n) begin
@@ -471,7 +477,7 @@ module host_port (
                     level1_index[node] = 2'(child);
                 end
             end
-            level1_merged[node] = level0_merged[4*node + int'(level1_index[node])];
+            level1_merged[node] = level0_merged[{6'(node), level1_index[node]}];
         end
 
         for (int node = 0; node < 16; node++) begin

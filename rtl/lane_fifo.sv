@@ -57,8 +57,8 @@ module lane_fifo (
     assign write_binary_next = write_binary + 4'd1;
 
     // Pointers are cleared by the core reset only, so the core never sees a
-    // pointer step of more than one Gray bit. A lane reset stops writes in
-    // lane_rx instead.
+    // pointer step of more than one Gray bit. A lane reset stops writes
+    // through write_valid, a lane-clock flop in lane_rx.
     always_ff @(posedge write_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
             write_binary_low <= 3'd0;

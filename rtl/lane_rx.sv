@@ -29,14 +29,13 @@ module lane_rx (
         fall_capture <= {lane_frame, lane_data};
     end
 
-    // First pair after reset release is written one cycle later, when both
-    // halves hold samples taken out of reset
-    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
-            pair_valid <= 1'b0;
-        end else begin
-            pair_valid <= 1'b1;
-        end
+    // pair_valid is the FIFO's write enable. It has no asynchronous reset and
+    // takes the lane reset at a lane clock edge, so that every write-pointer
+    // flop of the FIFO sees the writes stop at the same edge. The first pair
+    // after reset release is written one cycle after the release, when both
+    // halves hold samples taken out of reset.
+    always_ff @(posedge lane_clk) begin
+        pair_valid <= lane_rst_n;
     end
 
     assign pair_data = {rise_capture, fall_capture};

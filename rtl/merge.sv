@@ -96,11 +96,17 @@ module merge (
     assign urgent_request = lane_request & blk_urgent;
     assign grant_request  = |urgent_request ? urgent_request : lane_request;
 
+    // The lane looked at is an unsigned two-bit sum, so that it wraps from
+    // lane 3 to lane 0 and always selects within grant_request
+    logic [1:0] grant_step_lane;
+
     always_comb begin
         grant_lane = last_lane_q;
+        grant_step_lane = last_lane_q;
         for (int step = 4; step >= 1; step--) begin
-            if (grant_request[2'(int'(last_lane_q) + step)]) begin
-                grant_lane = 2'(int'(last_lane_q) + step);
+            grant_step_lane = last_lane_q + 2'(unsigned'(step));
+            if (grant_request[grant_step_lane]) begin
+                grant_lane = grant_step_lane;
             end
         end
     end

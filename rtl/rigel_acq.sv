@@ -90,6 +90,7 @@ module rigel_acq (
     logic [1:0]        cfg_decim;
     logic [1:0]        cfg_window;
     logic              capture_start;
+    logic              capture_decode;
     logic              tx_valid_flag;
     logic [3:0]        tx_latest;
     logic [15:0]       tx_gate_start;
@@ -265,13 +266,13 @@ module rigel_acq (
     // ========================================================================
 
     tx_port u_tx_port (
-        .clk           (core_clk),
-        .rst_n         (core_reset_n),
-        .tx_valid      (tx_valid),
-        .tx_index      (tx_index),
-        .capture_start (capture_start),
-        .tx_valid_flag (tx_valid_flag),
-        .tx_latest     (tx_latest)
+        .clk            (core_clk),
+        .rst_n          (core_reset_n),
+        .tx_valid       (tx_valid),
+        .tx_index       (tx_index),
+        .capture_decode (capture_decode),
+        .tx_valid_flag  (tx_valid_flag),
+        .tx_latest      (tx_latest)
     );
 
     // ========================================================================
@@ -405,6 +406,7 @@ module rigel_acq (
         .cfg_decim       (cfg_decim),
         .cfg_window      (cfg_window),
         .capture_start   (capture_start),
+        .capture_decode  (capture_decode),
         .tx_latest       (tx_latest),
         .tx_gate_start   (tx_gate_start),
         .tx_gate_len     (tx_gate_len),

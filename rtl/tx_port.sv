@@ -8,13 +8,14 @@ module tx_port (
     input  logic       rst_n,
     input  logic       tx_valid,
     input  logic [3:0] tx_index,
-    input  logic       capture_start,
+    input  logic       capture_decode,
     output logic       tx_valid_flag,
     output logic [3:0] tx_latest
 );
 
-    // An announcement in the cycle of a capture start counts as the first
-    // of the new capture
+    // The flag is cleared by the decoded capture start, at the first edge
+    // after its transfer. An announcement at that edge or later counts for
+    // the new capture.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tx_valid_flag <= 1'b0;
@@ -22,7 +23,7 @@ module tx_port (
         end else if (tx_valid) begin
             tx_valid_flag <= 1'b1;
             tx_latest     <= tx_index;
-        end else if (capture_start) begin
+        end else if (capture_decode) begin
             tx_valid_flag <= 1'b0;
         end
     end

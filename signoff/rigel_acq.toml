@@ -89,6 +89,17 @@ from   = ["lane*_rst_n"]
 to     = ["g_lane[*].u_lane_rst_sync.sync_stage1", "g_lane[*].u_lane_rst_sync.sync_stage2"]
 reason = "lane reset, asserted at once and released through two lane-clock stages"
 
+# Reset-domain crossing inside each lane clock. The lane reset does not clear
+# the FIFO write pointers, so it stops the writes through pair_valid, a flop
+# of the lane clock without asynchronous reset that takes the synchronizer's
+# output at an edge. Every pointer flop then sees the enable fall at the same
+# edge, and a pointer cannot be left half updated.
+[[crossing]]
+scheme = "reset"
+from   = ["lane*_rst_n"]
+to     = ["g_lane[*].u_lane_rx.pair_valid"]
+reason = "lane reset into the FIFO write enable, taken synchronously by one lane-clock flop, since the write pointers take only the core reset"
+
 [[crossing]]
 scheme = "reset"
 from   = ["lane*_rst_n"]
