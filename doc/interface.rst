@@ -135,8 +135,10 @@ one adds up to two.
 A packet is transferred at a rising edge of core_clk at which
 ``host_in_valid`` and ``host_in_ready`` are both high. ``host_in_ready``
 does not depend on ``host_in_valid`` in the same cycle. It is 0 during core
-reset and while the page-read queue (two page reads) is full, and 1
-otherwise. While it is 0, every packet waits, whatever its opcode.
+reset and while the page-read queue is full, and 1 otherwise. The queue
+holds two page reads besides the one being read, so with the output held
+``host_in_ready`` falls after the third page read is accepted. While it is
+0, every packet waits, whatever its opcode.
 
 3.2 Packets
 -----------
@@ -195,7 +197,9 @@ its baseline is the mean of a window of that length.
 
 A PAGE_READ enters the page-read queue. Each STATUS_READ is answered by one
 status word. Up to 15 requests can wait, and a STATUS_READ that finds 15
-waiting is combined with them.
+waiting is combined with them. A request waits until its status word is
+loaded into the output register, so the word on the output is not among
+the 15.
 
 4. Host output
 ==============
@@ -241,8 +245,8 @@ host_port keeps one notice selected for sending. It selects the lowest
 pending page as soon as no selected notice is waiting, and the selected
 notice goes out at the next message boundary. A notice that becomes pending
 after the selection follows it, even with a lower page index. After a held
-output, the word on the output leaves first, then the selected notice, then
-the others lowest index first.
+output, the word on the output leaves first, then a requested status word,
+then the selected notice, then the other notices lowest index first.
 
 4.3 Page data
 -------------
@@ -344,21 +348,28 @@ table.
      - Core reset
      - Lane N reset
    * - host_in_ready
-     - 0 during reset. It rises at the second or third core_clk edge after
-       ``core_rst_n`` rises, and a packet valid in the first cycle with
-       ready high is accepted.
+     - 0 during reset. It rises at the third core_clk edge after
+       ``core_rst_n`` rises (the fourth where the synchronizer resolves
+       late), and a packet valid in the first cycle with ready high is
+       accepted.
      - unaffected
    * - host_out_valid
      - 0 during reset. A message in progress is cut off and not resumed.
      - unaffected
    * - tx_valid
-     - Ignored during reset. The index must be announced again.
+     - Ignored during reset, and taken from the third rising core_clk edge
+       after ``core_rst_n`` rises (the fourth where the synchronizer
+       resolves late). The index must be announced again.
      - unaffected
    * - laneN_data, laneN_frame
-     - Dropped until the second rising lane clock edge after ``core_rst_n``
-       rises. A gate opens only at a frame after a new index.
-     - Dropped until the lane leaves reset. The first frame after it sets
-       the channel order.
+     - The first sample taken is the one at the second rising lane clock
+       edge after ``core_rst_n`` rises (the third where the synchronizer
+       resolves late). A gate opens only at a frame after a new index.
+     - The first sample taken is the one at the third rising lane clock
+       edge after ``laneN_rst_n`` rises (the fourth where the synchronizer
+       resolves late), since the first pair is written a lane cycle after
+       the lane leaves reset. The first frame after it sets the channel
+       order.
 
 A lane reset abandons the pages open on the lane's four channels. They get
 no notice, their valid bits are cleared and they are counted in
@@ -425,6 +436,10 @@ must accept either outcome.
        frame, so lanes may disagree.
    * - ``tx_valid`` during core reset
      - Ignored.
+   * - ``tx_valid`` in the cycle in which CAPTURE_START is transferred
+     - The order is free. The announcement counts for the new capture or
+       is cleared by the capture start. An announcement at any later edge
+       counts for the new capture.
    * - Host holds ``host_out_ready`` low while fires continue
      - Acquisition continues. Notices combine per page, so each page ready
        is announced once when the output moves again, in the order of
@@ -434,6 +449,8 @@ must accept either outcome.
      - Status first, then notices, then page data, at message boundaries.
    * - Counter event in the cycle the status word is loaded
      - It appears in this word or the next. The order is free.
+   * - STATUS_READ that finds 15 waiting as a status word is loaded
+     - Answered or combined. The order is free.
    * - Page read of a page never written, or abandoned
      - Returns whatever the SRAM holds, which is undefined after power-up
        or partly written for an abandoned page.
