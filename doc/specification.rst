@@ -123,16 +123,27 @@ Reset          Path                             Acts on
 =============  ===============================  ===========================================================
 core_rst_n     ``rst_sync`` in core_clk         all core logic (asynchronous assertion)
 core_rst_n     ``rst_sync`` in each lane clock  holds the FIFO write side of each lane at zero
-laneN_rst_n    ``rst_sync`` in laneN_clk        lane_rx and the FIFO write side of lane N
+laneN_rst_n    ``rst_sync`` in laneN_clk,       ``pair_valid``, the FIFO write enable of lane N
+               then ``pair_valid``
 laneN_rst_n    ``cdc_sync`` in core_clk,        ``lane_clear[N]``, a synchronous clear of lane N's FIFO read
                as a level                       side, chan_fe and packer, and the abandon input of merge
 =============  ===============================  ===========================================================
+
+In the lane domain the lane reset clears only ``pair_valid`` and the
+stages of its own synchronizer. The FIFO write pointers take the core
+reset alone, so that the core never sees a pointer step of more than one
+Gray bit. ``pair_valid`` has no asynchronous reset and takes the
+synchronized lane reset at a rising lane clock edge, so that every
+write-pointer flop sees the writes stop at the same edge. One pair is
+written after the reset asserts, or two where ``pair_valid`` resolves
+late. ``lane_clear`` holds the read pointer on the synchronized write
+pointer for the whole reset, so these pairs never reach the front end.
 
 The lane reset enters the core as a synchronized level, and the core
 logic of that lane is cleared synchronously, so the merge unit, which keeps
 running, only sees changes that are timed against core_clk. In
 ``test_mode`` the reset synchronizers are bypassed and the reset ports act
-directly on the flops.
+directly on the flops, and on ``pair_valid`` at the next lane clock edge.
 
 The SRAM contents are not cleared by any reset. A word addressed in the
 cycle in which the core reset asserts may be corrupted.
@@ -140,9 +151,9 @@ cycle in which the core reset asserts may be corrupted.
 3.2 Lane reset alone
 --------------------
 
-A reset of lane N clears its lane_rx, its FIFO, its front end
-(filter history, baseline sums, raw counters and channel order) and its
-packer, including the lane's block queue. The pages open on the lane's
+A reset of lane N stops its FIFO writes, empties its FIFO and clears its
+front end (filter history, baseline sums, raw counters and channel order)
+and its packer, including the lane's block queue. The pages open on the lane's
 four channels are abandoned as in section 8.5. Samples that reach the lane
 pins during the reset are dropped. The other lanes, the merge unit, the
 bank controller and the host port run on.
@@ -538,6 +549,11 @@ after the capture start has cleared the counters, so they appear in the
 status of the new capture. Blocks taken before the capture start complete
 their writes and leave the pending-write list as usual.
 
+The valid flag of the transmit index is cleared one edge before these
+effects, at the first edge after the packet is transferred, from the
+decode of the packet. An index announced at that edge or later therefore
+counts for the new capture (interface specification, section 7).
+
 No block of a gate opened before a capture start is therefore taken after
 it. A page of the previous capture can neither set a valid bit nor raise a
 notice in the new one, where a column fire would otherwise average with
@@ -890,7 +906,9 @@ their clock path and uses hold budget, not setup budget. The 13 data paths
 of a lane lie within 1.0 ns of each other, pin to capture flop.
 
 Every crossing between domains is a Gray pointer, FIFO data qualified by a
-synchronized pointer, a reset or a synchronized level. In ``func`` each is
+synchronized pointer, a reset or a synchronized level. Within each lane
+clock the lane reset crosses into the FIFO write side through
+``pair_valid`` alone (section 3.1). In ``func`` each is
 bounded by 8 ns of delay, under the shorter period of the two clocks. In the
 test modes they are synchronous paths (section 2.1).
 
