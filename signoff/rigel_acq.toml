@@ -89,17 +89,6 @@ from   = ["lane*_rst_n"]
 to     = ["g_lane[*].u_lane_rst_sync.sync_stage1", "g_lane[*].u_lane_rst_sync.sync_stage2"]
 reason = "lane reset, asserted at once and released through two lane-clock stages"
 
-# Reset-domain crossing inside each lane clock. The lane reset does not clear
-# the FIFO write pointers, so it stops the writes through pair_valid, a flop
-# of the lane clock without asynchronous reset that takes the synchronizer's
-# output at an edge. Every pointer flop then sees the enable fall at the same
-# edge, and a pointer cannot be left half updated.
-[[crossing]]
-scheme = "reset"
-from   = ["lane*_rst_n"]
-to     = ["g_lane[*].u_lane_rx.pair_valid"]
-reason = "lane reset into the FIFO write enable, taken synchronously by one lane-clock flop, since the write pointers take only the core reset"
-
 [[crossing]]
 scheme = "reset"
 from   = ["lane*_rst_n"]
@@ -111,6 +100,19 @@ scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["g_lane[*].u_lane_core_rst_sync.sync_stage1", "g_lane[*].u_lane_core_rst_sync.sync_stage2", "u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2"]
 reason = "core reset, asserted at once and released through two stages in the core clock and in each lane clock"
+
+# Reset-domain crossing of each lane. The FIFO write pointers take only the
+# core reset, so the lane reset stops the writes through pair_valid, a
+# lane-clock flop without asynchronous reset. In func it takes the lane
+# reset synchronizer's output at an edge, a path within the lane clock that
+# is no clock-domain crossing, and every pointer flop sees the enable fall
+# at the same edge. In shift the bypassed reset port reaches it directly.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["lane*_rst_n"]
+to     = ["g_lane[*].u_lane_rx.pair_valid"]
+reason = "lane reset into the FIFO write enable through one lane-clock flop, so that writes stop at a lane clock edge; in shift the tester holds the reset static"
 
 # In shift, test_mode bypasses the reset synchronizers
 [[crossing]]
