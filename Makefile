@@ -38,7 +38,7 @@ model: model-check
 # ------------------------------------------------------------------------------
 
 # The function checks and the flow run side by side: signoff's simulations on
-# 6 cores, the flow on 8.
+# 6 cores, then the lane probe testbench, and the flow on 8.
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -49,6 +49,7 @@ ci: model-check
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) -j 6 --only $(CI_CHECKS) --out build/signoff/ci
+	$(MAKE) --no-print-directory lane-probe
 
 ci-flow:
 	$(MAKE) --no-print-directory place-global FLOW_CORES=8
@@ -66,7 +67,7 @@ ci-flow:
 # checks and the views read its extracted parasitics. The floorplan and scan
 # check reads the floorplan and placed databases. Every project check runs
 # even when one before it fails, and the target fails if any did.
-PROJECT_CHECKS = floorplan-check timing-checks scan-shift four-state handoff scan-chains-check sram-pin-antenna-check
+PROJECT_CHECKS = floorplan-check timing-checks scan-shift four-state lane-probe handoff scan-chains-check sram-pin-antenna-check
 
 signoff: final
 	$(MAKE) --no-print-directory power-sources

@@ -8,7 +8,7 @@
 
 PYTHON ?= python3
 
-.PHONY: scan-shift four-state four-state-rtl four-state-netlist
+.PHONY: scan-shift four-state four-state-rtl four-state-netlist lane-probe
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -129,6 +129,58 @@ bench-misses: $(BENCH_MISSES_BINARY)
 	done; \
 	echo "bench-misses: $$failed of $(words $(BENCH_MISSES_RUNS)) runs failed, logs in $(BENCH_MISSES_WORK)"; \
 	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# Lane FIFO write enable probe
+# ------------------------------------------------------------------------------
+
+# The reset_lane run with tb/rigel_acq_lane_probe_tb.sv around the testbench,
+# which binds a probe into each lane_fifo to time its write enable against
+# the lane clock. It reads inside the design, so it is no sign-off run.
+# LANE_PROBE_RTL names another RTL folder to build in place of rtl/.
+LANE_PROBE_WORK    ?= $(RIGEL_ROOT)/build/lane_probe
+LANE_PROBE_RTL     ?= $(RIGEL_ROOT)/rtl
+LANE_PROBE_TIMEOUT ?= 120
+LANE_PROBE_BINARY   = $(LANE_PROBE_WORK)/obj/lane_probe
+LANE_PROBE_LOG      = $(LANE_PROBE_WORK)/reset_lane.log
+LANE_PROBE_SOURCES  = $(RIGEL_ROOT)/tb/probe_models.sv \
+                      $(BENCH_MISSES_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                      $(BENCH_MISSES_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      $(sort $(wildcard $(LANE_PROBE_RTL)/*.sv)) \
+                      $(RIGEL_ROOT)/tb/rigel_acq_tb.sv $(RIGEL_ROOT)/tb/rigel_acq_lane_probe_tb.sv
+LANE_PROBE_VERILATOR = $(subst --top-module $(BENCH_MISSES_TOP) --Mdir $(BENCH_MISSES_WORK)/obj -o bench,--top-module rigel_acq_lane_probe_tb --Mdir $(LANE_PROBE_WORK)/obj -o lane_probe,$(BENCH_MISSES_VERILATOR))
+
+# Rebuilt when the sources or the command change, not on their dates
+$(LANE_PROBE_WORK)/sources.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(LANE_PROBE_VERILATOR) $(LANE_PROBE_SOURCES)'; cat $(LANE_PROBE_SOURCES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(LANE_PROBE_BINARY): $(LANE_PROBE_WORK)/sources.sha
+	@rm -rf $(LANE_PROBE_WORK)/obj
+	@$(LANE_PROBE_VERILATOR) $(LANE_PROBE_SOURCES) > $(LANE_PROBE_WORK)/build.log 2>&1 && test -x $@ || \
+		{ echo "lane-probe: FAIL, build failed: $$(grep -m1 '^%Error' $(LANE_PROBE_WORK)/build.log), see $(LANE_PROBE_WORK)/build.log"; exit 1; }
+
+# Passes with exit status 0, BENCH PASS as the last verdict, a PROBE PASS
+# line and no PROBE FAIL. The first PROBE FAIL line is the reason when there
+# is one.
+lane-probe: $(LANE_PROBE_BINARY)
+	@timeout $(LANE_PROBE_TIMEOUT) $(LANE_PROBE_BINARY) +verilator+seed+1 +test=reset_lane \
+		+period_ns=$(BENCH_MISSES_PERIOD) > $(LANE_PROBE_LOG) 2>&1; \
+	code=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(LANE_PROBE_LOG) | tail -1); \
+	probe=$$(sed -n 's/^PROBE FAIL: //p' $(LANE_PROBE_LOG) | head -1); \
+	bench=$$(sed -n 's/^reason: //p' $(LANE_PROBE_LOG) | tail -1); \
+	reason=""; \
+	if [ -n "$$probe" ]; then reason="$$probe"; \
+	elif [ $$code -eq 124 ]; then reason="time-out after $(LANE_PROBE_TIMEOUT) s"; \
+	elif [ $$code -ne 0 ]; then reason="exit status $$code"; \
+	elif [ -z "$$verdict" ]; then reason="no verdict"; \
+	elif [ "$$verdict" != "BENCH PASS" ] || grep -qE '^BENCH FAIL$$|^%Error|^%Fatal' $(LANE_PROBE_LOG); then \
+		reason="BENCH FAIL, $${bench:-no reason line}"; \
+	elif ! grep -q '^PROBE PASS: ' $(LANE_PROBE_LOG); then reason="no PROBE PASS line"; fi; \
+	if [ -n "$$reason" ]; then echo "lane-probe: FAIL, $$reason (log $(LANE_PROBE_LOG))"; exit 1; fi; \
+	echo "lane-probe: PASS, $$(grep -c '^PROBE PASS: ' $(LANE_PROBE_LOG)) lanes judged, $$bench (log $(LANE_PROBE_LOG))"
 
 # ------------------------------------------------------------------------------
 # Cycle trace of the block and request pipeline

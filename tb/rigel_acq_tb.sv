@@ -23,8 +23,9 @@
 // short_gates_13 and wide_gates_129 (make bench-misses, failed by release
 // 1.0), transmitter_15_gates_12 and transmitters_14_15_gates_9. The
 // capacity run repeats transmitters_0_1_15_gates_12_spaced_12 as its first
-// phase. Runs outside the list that no phase repeats, with frames at the
-// least spacing:
+// phase, gates ends with tx_after_capture_start and reset_lane with
+// lane_reset_edge, and these two also run alone. Runs outside the list
+// that no phase repeats, with frames at the least spacing:
 // transmitter_15_gates_9_spaced_12, transmitters_14_15_gates_9_spaced_12,
 // transmitters_14_15_gates_12_spaced_12, and three transmitters in turn:
 // transmitters_1_0_15_gates_12_spaced_12, transmitters_9_8_15_gates_9_spaced_12
@@ -1640,6 +1641,12 @@ module rigel_acq_tb;
   longint count_start_cycle = 0;
   longint count_end_cycle   = 0;
 
+  // Lane resets alone after power-on, and those of lane_reset_edge, read
+  // by rigel_acq_lane_probe_tb
+  int lane_resets_applied [4] = '{default: 0};
+  int lane_edge_resets    [4] = '{default: 0};
+  bit lane_edge_phase         = 0;
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -1891,6 +1898,7 @@ module rigel_acq_tb;
     lane_quiet[lane]   = 1;
     quiet_groups[lane] = 0;
     model_lane_reset(lane);
+    lane_resets_applied[lane]++;
     #(length_ns);
     lane_rst_n[lane] = 1;
   endtask
@@ -2168,6 +2176,9 @@ module rigel_acq_tb;
       send(32'h7000_0000 + k);
     wait_sent();
     check_status("end of third capture");
+
+    // Transmit index announced near a capture start
+    tx_after_capture_start();
   endtask
 
   // Capture start that changes the window length, and the first fire at
@@ -3007,6 +3018,9 @@ module rigel_acq_tb;
     check_status("after a frame behind block 0");
 
     reset_lane_capture_start();
+
+    // Lane resets just before a lane clock edge
+    lane_reset_edge();
   endtask
 
   // Capture start accepted from the edge after which the last sample of
@@ -3624,6 +3638,189 @@ module rigel_acq_tb;
   endtask
 
   // ===========================================================================
+  // Phases: transmit index at a capture start, lane reset at a lane edge
+  // ===========================================================================
+
+  // CAPTURE_START transferred at core edge E and tx_valid high at edge
+  // E + offset alone. The host input idles around it, so that the packet is
+  // presented in the cycle before E, and the run fails if it is not
+  // transferred at E.
+  task automatic announce_near_capture_start(int transmitter, int offset);
+    longint capture_edge;
+    longint announce_edge;
+    longint last_edge;
+    @(posedge core_clk);
+    #(0.1 * core_period);
+    capture_edge  = cycle + 1 + ((offset < 0) ? -offset : 0);
+    announce_edge = capture_edge + offset;
+    last_edge     = ((announce_edge > capture_edge) ? announce_edge : capture_edge) + 2;
+    forever begin
+      if (cycle == capture_edge - 1)
+        packet_queue.push_front(32'h4000_0000);
+      if (cycle == announce_edge - 1) begin
+        tx_request_index = transmitter;
+        tx_request       = 1;
+      end
+      if (cycle == capture_edge && (presenting || packet_queue.size() > 0))
+        fail("CAPTURE_START not transferred at its planned core edge");
+      if (tx_valid != (cycle == announce_edge))
+        fail($sformatf("bench: tx_valid %0d at core edge E%s%0d", tx_valid,
+                       (cycle >= capture_edge) ? string'("+") : string'(""), int'(cycle - capture_edge)));
+      if (cycle == last_edge)
+        break;
+      @(posedge core_clk);
+      #(0.1 * core_period);
+    end
+    while (cycle < capture_edge + 40)
+      @(posedge core_clk);
+  endtask
+
+  // One fire with the index announced at E + offset. From E + 1 on the index
+  // counts for the new capture, and before E the capture start clears it.
+  task automatic capture_start_step(int transmitter, int offset);
+    string edge_name;
+    bit    taken;
+    int    notices_before;
+    int    noticed;
+    edge_name      = $sformatf("E%s%0d", (offset >= 0) ? string'("+") : string'(""), offset);
+    taken          = offset > 0;
+    notices_before = notices_seen;
+    wait_frame_allowed(-1, 1);
+    announce_near_capture_start(transmitter, offset);
+    request_frames(1);
+    wait_gates_closed();
+    wait_cycles(100);
+    noticed = notices_seen - notices_before;
+    $display("run %s: index %0d announced at %s of a capture start at E, %0d notices",
+             test_name, transmitter, edge_name, noticed);
+    if (noticed != (taken ? 16 : 0))
+      fail($sformatf("index %0d announced at edge %s of a CAPTURE_START transferred at E: %0d notices, expected %0d",
+                     transmitter, edge_name, noticed, taken ? 16 : 0));
+    wait_notices(2000);
+    if (taken) begin
+      for (int j = 0; j < 16; j++)
+        send(read_packet(page_index(transmitter, j)));
+      wait_reads(3000);
+    end
+    check_dropped(taken ? 0 : 4, {"with the index announced at edge ", edge_name});
+  endtask
+
+  // At E itself the order is free (interface specification, section 7), so
+  // the model is set aside and the ports must show one of the two outcomes:
+  // the fire with 16 notices and no dropped frame, or 4 dropped frames and
+  // no notice
+  task automatic capture_start_step_free(int transmitter);
+    int              noticed;
+    int              status_words;
+    longint unsigned status;
+    noticed      = 0;
+    status_words = 0;
+    status       = 0;
+    wait_frame_allowed(-1, 1);
+    model_on   = 0;
+    monitor_on = 0;
+    announce_near_capture_start(transmitter, 0);
+    request_frames(1);
+    for (int k = 0; k < 300; k++) begin
+      if (k == 200)
+        send(32'h5000_0000);
+      @(posedge core_clk);
+      if (host_out_valid && host_out_ready && host_out_kind == 2'd1)
+        noticed++;
+      if (host_out_valid && host_out_ready && host_out_kind == 2'd2) begin
+        status_words++;
+        status = host_out_data;
+      end
+    end
+    $display("run %s: index %0d announced at E, the edge of the capture start, %0d notices, dropped_frames %0d",
+             test_name, transmitter, noticed, int'(status[15:0]));
+    if (status_words != 1)
+      fail($sformatf("%0d status words for one STATUS_READ", status_words));
+    else if (!(noticed == 16 && status[15:0] == 0) && !(noticed == 0 && status[15:0] == 4))
+      fail($sformatf("index %0d announced at edge E of a CAPTURE_START transferred at E: %0d notices and dropped_frames %0d, expected 16 and 0 or 0 and 4",
+                     transmitter, noticed, int'(status[15:0])));
+  endtask
+
+  // Last phase of gates. The lanes carry their DC level alone across the
+  // capture start that sets the power-on mode again, as in
+  // window_change_fire.
+  task automatic tx_after_capture_start();
+    int offsets     [10] = '{1, -1, 2, -2, 3, -3, 4, 6, 9, -6};
+    int transmitters[10] = '{5, 15, 0, 9, 12, 3, 7, 10, 1, 14};
+    ready_mode     = 0;
+    read_on_notice = 0;
+    host_gap_max   = 0;
+    stray_frames   = 0;
+    for (int l = 0; l < 4; l++)
+      lane_quiet[l] = 1;
+    wait_groups(12);
+    send(mode_packet(0, 3));
+    for (int i = 0; i < 16; i++)
+      send(gate_packet(i, 0, 8));
+    send(32'h4000_0000);
+    wait_sent();
+    for (int step = 0; step < 10; step++)
+      capture_start_step(transmitters[step], offsets[step]);
+    capture_start_step_free(6);
+  endtask
+
+  // Lane reset asserted lead_ns before a rising edge of the lane clock, once
+  // the lane's raw counter has reached raw_index
+  task automatic lane_reset_before_edge(int lane, int raw_index, real lead_ns, real length_ns);
+    realtime edge_time;
+    realtime asserted;
+    realtime lead;
+    while (lane_group[lane] < raw_index)
+      @(posedge core_clk);
+    @(posedge lane_clk[lane]);
+    edge_time = $realtime + lane_period[lane];
+    #(edge_time - lead_ns - $realtime);
+    lane_rst_n[lane]   = 0;
+    lane_quiet[lane]   = 1;
+    quiet_groups[lane] = 0;
+    model_lane_reset(lane);
+    lane_resets_applied[lane]++;
+    lane_edge_resets[lane]++;
+    asserted = $realtime;
+    @(posedge lane_clk[lane]);
+    lead = $realtime - asserted;
+    $display("run %s: lane %0d reset asserted at %0.3f ns, %0.3f ns before a rising edge of lane%0d_clk",
+             test_name, lane, asserted, lead, lane);
+    if (lead > lead_ns + 0.01)
+      fail($sformatf("bench: lane %0d reset asserted %0.3f ns before a lane clock edge, planned %0.3f ns",
+                     lane, lead, lead_ns));
+    #(length_ns - lead);
+    lane_rst_n[lane] = 1;
+  endtask
+
+  // Last phase of reset_lane. Each lane reset starts 0.1 ns, then 0.4 ns,
+  // before a rising lane clock edge inside open gates, and the lane's next
+  // fire is read back from its own pairs only. The FIFO write enable's
+  // timing at that edge is checked inside the design by
+  // rigel_acq_lane_probe_tb, because a simulation without delays cannot
+  // show a split write pointer at the ports.
+  task automatic lane_reset_edge();
+    int  transmitters[8] = '{9, 2, 14, 6, 11, 0, 13, 5};
+    real leads       [2] = '{0.1, 0.4};
+    lane_edge_phase = 1;
+    configure_all(0, 2, 0, 64);
+    read_on_notice = 1;
+    ready_mode     = 1;
+    ready_percent  = 90;
+    fire(4);
+    for (int round = 0; round < 2; round++)
+      for (int lane = 0; lane < 4; lane++) begin
+        fire(transmitters[4 * round + lane]);
+        lane_reset_before_edge(lane, 30, leads[round], 200.0);
+      end
+    fire(7);
+    wait_notices(2000);
+    wait_reads(5000);
+    check_status("after lane resets just before a lane clock edge");
+    lane_edge_phase = 0;
+  endtask
+
+  // ===========================================================================
   // Watchdog, figures and verdict
   // ===========================================================================
 
@@ -3778,12 +3975,14 @@ module rigel_acq_tb;
       "latency":      run_limit_us = 120.0;
       "decim2":       run_limit_us = 200.0;
       "decim4":       run_limit_us = 300.0;
-      "gates":        run_limit_us = 300.0;
+      "gates":        run_limit_us = 420.0;
       "hazards":      run_limit_us = 500.0;
-      "reset_lane":   begin run_limit_us = 320.0; in_spec = 0; end
+      "reset_lane":   begin run_limit_us = 420.0; in_spec = 0; end
       "reset_core":   begin run_limit_us = 120.0; in_spec = 0; end
       "reset_all":    begin run_limit_us = 320.0; in_spec = 0; end
       "reset_random": begin run_limit_us = 150.0; in_spec = 0; end
+      "tx_after_capture_start": begin run_limit_us = 200.0; in_spec = 0; end
+      "lane_reset_edge":        begin run_limit_us = 250.0; in_spec = 0; end
       "short_blocks": run_limit_us = 600.0;
       "short_gates_tight_12", "short_gates_tight_12_no_reads", "short_gates_12", "short_gates_13",
       "transmitter_15_gates_12", "transmitters_14_15_gates_9", "transmitter_15_gates_9_spaced_12",
@@ -3827,6 +4026,8 @@ module rigel_acq_tb;
         "reset_core":   run_reset_core();
         "reset_all":    run_reset_all();
         "short_blocks": run_short_blocks();
+        "tx_after_capture_start": tx_after_capture_start();
+        "lane_reset_edge":        lane_reset_edge();
         default:
           if (miss)
             run_capacity_miss(test_name, miss_load, 1);
