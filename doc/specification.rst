@@ -1432,7 +1432,9 @@ latency       two fires of transmitter 15 with staggered gates and no
               contention, then a fire of one-block pages read at their notices
 decim2        decimation by 2 with strong echoes and saturation
 decim4        decimation by 4 with strong echoes and saturation
-gates         random gates, stray frames, bad packets and window changes
+gates         random gates, stray frames, bad packets and window changes,
+              then an index announced at edges from 6 before to 9
+              after a capture start
 hazards       page reads that meet merges, a held output, short gates at the
               least frame spacing, frames dropped as too soon, two passes of
               one page open at once, the normaliser hold, a block 0 held at
@@ -1440,7 +1442,8 @@ hazards       page reads that meet merges, a held output, short gates at the
               block 0s of one page on two channels of one lane, also in set
               queue entries with a marker behind the later one
 reset_lane    lane resets in mid-traffic, frames soon after a lane reset,
-              capture starts behind direct pages
+              capture starts behind direct pages, then lane resets 0.1 and
+              0.4 ns before a rising lane clock edge inside open gates
 reset_core    a core reset in mid-traffic, frames soon after a core reset,
               then a lane FIFO overrun
 reset_all     all resets together at the minimum length
@@ -1514,6 +1517,16 @@ with the kit's SRAM model and ``tb/probe_models.sv``::
 
 On release 1.0 and on revision 2.0 it gives 8 cycles, equal to the replay
 for all 32 notices.
+
+The lane probe testbench (``tb/rigel_acq_lane_probe_tb.sv``) wraps the
+testbench in the same way for the reset_lane run and binds a probe into
+each lane_fifo. Each FIFO write enable must change only in the time step
+of a rising edge of its lane clock, since the write-pointer flops do not
+take the lane reset (section 3.1), and each lane must show a fall and a
+rise for every lane reset. RTL simulation applies a reset in zero time, so
+the probe shows whether the enable is timed by the lane clock, not a
+split pointer itself. ``make lane-probe`` builds and runs it, and
+``make signoff`` and CI run that target.
 
 15.3 Checks for the mutant survivors
 ------------------------------------
