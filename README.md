@@ -256,13 +256,14 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on it and the floorplan and scan check |
+| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, `make lane-probe`, the flow through global placement, `signoff run --early` on it and the floorplan and scan check |
 | `make bench` | the twelve testbench runs through `signoff` |
 | `make model` | the reference model's self-check and the Murphi models with their failing variants (about 7 minutes on 8 threads of an idle machine; `MODEL_THREADS` sets the threads) |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`, `route`, `final` | the flow stages; `route` is the ECO stage on the routed layout; each saves its database under `build/flow/results` and is redone only when the content of its inputs changes |
 | `make signoff` | the whole flow, the chip-grid feed points from the final layout, a full `signoff run` with the kit's antenna deck and its stricter copy beside it, then the project's checks below and the hand-off views; `FLOW_CORES=8` sets the flow's threads (4 by default), `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, `HANDOFF_RUN_NAME` names the run in the views' manifest |
 | `make timing-checks` | core clock insertion, skew and latency histogram, lane capture margin table and lane path spread, and capture-mode hold, on sign-off's parasitics |
-| `make scan-shift`, `make four-state` | the scan shift simulation (every chain flushed, then a capture cycle under the scan enable protocol) and the four-state reset simulation |
+| `make scan-shift`, `make four-state` | the scan shift simulation (every chain flushed, then a capture cycle under the scan enable protocol) and the four-state simulation (control outputs known from reset through seven fires in which lanes 2 and 3 contend, every notice and a zero status word expected) |
+| `make lane-probe` | the reset_lane run in the lane probe testbench, which fails when a lane FIFO write enable changes off a rising edge of its lane clock |
 | `make scan-chains-check`, `make antenna-check`, `make antenna-strict-check`, `make sram-pin-antenna-check` | the scan chain table against the scan shift run; the kit's own antenna deck, unmodified, on the final GDS; the stricter copy of that deck, written at run time, which counts a diode only on its own net; the antenna areas of every macro pin in the final database, which the flow's and sign-off's antenna checks read |
 | `make bench-misses` | the fourteen capacity loads with short and wide gates, run alone with their lost blocks: five lost blocks on release 1.0, one on revision 2.0 as first frozen, two with frames at exactly 12 groups before the read sender change, and three with three transmitters in turn |
 | `make bench-trace TRACE_RUN=name` | one testbench run with the cycle trace of block queues, merge slots, request ports and reorder buffer, and its summary |
@@ -277,7 +278,7 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking top-level testbench, its probe bench, the scan shift and four-state benches |
+| `tb/` | the self-checking top-level testbench, its two probe benches, the scan shift and four-state benches |
 | `model/` | the Python reference model and its self-check; `model/murphi/` the Murphi models |
 | `constraints/` | the SDC for modes `func`, `shift` and `capture`, and the flow's own mode |
 | `flow/` | flow settings, Tcl hooks, the floorplan generator, the core clock and scan enable trees, the core clock balance on the routed layout, SRAM pin diodes, decap and the ECO stage |
