@@ -267,8 +267,9 @@ Capture           1          0        all five from one tester clock,     1 (dea
 ================  =========  =======  ==================================  ===================
 
 ``test_mode`` bypasses every reset synchronizer, so in the test modes each
-reset port acts directly and asynchronously on the flops of its domain.
-The ports must therefore stay deasserted through shift and capture, or the
+reset port acts directly on the flops of its domain, asynchronously except
+on ``pair_valid``, which takes its lane reset port at the next lane clock
+edge. The ports must therefore stay deasserted through shift and capture, or the
 chains lose their contents. ``scan_en`` selects the scan input of every
 flop and opens every clock gate through its test enable. In capture the
 gates follow their functional enables. The tester must change ``scan_en``
