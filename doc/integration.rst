@@ -14,7 +14,9 @@ outline is 4:1 with the long side east-west. The outline is written by
 RTL of revision 2.0 (specification, section 13.7). From release 2.1 the
 outline is revision 2.0's own, 217.92 um longer and 52.92 um taller than
 the outline of releases 1.0 and 2.0 (5,021.76 x 1,258.74 um), so every pin
-and SRAM has moved from its place in those releases.
+and SRAM has moved from its place in those releases. Release 2.2, whose
+RTL is revision 2.1 (three mends of revision 2.0), keeps release 2.1's
+outline, pins and SRAM positions.
 
 Signals route on Metal2 to Metal5. The power grid uses Metal1, Metal5 and
 TopMetal1, and the TopMetal1 straps are the block's supply pins. TopMetal2
@@ -34,8 +36,8 @@ chip
 =====================  ==========================================
 
 Every figure below names the run that gave it. The figures of release
-2.1 come from run R29 (run records, record 2.39), its release run at
-caf084c. Where a figure is still an earlier run's, it says so.
+2.2 come from run R30 (run records, record 2.40), its release run at
+5e2a833. Where a figure is still an earlier run's, it says so.
 
 2. Pins
 =======
@@ -77,8 +79,8 @@ check of the flow holds the placed order to the specification's.
 root buffer stands, and must lie within 80 um of x = 2,619.84 um, the
 middle of the 5,239.68 um edge. The chip's clock route to the block ends
 there. The line below the table of section 2.1 gives the pin's position
-in the run that wrote it, read from the database. On R29 the pin's centre
-lies at x = 2,619.84 um, in a 213 um channel between the first and second
+in the run that wrote it, read from the database. On R29 and R30 the pin's
+centre lies at x = 2,619.84 um, in a 213 um channel between the first and second
 SRAM column. Releases 1.0 and 2.0 had it at x = 2,510.88 um, the middle
 of their shorter edge.
 
@@ -89,7 +91,7 @@ The eight SRAMs stand in two rows of four columns, the north row in R0
 and the south row in MX, so that their pins face the logic band between
 the rows. Each SRAM is 784.48 x 191.34 um. The placed origins of the
 instances ``u_bank_ctrl.bank[N].interface_unit.memory.macro``, read from
-R29's final database, are given in the table. The north row's origin lies
+R30's final database and the same as R29's, are given in the table. The north row's origin lies
 at y = 1,107.54 um and the south row's at y = 11.34 um, each row's outer
 edge on the core's edge.
 
@@ -133,23 +135,24 @@ laneN_clk   west   the middle of lane N's pin group     20 ns, DDR, duty     40 
 ==========  =====  ===================================  ===================  ==========
 
 The insertion delay of the core tree, from the pin to every register and
-SRAM clock pin, was measured by ``make clock-tree-check`` on R29 with
+SRAM clock pin, was measured by ``make clock-tree-check`` on R30 with
 sign-off's extracted parasitics. The results are given in the table.
 
 ======  ==========  ============  ==========  =====================================
 Corner  Earliest    Latest        Skew        Against the limits
 ======  ==========  ============  ==========  =====================================
-slow    1.937 ns    2.335 ns      0.398 ns    passes (2.7 ns and 0.6 ns)
-fast    0.918 ns    1.099 ns      0.181 ns    passes
+slow    1.923 ns    2.338 ns      0.415 ns    passes (2.7 ns and 0.6 ns)
+fast    0.893 ns    1.091 ns      0.198 ns    passes
 ======  ==========  ============  ==========  =====================================
 
-Sign-off's clocks check on R29 gave a mean core insertion of 2.084 ns at
-the slow corner and 0.967 ns at the fast corner, and a clock-pin slew of
-137.0 ps at most at the typical corner (limit 150 ps). The lane trees are
-local to the west edge, with a mean insertion of 0.913 to 0.937 ns at the
-slow corner and 0.400 to 0.410 ns at the fast corner over the four lanes.
+Sign-off's clocks check on R30 gave a mean core insertion of 2.061 ns at
+the slow corner and 0.944 ns at the fast corner, and a clock-pin slew of
+139.1 ps at most at the typical corner (limit 150 ps). The lane trees are
+local to the west edge, with a mean insertion of 0.911 to 0.952 ns at the
+slow corner and 0.398 to 0.417 ns at the fast corner over the four lanes.
 Release 1.0's tree (R12) spanned 1.895 to 2.409 ns at the slow corner,
-and release 2.0's (R26) 1.950 to 2.462 ns.
+release 2.0's (R26) 1.950 to 2.462 ns and release 2.1's (R29) 1.937 to
+2.335 ns.
 
 The timing models (section 7) include the insertion delay of the block's
 own trees, so the chip times the block from its clock pins.
@@ -221,7 +224,7 @@ constraints of the run that its header names.
 
 Scan uses mux-D flops (``sg13g2_sdfrbpq``) in 12 chains, each inside one
 clock domain, so no lockup latch is needed. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The chains of R29, traced in its final
+``scan_in[n]`` to ``scan_out[n]``. The chains of R30, traced in its final
 database, are given in the table.
 
 =========  ==========================  =====  ============  ============  ================
@@ -245,7 +248,7 @@ sequence, length, shift cycles and end flops) and the flop order of every
 chain (``rigel_acq_scan_order.csv`` in the views, position 1 next to
 ``scan_in``). ``make scan-chains-check`` holds both to the scan shift
 simulation of the same database: the order traced in the simulated netlist
-and the number of shift cycles each chain took. On R29 the check passed for
+and the number of shift cycles each chain took. On R30 the check passed for
 all 12 chains and 24,194 flops. Release 1.0's chains held 21,258 flops;
 revision 2.0's 2,936 more flops are all in the core domain, and its lane
 chains are unchanged.
@@ -291,16 +294,16 @@ after the lane flops capture and the core-to-lane paths have no hold risk.
 Sign-off's hold figures in ``shift`` assume that the tester clock reaches
 the five pins at the same time. The chip must balance the tester clock to
 the five pins, because skew between them adds directly to the lane-to-core
-hold. The worst hold slack in ``shift`` over all paths was +0.057 ns at
-the fast corner on R29 (sign-off), on a bank controller payload register
-to merge's exponent words, and the worst lane data input to its capture
-flop +0.057 ns (``lane1_data[8]``). In ``capture`` (``make capture-hold``
-on sign-off's parasitics) the worst hold slack was +0.057 ns at the fast
-corner on the same core path, and +0.062 ns on a lane input
+hold. The worst hold slack in ``shift`` over all paths was +0.040 ns at
+the fast corner on R30 (sign-off), on the host input ``host_in_valid`` to
+its command register, and the worst lane input to its capture flop
++0.051 ns (``lane2_frame``). In ``capture`` (``make capture-hold`` on
+sign-off's parasitics) the worst hold slack was +0.023 ns at the fast
+corner on the same host input path, and +0.054 ns on a lane input
 (``lane0_frame``), with no endpoint below 0; at the slow corner it was
-+0.161 ns. The chip's tester clock skew to the five pins must stay below
-these figures. Release 1.0 gave +0.033 ns (R12) and release 2.0 +0.028 ns
-in capture (R26).
++0.148 ns. The chip's tester clock skew to the five pins must stay below
+these figures. Release 1.0 gave +0.033 ns (R12), release 2.0 +0.028 ns
+(R26) and release 2.1 +0.057 ns (R29) in capture.
 
 6. Power grid
 =============
@@ -335,7 +338,7 @@ straps, and drop onto each strap of their own net with TopVia2 where they
 cross it. The block's IR-drop analysis assumes that each net is fed in this
 way every 150 um along every strap, with the VDD and VSS lines alternating
 75 um apart and centred on the strap length. At that pitch sign-off gave a
-static drop of 0.083% (0.995 mV) on VDD and 0.072% (0.858 mV) on VSS on R29, at the
+static drop of 0.060% (0.721 mV) on VDD and 0.057% (0.679 mV) on VSS on R30, at the
 typical corner (1.20 V) and the testbench's activity, against the
 specification's 3% per rail. The figure rests on the typical corner only,
 so it is an estimate.
@@ -467,7 +470,8 @@ metal of the same layer, so the pins add no metal that the deck misses.
 On R29's GDS a one-off KLayout script, which is not among the project's
 checks, found all 196 signal pin shapes and the 138 supply pin shapes
 inside drawn metal of their layer; on a small test layout it flagged a
-pin shape drawn half outside its metal.
+pin shape drawn half outside its metal. It was not run on R30's GDS, whose pin
+shapes stand where R29's do (``handoff/rigel_acq_pins.csv``).
 
 The deck takes a diode as protecting a gate even where only a higher
 metal joins them. ``make antenna-strict-check`` therefore also runs a
@@ -485,10 +489,11 @@ in 45 minutes, and the stricter copy none in 46 minutes, run by hand
 (run records, section 4). On R11's GDS, run by ``make signoff`` beside the
 sign-off run, the kit's deck wrote no marker in its 31 rule sections in
 3,423 s, and the stricter copy none in 3,393 s; on R12's GDS the same
-decks wrote no marker in 3,815 s and 3,801 s. On R29's GDS, run by ``make signoff`` beside the sign-off
-run, the kit's deck wrote no marker in its 31 rule sections in 3,255 s.
-The stricter copy wrote 18 markers in 3,102 s, all at a ratio of 203.5
-against its limit of 200 (within the tenth it allows), in the rules of
-Metal3 to TopMetal2 at (3,629.49, 269.18) um and (3,602.64, 868.18) um, which the
-kit's deck does not mark. The chip's own
+decks wrote no marker in 3,815 s and 3,801 s. On R30's GDS, run by ``make
+signoff`` beside the sign-off run, the kit's deck wrote no marker in its
+31 rule sections in 4,479 s. The stricter copy wrote 30 markers in
+4,553 s, at ratios up to 201.0 against its limit of 200 (within the tenth
+it allows), in the rules of Metal2 to TopMetal2, the first at (5,123.27,
+613.58) um, which the kit's deck does not mark. On R29's GDS the
+stricter copy wrote 18 markers at 203.5. The chip's own
 antenna check must still cover the nets that cross the block's edge.

@@ -410,3 +410,137 @@ checks passed, the record check among them (20 figures as recorded in
 ``runs/signoff.csv``), and lock, frozen, rebuilt, levels and faults had
 nothing to judge. It ran the testbench on the RTL and on both netlists.
 CI (``.ci/run``) passed on a clean clone of 5582553 with an empty HOME.
+
+8. Release 2.2
+==============
+
+Release 2.2 delivers revision 2.1 of ``rigel_acq``: revision 2.0 with three
+faults of its RTL mended, on release 2.1's outline. Release 2.2 is run R30
+(run records, record 2.40): one uninterrupted ``make signoff FLOW_CORES=14
+SIGNOFF_ARGS=--record`` in a fresh clone of 5e2a833 with an empty build
+folder and an empty HOME, which ended in SIGNOFF PASS with every project
+check passed. The clone was brought forward to 4d6b8db before its sign-off
+step, so sign-off ran 4d6b8db's configuration and testbench; no flow, RTL
+or constraint file differs between the two commits.
+
+8.1 Changes
+-----------
+
+The changes are in the RTL, the sign-off configuration and the tests, as
+the table gives. The constraints, floorplan and flow are release 2.1's.
+
+==========================  ===============================================================
+Item                        Change
+==========================  ===============================================================
+Transmit index flag         cleared by the decoded capture start, at the first edge after
+                            a CAPTURE_START is transferred, so an index announced at that
+                            edge or later counts (specification, section 8.6; interface
+                            specification, section 7)
+Lane FIFO write enable      ``pair_valid`` takes the synchronized lane reset at a lane
+                            clock edge and has no asynchronous reset, so a lane reset stops
+                            the FIFO's writes at a clock edge and cannot leave its write
+                            pointer half updated (specification, section 3.1)
+Merge round robin           the lane is an unsigned two-bit sum, so lanes 2 and 3 are
+                            granted in a simulator that follows IEEE 1800-2017; the page
+                            search in host_port selects with a concatenation
+Sign-off configuration      the lane reset's path into ``pair_valid`` is listed as a
+                            crossing of scheme other, with its reason
+Scan stitching              no chain ends on ``pair_valid``
+Tests                       a phase of ``gates`` with an announcement at each edge around
+                            a capture start; a phase of ``reset_lane`` with lane resets
+                            just before a lane clock edge; the lane probe testbench
+                            (``make lane-probe``); seven fires with lanes 2 and 3 in
+                            contention in the four-state simulation
+==========================  ===============================================================
+
+A chip that relied on an announcement at the first edge after a
+CAPTURE_START being cleared would now see that fire given; the interface
+specification, section 7, states the outcome at each edge. The pins, SRAM
+positions and power grid are release 2.1's (integration notes, sections 1
+and 2).
+
+8.2 Contents
+------------
+
+The release contains the views and documents of section 2, written from
+R30's final database by ``make signoff HANDOFF_RUN_NAME='R30, make signoff
+at 5e2a833'``. The manifest in ``doc/handoff`` names that run and the
+commit of its sign-off step, 4d6b8db, with the note that
+``runs/signoff.csv`` was changed in the clone by ``--record``. The 15
+views take 540.3 MB; the GDS is 192.4 MB and the netlist 21.4 MB.
+
+8.3 Results
+-----------
+
+The results of R30 are compared with release 2.1's run R29 in the table
+(run records, records 2.39 and 2.40).
+
+==========================================  ==============================  ==============================
+Item                                        Release 2.1 (R29)               Release 2.2 (R30)
+==========================================  ==============================  ==============================
+Die                                         5,239.68 x 1,311.66 um          5,239.68 x 1,311.66 um
+Utilisation at the start (floorplan check)  52.1%                           52.1%
+Utilisation after routing, decap aside      58.1%                           58.1%
+Cells after synthesis (without buffers)     183,141 (91,125)                183,046 (90,802)
+Cell area after routing                     2.708 mm2                       2.706 mm2
+Wire length                                 9.028 m                         8.974 m
+Setup, func, slow corner                    +0.1297 ns                      +0.0993 ns
+Setup, shift, slow corner                   +2.064 ns                       +2.003 ns
+Hold, shift and func, fast corner           +0.057 ns                       +0.040 ns
+Capture hold, slow and fast corner          +0.161 ns, +0.057 ns            +0.148 ns, +0.023 ns
+Core tree, slow corner                      1.937 to 2.335 ns (0.398 ns)    1.923 to 2.338 ns (0.415 ns)
+Core tree, fast corner                      0.918 to 1.099 ns (0.181 ns)    0.893 to 1.091 ns (0.198 ns)
+Clock-pin slew, typical corner              137.0 ps                        139.1 ps
+Lane capture margin, setup and hold         1.321 ns, 1.095 ns or more      1.354 ns, 1.083 ns or more
+Lane data path spread                       0.225 ns                        0.130 ns
+Power, typical corner (estimate)            139.5 mW                        139.9 mW
+Static IR drop, worst rail (estimate)       0.083% (0.995 mV)               0.060% (0.721 mV)
+Kit's antenna deck, stricter copy           no marker, 18 within a tenth    no marker, 30 within a tenth
+==========================================  ==============================  ==============================
+
+Setup, hold and capture hold have less margin than on release 2.1, and
+the core tree's skew is 17 ps larger, all within their limits and the
+skew inside the 0.50 ns aim. The worst setup path is a merge register to
+a clone of merge's exponent clock gate's enable; a lane 3 packer register
+to a clone of merge's pick gate follows at +0.114 ns, and an SRAM read,
+release 2.1's worst path, at +0.115 ns. The worst hold path, in
+both modes and in capture, is the host input ``host_in_valid`` to its
+command register. The lane path spread and the lane capture setup margin
+are better (run records, record 2.40).
+
+8.4 Known limitations
+---------------------
+
+The limitations of section 7.4 stand, with the figures of R30: hold at
+the fast corner has 40 ps to spare and capture-mode hold 23 ps (design
+review Q3), and the bank controller's paths are the subject of design
+review Q2. The limitations below are new.
+
+* ``make lane-probe`` shows that each lane FIFO write enable changes only
+  at a rising lane clock edge; no simulation of the project can split the
+  write pointer itself, since the RTL and the netlists are run without
+  delays.
+* A synthesized netlist of revision 2.0 passes the four-state simulation,
+  since synthesis takes the arbiter's out-of-range select as a free value:
+  only the RTL run catches that fault.
+* The outcome of an announcement at the very edge at which a
+  CAPTURE_START is transferred is left open by the interface specification,
+  and the ``gates`` phase accepts either.
+* A frame that reaches a front end's first stage at the edge of the
+  capture start now finds the flag already cleared and is dropped; that
+  case has no test of its own.
+* The Murphi models were not run again for this release (specification,
+  section 14, gives what they model).
+
+8.5 Checks of the release run
+-----------------------------
+
+``make signoff`` ran the checks described in section 5 on R30, and every
+one passed: sign-off with 28 checks passed, the floorplan check (52.1% at
+the floorplan), the core clock tree check at both corners, the lane table,
+capture hold, scan shift, four-state on the RTL and the synthesized
+netlist, the hand-off views with their manifest, the scan chain
+description, the SRAM pin antenna areas and both antenna decks (run
+records, record 2.40). Its project check list predates the lane probe, so
+``make lane-probe`` was run on its own in R30's clone and passed for all
+four lanes.

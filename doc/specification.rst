@@ -683,8 +683,8 @@ channel    2,512.96 to 2,726.40    core_clk at x = 2,619.84, host, test and scan
 The table gives the positions that ``flow/floorplan.py`` asks for. The
 macro placement moves each SRAM by up to a track to align its pins, which
 on this outline is 0.42 um east for every column (x = 1,728.90, 2,726.82,
-3,585.54 and 4,444.74 um in the final database of R29, the release run of
-release 2.1), so the channel between the SRAMs is 213.44 um wide.
+3,585.54 and 4,444.74 um in the final databases of R29 and R30, the
+release runs of releases 2.1 and 2.2), so the channel between the SRAMs is 213.44 um wide.
 
 On release 1.0's outline, 5,021.76 um long, the east columns stood 20 um
 apart and the channel was what they left, 213 um. On revision 2.0's
@@ -808,7 +808,10 @@ slow corner (0.512 ns) and 0.911 to 1.156 ns at the fast corner (0.245
 ns), with 135.7 ps of clock-pin slew at most (run records, record 2.36).
 On R29, release 2.1, it spans 1.937 to 2.335 ns at the slow corner (0.398
 ns) and 0.918 to 1.099 ns at the fast corner (0.181 ns), with 137.0 ps of
-clock-pin slew at most (run records, record 2.39).
+clock-pin slew at most (run records, record 2.39). On R30, release 2.2,
+it spans 1.923 to 2.338 ns at the slow corner (0.415 ns) and 0.893 to
+1.091 ns at the fast corner (0.198 ns), with 139.1 ps of clock-pin slew at
+most (run records, record 2.40).
 
 Resizing cannot slow a leaf that is already the smallest buffer, and on
 R23's routed layout the worst setup path was captured under such a leaf,
@@ -1144,8 +1147,17 @@ Item                   Value
 Die                    5,239.68 x 1,311.66 um
 Die area               6,872,679 um2
 Core                   5,220.48 x 1,288.98 um at (9.60, 11.34) um
-Starting utilisation   51.9% (``flow/floorplan.py``), 52.1% (floorplan check, R29)
+Starting utilisation   51.9% (``flow/floorplan.py``), 52.1% (floorplan check, R29 and R30)
 =====================  ==========================================
+
+Revision 2.1 is revision 2.0 with three mends: the transmit index flag is
+cleared from the decoded capture start (section 8.6), a lane reset stops
+the lane FIFO's writes at a lane clock edge (section 3.1), and merge's
+round robin selects with an unsigned index. Its synthesis in run R30,
+release 2.2, gives 183,046 cells, or 90,802 without buffers and ties, with
+the same 24,194 flops (sign-off's size check), and ``flow/floorplan.py``
+derives the same outline from it, so release 2.2 keeps release 2.1's
+outline, SRAM positions and pins.
 
 
 14. Model-checking results
