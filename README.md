@@ -11,16 +11,104 @@ block is implemented flat in IHP SG13G2 with a 115 MHz core clock.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of run R29 (`runs/README.rst`, record
-2.39), release 2.1, with only its clock nets drawn (`make layout-picture`):
+The picture is the routed layout of run R30 (`runs/README.rst`, record
+2.40), release 2.2, with only its clock nets drawn (`make layout-picture`):
 the lane pins on the west edge, one SRAM column west of the channel and
 three east of it, core_clk entering at the middle of the south edge, and
 the logic band between the SRAM rows. `doc/placement_units.png` shows
-R29's placement, coloured by unit (`scripts/unit_picture.py`; R28's is the
-same, byte for byte), and
+R30's placement, coloured by unit (`scripts/unit_picture.py`), and
 `doc/placement_units_r10.png` R10's placement of release 1.0.
 
 ## Status
+
+### Release 2.2
+
+Release 2.2 is revision 2.1 on release 2.1's outline, released from run
+R30 at 5e2a833 (`runs/README.rst`, record 2.40), with its records and
+documents at the commit that adds this section. Revision 2.1 is revision
+2.0 with three faults of its RTL mended (`doc/release_notes.rst`, section
+8):
+
+- the transmit index flag is cleared by the decoded capture start, so an
+  index announced at the first core edge after a CAPTURE_START is
+  transferred, or later, gives its fire (specification, section 8.6;
+  interface specification, section 7);
+- a lane reset stops the lane FIFO's writes at a lane clock edge, since
+  `pair_valid`, the write enable, takes the synchronized lane reset and
+  has no asynchronous reset, so the write pointer cannot be left half
+  updated (specification, section 3.1); the sign-off configuration lists
+  the lane reset's path into `pair_valid` as a crossing with its reason;
+- merge's round robin selects with an unsigned index, so lanes 2 and 3 are
+  granted in a simulator that follows IEEE 1800-2017.
+
+Each mend has a test that fails on release 2.1's RTL and passes on
+revision 2.1: a phase of the `gates` run, the lane probe testbench (`make
+lane-probe`) and seven contending fires in the four-state simulation
+(record 2.40). Synthesis gives 183,046 cells, and `flow/floorplan.py`
+derives the same outline from them, so the pins, SRAM positions and power
+grid are release 2.1's. No ECO script or metal change was written for
+release 2.1's layout; the mends were laid out by the whole flow.
+
+R30 is one uninterrupted `make signoff FLOW_CORES=14 SIGNOFF_ARGS=--record
+HANDOFF_RUN_NAME='R30, make signoff at 5e2a833'` in a fresh clone of
+5e2a833 with an empty build folder and an empty HOME, started at 04:28 on
+2026-12-30. The clone was brought forward to 4d6b8db before its sign-off
+step, a change of the testbench, the four-state simulation, the sign-off
+configuration and the documents and of no flow, RTL or constraint file,
+so sign-off ran 4d6b8db's testbench and configuration. Sign-off ended in
+**SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels, faults
+and record had nothing to judge), every project check passed, and `make
+signoff` ended at 11:04 with no error from make. Its list of project
+checks predates `make lane-probe`, which was run on its own in the clone
+and passed. The setup slack at the slow corner in `func` is +0.0993 ns,
+and the hold slack +0.0398 ns at the fast corner. `runs/signoff.csv` holds
+the figures that `--record` wrote. The commits after 5e2a833 change only
+the testbench, the four-state simulation, the sign-off configuration,
+documents, `runs/` and `doc/handoff`. `signoff run --release` on R30's
+layout at 9480acc, in a fresh clone with an empty HOME, ended in
+**SIGNOFF PASS** (29 checks passed, the record check among them with 20 of
+20 figures as recorded; lock, frozen, rebuilt, levels and faults had
+nothing to judge) in about 72 minutes beside CI, with the same slacks
+(record 2.40).
+
+The table compares the specification's targets with release 2.2, and with
+release 2.1 where the figure changed. Each figure names the run that made
+it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, capacity run | at least 3.96 samples per core cycle | 3.9977 | sign-off R30 (goals) |
+| Lost samples, every in-spec run | 0 | 0 in every run | sign-off R30 (goals) |
+| Notice latency, uncontended | at most 18 core cycles | 18 from the pins, 8 from the packer input | sign-off R30 (goals, figures) |
+| Short and wide gates at capacity (section 13.4) | no lost block | none lost in the fourteen loads of `make bench-misses` at seed 1 (revision 2.0 also at seeds 1 to 20, record 2.27) | `make bench-misses` on revision 2.1 (record 2.40) |
+| Bench runs passing | 19 of 19 | 19 of 19, and all on the synthesized and final netlists | sign-off R30 (bench, gatesim) |
+| Announcement after a capture start | the fire is given | given at each edge from the first after the transfer (`gates`) | sign-off R30 (bench) |
+| Lane FIFO write enable at a lane reset | changes only at a lane clock edge | at a rising edge, all four lanes | `make lane-probe` in R30's clone |
+| Line and branch coverage | at least 90% | 99.5% and 98.4% | sign-off R30 |
+| Mutants caught, all modules and control logic | 85% and 70% | 30 of 30 (100%) and 19 of 20 (95%), survivor 100 argued equivalent | sign-off R30 |
+| RTL against the final netlist | equal | 69 of 69 outputs, 24,229 of 24,301 registers' next states, clocks, resets and 2,272 macro inputs proved equal; the other 72 registers (front-end gate parameter page bits) rest on 64 random runs of 20,000 cycles with no difference, so not a full proof | sign-off R30 (rtl) |
+| Cells after synthesis | (plan: about 79,000 before revision 2.0) | 90,802 without buffers and ties (183,046 with), 24,194 flops | sign-off R30 (size) |
+| Outline | 52%, 4:1, sized at RTL freeze | 5,239.68 x 1,311.66 um (6,872,679 um2), as release 2.1; 52.1% at the start, 58.1% after routing, decap aside | `make floorplan-check`, R30; sign-off R30 |
+| core_clk entry and pins | middle of the south edge, lane pins in the pad bank's order | x = 2,619.84 um, 0.0 um from the middle; 60 lane pins in order | `make floorplan-check`, R30; `doc/handoff/rigel_acq_pins.csv` |
+| Setup, every corner, both modes | met | +0.0993 ns at the slow corner in func mode (release 2.1: +0.1297 ns), +2.003 ns in shift mode | sign-off R30 |
+| Hold, every corner, both modes | met | +0.040 ns at the fast corner in both modes, on the host input `host_in_valid` (release 2.1: +0.057 ns), +0.148 ns at the slow corner | sign-off R30 |
+| Core clock insertion and skew, slow corner | at most 2.7 ns and 0.6 ns | insertion 2.338 ns, skew 0.415 ns over registers and SRAM clock pins, inside the 0.50 ns aim (release 2.1: 2.335 and 0.398 ns); fast corner 1.091 ns and 0.198 ns | `make clock-tree-check`, R30 |
+| Clock-pin slew, typical corner | at most 150 ps (sign-off) | 139.1 ps | sign-off R30 (clocks) |
+| Lane capture window, both corners | inside 1.8 ns either side of each edge | setup margin 1.354 ns or more (release 2.1: 1.321 ns), hold margin 1.083 ns or more, every lane and edge | `make lane-timing`, R30 |
+| Lane data path spread | at most 1.0 ns | 0.130 ns at most (lane 0, slow corner; release 2.1: 0.225 ns) | `make lane-timing`, R30 |
+| Hold in capture mode, both corners | met | +0.148 ns slow, +0.023 ns fast on the host input `host_in_valid` (release 2.1: +0.057 ns), no endpoint below 0 | `make capture-hold`, R30 |
+| Scan shift through all 12 chains | every chain flushes | 12 chains, 24,194 flops, no mismatch | `make scan-shift`, R30 |
+| Control outputs and notices, four-state | never unknown; every notice given | known, 112 of 112 notices with lanes 2 and 3 contending, RTL and synthesized netlist | `make four-state`, R30 |
+| Scan chain description against the layout | matches the scan shift run | 12 chains, 24,194 flops, order as simulated | `make scan-chains-check`, R30 |
+| Kit's antenna deck on the final GDS | no marker | no marker in 31 rule sections (4,479 s) | `make antenna-check`, R30 |
+| Stricter copy of the antenna deck | no marker over a tenth above its limit | 30 markers at a ratio of 201.0 or less against 200, within the tenth allowed (4,553 s) | `make antenna-strict-check`, R30 |
+| Antenna areas of the SRAM pins in the final database | on every pin | 284 of 284 inputs, 64 of 64 outputs, 8 SRAMs | `make sram-pin-antenna-check`, R30 |
+| Static IR drop, chip-grid feed points | at most 3% per rail | 0.060% (0.721 mV) worst, on VDD | sign-off R30 |
+| Power, typical corner | (estimate) | 139.9 mW from the bench's activity (clock network 33.2 mW), glitch power left out | sign-off R30 |
+| DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R30 |
+| LVS, routing, antennas | clean | pass, no open net, 0 router violations | sign-off R30 |
+| Murphi models | every model passes, every variant fails | not run again for 2.2; 22 of 22 runs as expected at 12fe773 | `MODEL_THREADS=8 make model` (record 2.36) |
+| CI (`.ci/run`, `make ci`) | passes | passed on a clean clone of 9480acc with an empty HOME in 41 min 8 s, beside the release check: model self-check (728 checks), bench 19 of 19, coverage, mutants (survivor 100 alone), `signoff run --early`, the flow through global placement, the floorplan check at 52.1% and `make lane-probe` (4 lanes); the documents-only commits after 9480acc were not run through CI here | `.ci/run` in a scratch clone |
 
 ### Release 2.1
 
@@ -291,30 +379,53 @@ sign-off command; only its verdict `SIGNOFF PASS` counts as signed off.
 ## Open items
 
 None of the items below is a miss of a sign-off check or of a target of the
-specification on release 2.1, and `signoff/pending` is empty.
+specification on release 2.2, and `signoff/pending` is empty.
 
-- The worst setup path of release 2.1 is an SRAM read (+0.1297 ns on
-  R29), and the bank controller's paths follow it (+0.141 ns); on R28 a
-  bank controller payload clock gate's enable set +0.083 ns until the ECO
-  stage's second round sized its fanout buffers (record 2.38). Splitting
-  the controller's issue registers by SRAM column is the next change
-  (design review Q2).
-- The hold slack at the fast corner is +0.057 ns in `shift` and in
-  capture (`make capture-hold`) on R29. The chip's skew of the tester
-  clock between the five pins in the test modes must not use it up; a
-  stated test-mode skew budget is the next change (design review Q3).
-- The stricter copy of the antenna deck marks 18 places on R29's GDS at
-  a ratio of 203.5 against its limit of 200, within the tenth that it
-  allows; the kit's own deck marks none.
-- The lane 0 path spread rose to 0.225 ns on R29 (release 2.0: 0.123 ns),
-  within the 1.0 ns limit, on one pin (`lane0_data[3]`) whose path was not
-  read further (record 2.39).
+- The worst setup path of release 2.2 (+0.0993 ns on R30) is merge's send
+  select to the enable of a clone of its exponent clock gate; a lane 3
+  packer register to merge's pick gate (+0.114 ns) and an SRAM read
+  (+0.115 ns) follow. The bank controller's paths are the subject of
+  design review Q2, the next change.
+- The hold slack at the fast corner is +0.040 ns in both modes and
+  +0.023 ns in capture (`make capture-hold`) on R30, all on the host input
+  `host_in_valid` to its command register (release 2.1: +0.057 ns on a
+  core path). In R30's capture-mode report at the fast corner, the
+  port's budget counts from a register at the tree's mean arrival
+  (0.880 ns), the command register's clock comes at 1.063 ns, and the
+  input path of 0.159 ns leaves 23 ps after the 50 ps uncertainty and the
+  flop's hold time; why hold repair stopped there was not read. The
+  chip's skew of the tester clock between the five pins in the test modes
+  must not use up the hold margin; a stated test-mode skew budget is the
+  next change (design review Q3).
+- The stricter copy of the antenna deck marks 30 places on R30's GDS at
+  a ratio of 201.0 or less against its limit of 200, within the tenth
+  that it allows; the kit's own deck marks none.
+- `make lane-probe` shows only that each lane FIFO write enable changes
+  at a rising lane clock edge. No simulation of the project splits the
+  write pointer itself, since the RTL and netlists run without delays;
+  the `reset_lane` phase with resets just before an edge passes on
+  release 2.1's RTL as well. On release 2.1's RTL the probe first fails
+  at a lane reset of `reset_lane` drawn at random, not at that phase.
+- A synthesized netlist of revision 2.0 passes the four-state run, since
+  synthesis takes the arbiter's out-of-range select as a free value; only
+  the RTL run catches that fault.
+- The `gates` phase accepts either outcome for an announcement at the
+  very edge at which a CAPTURE_START is transferred, which the interface
+  specification leaves open; that step is the run's last, and the
+  bench's model and monitor are off from it to the end of the run.
+- With the flag cleared one edge earlier, a frame that reaches a front
+  end's first stage at the edge of the capture start is dropped in the new
+  capture; no test places a frame at that edge.
+- The bench's twelve runs took 30.6 s together in sign-off on R30, with
+  other runs on the machine, against the 40 s that the sign-off command's
+  guide allows for them (`signoff help function`).
 - R27 (12d8e16) was stopped at detailed routing and R28 (710051f) is not
   released; their figures stand in records 2.37 and 2.38.
-- The Murphi models were not run again for release 2.1, whose RTL is
-  release 2.0's (last run at 12fe773, record 2.36). The pin shapes of
-  R29's GDS were read against its drawn metal by a one-off script that is
-  not among the project's checks (integration notes, section 9).
+- The Murphi models were not run again for release 2.2 (last run at
+  12fe773, record 2.36). The pin shapes of R29's GDS were read against
+  its drawn metal by a one-off script that is not among the project's
+  checks (integration notes, section 9); it was not run on R30's GDS,
+  whose pins stand where R29's do.
 - Five capacity runs with short or wide gates, loads that section 13.4 of
   the specification counts as sustained, lose blocks on release 1.0
   (`make bench-misses` on the frozen RTL). They pass on revision 2.0 as
