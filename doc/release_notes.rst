@@ -544,3 +544,10 @@ description, the SRAM pin antenna areas and both antenna decks (run
 records, record 2.40). Its project check list predates the lane probe, so
 ``make lane-probe`` was run on its own in R30's clone and passed for all
 four lanes.
+
+``signoff run --release`` at 9480acc on a copy of R30's build ended in
+SIGNOFF PASS with 29 checks passed, the record check among them with 20
+of 20 figures as recorded. CI (``.ci/run``) passed on a clean clone of
+9480acc with an empty HOME in 41 min 8 s, ``make lane-probe`` among its
+steps. ``make bench-misses`` passed its fourteen capacity loads at seed 1
+on revision 2.1 (run records, record 2.40).
