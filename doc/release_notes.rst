@@ -547,7 +547,7 @@ four lanes.
 
 ``signoff run --release`` at 9480acc on a copy of R30's build ended in
 SIGNOFF PASS with 29 checks passed, the record check among them with 20
-of 20 figures as recorded. CI (``.ci/run``) passed on a clean clone of
-9480acc with an empty HOME in 41 min 8 s, ``make lane-probe`` among its
-steps. ``make bench-misses`` passed its fourteen capacity loads at seed 1
+of 20 figures as recorded, and again at d0e653e. CI (``.ci/run``) passed
+on clean clones of 9480acc and d0e653e with an empty HOME, ``make
+lane-probe`` among its steps. ``make bench-misses`` passed its fourteen capacity loads at seed 1
 on revision 2.1 (run records, record 2.40).

@@ -69,7 +69,9 @@ layout at 9480acc, in a fresh clone with an empty HOME, ended in
 **SIGNOFF PASS** (29 checks passed, the record check among them with 20 of
 20 figures as recorded; lock, frozen, rebuilt, levels and faults had
 nothing to judge) in about 72 minutes beside CI, with the same slacks
-(record 2.40).
+(record 2.40). The same check at d0e653e, the last commit before the one
+that records it, passed again with 29 checks in 59 minutes, and so did
+CI.
 
 The table compares the specification's targets with release 2.2, and with
 release 2.1 where the figure changed. Each figure names the run that made
@@ -108,7 +110,7 @@ it.
 | DRC, the kit's main decks | clean | no marker; the extra rule decks and density not run | sign-off R30 |
 | LVS, routing, antennas | clean | pass, no open net, 0 router violations | sign-off R30 |
 | Murphi models | every model passes, every variant fails | not run again for 2.2; 22 of 22 runs as expected at 12fe773 | `MODEL_THREADS=8 make model` (record 2.36) |
-| CI (`.ci/run`, `make ci`) | passes | passed on a clean clone of 9480acc with an empty HOME in 41 min 8 s, beside the release check: model self-check (728 checks), bench 19 of 19, coverage, mutants (survivor 100 alone), `signoff run --early`, the flow through global placement, the floorplan check at 52.1% and `make lane-probe` (4 lanes); the documents-only commits after 9480acc were not run through CI here | `.ci/run` in a scratch clone |
+| CI (`.ci/run`, `make ci`) | passes | passed on a clean clone of d0e653e with an empty HOME in 35 min 32 s, beside the release check: model self-check (728 checks), bench 19 of 19, coverage, mutants (survivor 100 alone), `signoff run --early`, the flow through global placement, the floorplan check at 52.1% and `make lane-probe` (4 lanes); also at 9480acc (41 min 8 s) | `.ci/run` in a scratch clone |
 
 ### Release 2.1
 
